@@ -102,7 +102,7 @@ module plane (
     // STORE
     wire [63:0] head_a;
     wire [63:0] head_b;
-    wire        write_valid;
+    reg  [1:0]  write_bank;
     wire [1:0]  write_level;
     wire [7:0]  write_group;
     wire [63:0] write_data;
@@ -123,7 +123,7 @@ module plane (
         .command_level  (command_level),
         .command_group  (command_group),
         .command_data   (stream_data),
-        .beat_write     (write_valid),
+        .beat_write     (write_bank),
         .beat_level     (write_level),
         .beat_group     (write_group),
         .beat_data      (write_data),
@@ -199,7 +199,18 @@ module plane (
     wire       result_half = beat_tag_line[9][10];
     wire       hold_half = result_valid && result_whole && !result_half;
 
-    assign write_valid = result_valid && (!result_whole || result_half);
+    // WRITE STROBES
+    // The bank of a write is decided one stage early, because its strobe selects 64 data bits
+    // and a clock gate in the bank channel and must come straight from a register.
+    wire next_write = beat_valid_line[8] && (!beat_tag_line[8][11] || beat_tag_line[8][10]);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_bank <= 2'b00;
+        else
+            write_bank <= {next_write && beat_tag_line[8][0], next_write && !beat_tag_line[8][0]};
+    end
+
     assign write_level = beat_tag_line[9][9:8];
     assign write_group = beat_tag_line[9][7:0];
 

@@ -8,7 +8,7 @@ module plane_store (
     input  wire [1:0]  command_level,
     input  wire [7:0]  command_group,
     input  wire [63:0] command_data,
-    input  wire        beat_write,
+    input  wire [1:0]  beat_write,        // one strobe a bank
     input  wire [1:0]  beat_level,
     input  wire [7:0]  beat_group,
     input  wire [63:0] beat_data,
@@ -36,7 +36,7 @@ module plane_store (
     genvar bank;
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
-            wire       beat_hit = beat_write && beat_group[0] == bank;
+            wire       beat_hit = beat_write[bank];
             wire       command_hit = command_valid && command_group[0] == bank;
             wire       access = beat_hit || command_hit;
             wire       data_load = beat_hit || (command_hit && command_write);
