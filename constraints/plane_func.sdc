@@ -32,9 +32,13 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set link_inputs [get_ports {rst_n cmd_* bt_* sd_data* wt_*}]
+set link_inputs [get_ports {cmd_* bt_* sd_data* wt_*}]
 set_input_delay {*}$outside -max 5.0 $link_inputs
 set_input_delay {*}$outside -min 0.0 $link_inputs
+
+# The synchronized reset fans out over the whole plane, so the top's reset tree gets less of the period
+set_input_delay {*}$outside -max 3.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 set link_outputs [get_ports {rd_valid rd_data*}]
 set_output_delay {*}$outside -max 5.0 $link_outputs

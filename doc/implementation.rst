@@ -24,8 +24,9 @@ At the slow corner a link register's clock-to-output is about 0.5 ns, and 600 um
 We give the outside 5.0 ns for every input and output, which leaves the plane 3.3 ns after the 0.25 ns uncertainty for its pin buffer and the register's setup, or its clock-to-output and output buffer.
 Scan ports come from the top's own pins, which have 2.0 ns outside the top, so the plane gives them 4.0 ns outside.
 
-The synchronized reset is the exception that run P3 showed: it fans out over the whole plane, and a 5.0 ns budget leaves its recovery check 0.23 ns short at the slow corner.
-Its budget is to be taken from the top's reset tree instead.
+The synchronized reset is the exception.
+It fans out over the whole plane, and with 5.0 ns outside its recovery check was 0.23 ns short at the slow corner in run P3.
+The top drives all four planes' reset pins from one synchronizer in the centre of the column, about 0.5 ns of clock-to-output and up to 1.5 ns of buffered wire, so the reset gets 3.5 ns outside the plane.
 
 Top floorplan
 -------------

@@ -33,11 +33,12 @@ PLANE_FLOORPLAN_HASH := $(call plane_hash,$(PLANE_SYNTH_HASH),$(addprefix $(PLAN
 PLANE_PLACE_HASH := $(call plane_hash,$(PLANE_FLOORPLAN_HASH),$(addprefix $(PLANE_FLOW)/,global_place.tcl place_checks.tcl))
 PLANE_CTS_HASH := $(call plane_hash,$(PLANE_PLACE_HASH),$(PLANE_FLOW)/cts_prepare.tcl $(PLANE_FLOW)/cts.tcl)
 PLANE_ROUTE_HASH := $(call plane_hash,$(PLANE_CTS_HASH),$(PLANE_FLOW)/fastroute.tcl)
-PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH),$(PLANE_FLOW)/config.mk)
+PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH),$(PLANE_FLOW)/extract.tcl $(PLANE_FLOW)/eco.tcl)
+PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/config.mk)
 PLANE_ABSTRACT_HASH := $(call plane_hash,$(PLANE_FINISH_HASH),$(PLANE_FLOW)/abstract.tcl)
 
 # STAGES
-.PHONY: plane-platform plane-synth plane-floorplan plane-place plane-cts plane-route plane-finish plane-abstract plane-ci
+.PHONY: plane-platform plane-synth plane-floorplan plane-place plane-cts plane-route plane-eco plane-finish plane-abstract plane-ci
 
 plane-platform: $(PLANE_STAMPS)/platform-$(PLANE_PLATFORM_HASH)
 plane-synth: $(PLANE_STAMPS)/synth-$(PLANE_SYNTH_HASH)
@@ -45,6 +46,7 @@ plane-floorplan: $(PLANE_STAMPS)/floorplan-$(PLANE_FLOORPLAN_HASH)
 plane-place: $(PLANE_STAMPS)/place-$(PLANE_PLACE_HASH)
 plane-cts: $(PLANE_STAMPS)/cts-$(PLANE_CTS_HASH)
 plane-route: $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH)
+plane-eco: $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
 plane-finish: $(PLANE_STAMPS)/finish-$(PLANE_FINISH_HASH)
 plane-abstract: $(PLANE_STAMPS)/abstract-$(PLANE_ABSTRACT_HASH)
 
@@ -78,7 +80,15 @@ $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH): | $(PLANE_STAMPS)/cts-$(PLANE_CTS_HAS
 	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) do-route
 	touch $@
 
-$(PLANE_STAMPS)/finish-$(PLANE_FINISH_HASH): | $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH)
+# The repair on the routed database reads the router's 5_2_route.odb and writes its own, so it can run again
+$(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH): | $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH)
+	rm -f $(@D)/eco-*
+	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) RUN_SCRIPT=$(PLANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) RUN_SCRIPT=$(PLANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(PLANE_RESULTS)/5_4_eco.odb $(PLANE_RESULTS)/5_route.odb
+	touch $@
+
+$(PLANE_STAMPS)/finish-$(PLANE_FINISH_HASH): | $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
 	rm -f $(@D)/finish-*
 	$(PLANE_ORFS) do-finish do-gds
 	touch $@

@@ -24,18 +24,27 @@ sdc = ["constraints/plane_shift.sdc"]
 
 # PORT BUDGETS
 # Every plane input is captured by a register at its pin and every output leaves a register, and the
-# top's link registers sit within about 600 um. Scan ports come from the top's own pins, which
-# have 2 ns outside the top. The derivation is in the implementation notes.
+# top's link registers sit within about 600 um. The synchronized reset has 3.5 ns outside, and scan ports
+# come from the top's own pins, which have 2 ns outside the top. The derivation is in the implementation notes.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["cmd_*", "bt_*", "sd_data*", "wt_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["*"]
+name = ["rd_valid", "rd_data*"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]

@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 37.8 -offset 20.79
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 25.2 -extend_to_boundary
+# At a pitch of 50.4 um the drop on VDD was 1.52% against the plane's share of 1.5% (run P3).
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 37.8 -offset 18.9 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
