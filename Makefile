@@ -1,11 +1,12 @@
 include flow/plane.mk
 include flow/compositor.mk
+include flow/checks.mk
 
 SIGNOFF_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: ci model-test cases-check unit-test bench mutants early signoff FORCE
+.PHONY: ci model-test cases-check unit-test bench coverage mutants early signoff FORCE
 FORCE:
 
 # CONTINUOUS INTEGRATION
@@ -26,6 +27,10 @@ unit-test:
 bench:
 	signoff run signoff/compositor.toml --only lock,design,bench --out build/signoff/bench-compositor -j $(SIGNOFF_CORES)
 	signoff run signoff/plane.toml --only lock,design,bench --out build/signoff/bench-plane -j $(SIGNOFF_CORES)
+
+coverage:
+	signoff run signoff/compositor.toml --only coverage --out build/signoff/coverage-compositor -j $(SIGNOFF_CORES)
+	signoff run signoff/plane.toml --only coverage --out build/signoff/coverage-plane -j $(SIGNOFF_CORES)
 
 mutants:
 	signoff run signoff/compositor.toml --only mutants --out build/signoff/mutants-compositor -j $(SIGNOFF_CORES)
@@ -51,10 +56,18 @@ compositor-early: plane-abstract-placed
 		--out build/signoff/early-compositor -j 2
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on each level.
+# Every level from a clean checkout to GDS, the sign-off command on each level, then the project's own
+# checks. Every step runs, and the target fails unless each level gives SIGNOFF PASS and every own check passes.
 .PHONY: signoff
-signoff: plane-abstract compositor-place
-	signoff run signoff/plane.toml --out build/signoff/plane -j $(SIGNOFF_CORES)
-	@test -f build/compositor/flow/results/ihp-sg13g2/compositor/base/6_final.odb || \
-		{ echo "compositor: the flow stops after placement, so the top cannot be signed off"; exit 1; }
-	signoff run signoff/compositor.toml --out build/signoff/compositor -j $(SIGNOFF_CORES)
+signoff: plane-abstract compositor-finish
+	@status=0; \
+	mkdir -p build/signoff; \
+	for level in plane compositor; do \
+	    signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_CORES) 2>&1 | tee build/signoff/$$level.log; \
+	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-check || status=1; \
+	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory target-check || status=1; \
+	exit $$status

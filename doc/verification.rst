@@ -36,6 +36,38 @@ Runs
 Every run counts one ``seq_done`` for each queued pass and checks that no stream ready is 1 while the core is in reset.
 Every CONTENT pass at full source rate checks that ``src_ready`` stays 1 from its rise to the last beat.
 
+Coverage
+--------
+
+The sign-off coverage check counts every bench run together, at each level.
+On the RTL of this release the runs reach every line and every branch of both levels, so no exclusion is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - compositor
+     - 867 of 867
+     - 357 of 357
+   * - plane (``dut.u_plane_c``)
+     - 252 of 252
+     - 85 of 85
+
+CI runs the check at both levels on every landing.
+
+Own checks
+----------
+
+Three short checks of our own cover what the sign-off command does not trace.
+
+- ``make reset-check`` simulates the RTL of each level in Icarus with four-state values, from asserted resets and known inputs, and fails if a control output (``ld_ready``, ``src_ready``, ``wb_valid``, ``wb_last``, ``seq_done``, ``pready``, ``pslverr``, ``irq`` and ``scan_out`` at the top, ``rd_valid`` and ``scan_out`` in the plane) is unknown from the fifth pclk cycle of the reset until 400 clk cycles after its release. It runs in CI.
+- ``make scan-check`` shifts a marker and a ``0011`` pattern through every chain of each level's final netlist in shift mode and fails on a broken, inverting or unknown chain. It prints each chain's length.
+- ``make flat-timing`` times the top's final netlist with the four planes' final netlists and parasitics in one ``sta`` session for each mode and corner, and fails on negative slack.
+
+Each was seen to fail on a bad input: a copy of the RTL with one valid register's reset removed, a plane netlist with one chain link cut and another with an inverter in a chain, and the plane's own negative slack of an earlier run.
+
 Mutant survivors
 ----------------
 

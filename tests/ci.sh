@@ -44,16 +44,17 @@ finish_background() {
 }
 
 # FUNCTION
-start_background signoff-compositor signoff run signoff/compositor.toml --only lock,design,bench,mutants \
+start_background signoff-compositor signoff run signoff/compositor.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-compositor -j 4
 top_job=$!
-start_background signoff-plane signoff run signoff/plane.toml --only lock,design,bench,mutants \
+start_background signoff-plane signoff run signoff/plane.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-plane -j 4
 plane_job=$!
 
 run_step model-test make --no-print-directory model-test
 run_step cases-check make --no-print-directory cases-check
 run_step unit-test make --no-print-directory unit-test SIGNOFF_CORES=2
+run_step reset-check make --no-print-directory reset-check
 
 # LAYOUT THROUGH PLACEMENT
 run_step plane-place make --no-print-directory plane-ci

@@ -1,0 +1,58 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_THREADS ?= 3
+CHECKS_WORK := $(CHECKS_ROOT)/build/scripts
+CHECKS_PLANE_RESULTS := $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/plane/base
+CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/compositor/flow/results/ihp-sg13g2/compositor/base
+CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
+
+.PHONY: scan-check reset-check flat-timing target-check
+
+# SIMULATION
+# Every check of a target runs, and the target fails if any of them failed.
+scan-check:
+	@status=0; \
+	for level in plane compositor; do \
+	    $(CHECKS_ROOT)/tests/scan/run.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+reset-check:
+	@status=0; \
+	for level in plane compositor; do \
+	    $(CHECKS_ROOT)/tests/reset/run.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+# FLAT TIMING
+# One sta session for each mode and corner. The SPEF still names the antenna diodes that the final
+# netlist leaves out, so those warnings are counted rather than shown.
+FLAT_DESIGN ?= compositor
+FLAT_ANTENNA_WARNING = ^Warning 16(48|50): .* (instance ANTENNA_[0-9]+:[A-Z]+|net ANTENNA_[0-9]+) not found\.$$
+
+flat-timing:
+	@mkdir -p $(CHECKS_WORK)/flat_timing
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(CHECKS_WORK)/flat_timing/$(FLAT_DESIGN)_$${mode}_$$corner.log; \
+	        FLAT_DESIGN=$(FLAT_DESIGN) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -no_splash \
+	            -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/flow/flat_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -q '^flat_timing: PASS' $$log || status=1; \
+	        grep -v -E '$(FLAT_ANTENNA_WARNING)' $$log; \
+	        echo "flat_timing: $$(grep -c -E '$(FLAT_ANTENNA_WARNING)' $$log) warnings on antenna diodes in $$log"; \
+	    done; \
+	done; \
+	exit $$status
+
+# TARGETS ON THE FINAL DATABASES
+target-check:
+	@status=0; \
+	PLANE_ODB=$(CHECKS_PLANE_RESULTS)/6_final.odb $(CHECKS_OPENROAD) $(CHECKS_ROOT)/flow/check_floorplan.tcl || status=1; \
+	TARGET_LEVEL=plane $(CHECKS_OPENROAD) $(CHECKS_ROOT)/flow/check_targets.tcl || status=1; \
+	$(CHECKS_ROOT)/flow/platform/check_views.sh $(CHECKS_PLANE_RESULTS) || status=1; \
+	TOP_DB=$(CHECKS_TOP_RESULTS)/6_final.odb SOUTH_PINS=$(CHECKS_ROOT)/flow/compositor/south_pins.txt \
+	    FLOW_CONFIG=$(CHECKS_ROOT)/flow/compositor/config.mk \
+	    $(CHECKS_OPENROAD) $(CHECKS_ROOT)/flow/check_top_floorplan.tcl || status=1; \
+	TARGET_LEVEL=compositor $(CHECKS_OPENROAD) $(CHECKS_ROOT)/flow/check_targets.tcl || status=1; \
+	$(CHECKS_ROOT)/flow/platform/check_views.sh $(CHECKS_TOP_RESULTS) || status=1; \
+	exit $$status
