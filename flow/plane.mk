@@ -75,9 +75,13 @@ $(PLANE_STAMPS)/cts-$(PLANE_CTS_HASH): | $(PLANE_STAMPS)/place-$(PLANE_PLACE_HAS
 	$(PLANE_ORFS) do-cts
 	touch $@
 
+# Run P7 ended its global route with one Metal5 edge over by one track after 30 rounds. The router gets
+# more rounds, and a last overflow of a few edges is left to the detailed router, whose markers decide.
+PLANE_GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH): | $(PLANE_STAMPS)/cts-$(PLANE_CTS_HASH)
 	rm -f $(@D)/route-*
-	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) do-route
+	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) GLOBAL_ROUTE_ARGS="$(PLANE_GLOBAL_ROUTE_ARGS)" do-route
 	touch $@
 
 # The repair on the routed database reads the router's 5_2_route.odb and writes its own, so it can run again

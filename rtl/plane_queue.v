@@ -10,20 +10,14 @@ module plane_queue (
 );
 
     reg  [1:0]   write_pointer;
-    reg  [1:0]   read_pointer;
     wire [255:0] words;
 
-    // POINTERS
+    // WRITE POINTER
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
-        end else begin
-            if (push)
-                write_pointer <= write_pointer + 2'd1;
-            if (pop)
-                read_pointer <= read_pointer + 2'd1;
-        end
+        else if (push)
+            write_pointer <= write_pointer + 2'd1;
     end
 
     // ENTRIES
@@ -47,6 +41,23 @@ module plane_queue (
         end
     endgenerate
 
-    assign head = words[64*read_pointer +: 64];
+    // HEAD
+    // Each byte of the head has its own copy of the read pointer. One copy for all 64 bits fanned out
+    // through a chain of repair buffers and was the plane's worst path at sign-off (run P6).
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin : g_head
+            reg [1:0] read_pointer;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    read_pointer <= 2'd0;
+                else if (pop)
+                    read_pointer <= read_pointer + 2'd1;
+            end
+
+            assign head[8*byte_index +: 8] = words[64*read_pointer + 8*byte_index +: 8];
+        end
+    endgenerate
 
 endmodule

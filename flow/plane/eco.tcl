@@ -26,6 +26,9 @@ proc net_signatures {block} {
             set inst [$iterm getInst]
             lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
         }
+        foreach bterm [$net getBTerms] {
+            lappend pins "port [$bterm getName]"
+        }
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
@@ -40,9 +43,48 @@ foreach inst [$block getInsts] {
 # REPAIR
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# SCAN OUTPUT BUFFERS
+# The chains are stitched after the flow has buffered the ports, so each chain's last flop drove its
+# scan output directly (sign-off of run P6). Each gets a buffer at the core's edge beside its pin.
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "eco: [$bterm getName] has no driver"
+    }
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    regexp {\[(\d+)\]} [$bterm getName] -> chain
+    set port_net [odb::dbNet_create $block scan_output_$chain]
+    $bterm disconnect
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $output_buffer scan_output_buffer_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    $buffer setLocation [expr {[$core xMax] - round(10 * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # The nets that the repair changes are timed by wire load until they are routed and extracted again, and
 # in run P5 the last setup miss came back at -0.10 ns after a repair to +0.11 ns, so setup aims higher.
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off extracts with maximum resistance and capacitance, which read slews and loads up to a fifth
+# above the flow's nominal extraction in run P6, so slew and capacitance keep a quarter in hand.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 0.25 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.03
 
