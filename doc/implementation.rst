@@ -53,3 +53,13 @@ Clocks
 
 Both levels build their own tree with clusters of at most 8 sinks, because the kit's Liberty limits fanout to 8.
 The top's tree is rooted at the centre of the die and balances its registers against the planes' clock pins plus the internal latency in the planes' timing views, which are written one corner to a session.
+In the plane the two banks' clock pins hang on a branch of their own, one buffer straight from the clock pin, so the banks launch read data and take write data ahead of the registers.
+After the tree is built, any clock buffer that drives more than eight sinks has its sinks split by location under buffers of their own.
+
+Repair on the routed plane
+--------------------------
+
+The router takes many wires round the banks, so slews, loads and setup slack of the routed plane come out worse than the estimates at global routing.
+A stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
+It repairs slew and capacitance with 25% margin and setup with 0.25 ns margin, because repaired nets are timed by wire load until they are routed again, and it buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
+New and resized cells are legalized with every other cell locked, and only the nets whose pins changed are routed again.

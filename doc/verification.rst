@@ -40,7 +40,7 @@ Coverage
 --------
 
 The sign-off coverage check counts every bench run together, at each level.
-On the RTL of this release the runs reach every line and every branch of both levels, so no exclusion is listed.
+On the RTL of commit dc2cb19 the runs reach every line and every branch of both levels (CI run on a clean clone), so no exclusion is listed.
 
 .. list-table::
    :header-rows: 1
@@ -49,10 +49,10 @@ On the RTL of this release the runs reach every line and every branch of both le
      - lines
      - branches
    * - compositor
-     - 867 of 867
+     - 868 of 868
      - 357 of 357
    * - plane (``dut.u_plane_c``)
-     - 252 of 252
+     - 253 of 253
      - 85 of 85
 
 CI runs the check at both levels on every landing.

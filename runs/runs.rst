@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made on 2026-12-20.
+Each row is one run of a level's flow, in the order they were made on 2026-12-20 and 2026-12-21.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it; no ``signoff`` timing run has been made yet.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -59,6 +59,26 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      -
      -
      - plane_route.rst
+   * - P5
+     - plane
+     - routed, repaired on the routed database, GDS and views
+     - -0.32 (flow), -1.87 (placed)
+     - -0.47
+     - no violation (fast)
+     - 0
+     - 0
+     - 52.4% at the floorplan
+     - plane_repair.rst
+   * - P6
+     - plane
+     - P5's route, repaired again with 0.25 ns setup margin, GDS and views
+     - -0.05 (flow), +0.163 (own flat timing, sign-off constraints)
+     - -0.05 (flow)
+     - +0.048 (fast, own flat timing)
+     - 0
+     - 0
+     - 52.4% at the floorplan
+     - plane_repair.rst
    * - C1
      - compositor
      - placement, stand-in plane view

@@ -1,0 +1,94 @@
+Plane runs P5 and P6: bank write strobes, reset budget and repair on the routed plane
+=====================================================================================
+
+Runs P5 and P6 start from commit 6adb775 with an empty plane folder apart from P6, which repeats only the repair stage and what follows it.
+Both ran on 8 threads for routing and the repair and 6 for the other stages.
+
+What P3 left
+------------
+
+Run P3 ended with a reset-recovery miss of -0.23 ns, a write-data path of -0.02 ns at extraction, 35 slew, 17 capacitance and 15 fanout misses at the banks' pins, and a VDD drop of 1.52% in the flow's own analysis against the plane's share of 1.5%.
+Its worst write-data path started at the beat pipeline's last stage, decoded the bank of the write in two gates and then fanned the strobe out over 64 data multiplexers and a clock gate through eight ``sg13g2_buf_1`` in a chain::
+
+   0.40    3.97 ^ _184_/Y (sg13g2_a21oi_1)
+   0.60    4.56 v u_store/_1130_/Y (sg13g2_nand2_2)
+   0.50    5.06 v u_store/fanout3123/X (sg13g2_buf_1)
+   ...
+   0.29    7.78 v u_store/fanout3110/X (sg13g2_buf_1)
+   1.52    9.30 ^ u_store/_1280_/Y (sg13g2_o21ai_1)
+          -0.02   slack (VIOLATED)
+
+Changes
+-------
+
+- The bank of a write is decided one stage early and held in one register a bank (``write_bank`` in the plane), so the strobe starts at a register.
+- The reset's port budget is 3.5 ns outside the plane (implementation notes, Plane port budgets).
+- TopMetal1 straps at 37.8 um instead of 50.4 um.
+- A repair stage on the routed plane (``flow/plane/extract.tcl`` and ``eco.tcl``). The router's own wiring is extracted in a session of its own, because extraction rewrites the wires at off-grid macro pins into jogs that the router cannot read back (DRT-1010). The repair then runs ``repair_design`` and ``repair_timing`` on those parasitics, legalizes only new and resized cells, and routes only the nets whose pins changed.
+
+Two earlier forms of the repair stage failed and are not kept.
+With extraction in the same session, the router stopped on DRT-1010 at nets that the repair had not touched.
+Routing every net again after that extraction started at 12,420 markers against 1,901 in the flow's own route and took 8 minutes an iteration, so it was stopped.
+
+Results
+-------
+
+P5 repaired setup with a margin of 0.02 ns and came back at -0.10 ns, because the changed nets are timed by wire load until they are routed again.
+P6 repeats the repair with a setup margin of 0.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, flow's report)
+     - P3
+     - P5
+     - P6
+   * - placed WNS / TNS (ns)
+     - -1.21 / n.a.
+     - -1.87 / -473
+     - same placement
+   * - after the tree (ns)
+     - n.a.
+     - +0.21 (0.2 ns margin)
+     - same
+   * - global route overflow
+     - 0
+     - 0
+     - same
+   * - extracted WNS before repair (ns)
+     - n.a.
+     - -0.33 (scan enable of the write-data registers)
+     - -0.33
+   * - repaired nets routed again
+     - none
+     - 56
+     - 61
+   * - final WNS / TNS (ns)
+     - -0.23 / -0.56
+     - -0.32 / -0.47
+     - -0.05 / -0.05
+   * - slew / capacitance / fanout misses
+     - 35 / 17 / 15
+     - 4 / 2 / 1
+     - 6 / 2 / 1
+   * - DRC markers after routing
+     - 0
+     - 0
+     - 0
+   * - worst drop VDD / VSS
+     - 1.52% / n.a.
+     - 0.54% / 0.99%
+     - 0.54% / 0.99%
+
+The flow's report times the scan enable in the functional mode, because the flow leaves it free so that shift paths get hold repair.
+With the sign-off constraints (scan enable held at 0) our flat timing script gives for P6 a setup slack of +0.163 ns at slow_1p08V_125C and a hold slack of +0.048 ns at fast_1p32V_m40C in the functional mode, and +26.985 ns and +0.048 ns in shift mode.
+The reset's recovery check has +2.03 ns.
+
+The worst path left in the flow's report runs from an operand queue's read pointer through a chain of fanout buffers to a lane's backdrop register.
+The remaining electrical misses are one SRAM data pin with a slew of 0.76 ns against 0.38 ns, a write-data register input, two capacitance misses on fanout buffers, and a clock-tree buffer of the read-out gate that drives 16 sinks against the limit of 8.
+
+Not checked here
+----------------
+
+The figures above are the flow's and our own script's.
+The sign-off run on this database is recorded in ``runs/runs.rst``.
