@@ -87,8 +87,22 @@ The reset's recovery check has +2.03 ns.
 The worst path left in the flow's report runs from an operand queue's read pointer through a chain of fanout buffers to a lane's backdrop register.
 The remaining electrical misses are one SRAM data pin with a slew of 0.76 ns against 0.38 ns, a write-data register input, two capacitance misses on fanout buffers, and a clock-tree buffer of the read-out gate that drives 16 sinks against the limit of 8.
 
-Not checked here
-----------------
+Sign-off of P6
+--------------
 
-The figures above are the flow's and our own script's.
-The sign-off run on this database is recorded in ``runs/runs.rst``.
+``signoff run signoff/plane.toml`` on the P6 database took 56 minutes on 4 threads, most of it in the DRC decks.
+It passed 26 checks, among them equivalence, the RTL match, gate-level simulation, DRC, LVS, antennas, clocks, power (37.3 mW on the workload run) and IR drop (0.04% on VDD).
+It failed ``record``, because no run has been recorded in ``runs/signoff.csv`` yet, and was open on two checks::
+
+   OPEN  slack  fail setup/func/slow_1p08V_125C: -0.6041 ns (at least 0),
+         u_store/u_queue_b/read_pointer[1]$_DFFE_PN0P_/Q to g_lane[3].u_lane/backdrop[0]$_SDFF_PN0_/D;
+         3 of 5300 endpoints miss
+   OPEN  electrical  slew/func/slow_1p08V_125C: 17 pins over; worst u_store/g_bank[1].port_data[44]$_DFF_P_/D
+         2.923 ns (at most 2.507)
+         fanout: clkbuf_0_u_store/read_out_clk/X 16 (at most 8)
+         port_buffers: scan_out[0], scan_out[1]
+
+Sign-off extracts at maximum resistance and capacitance, and read the queue path 0.77 ns worse than our flat timing script on the flow's nominal extraction.
+Of its 8.2 ns, 5.4 ns are a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` that the repair built for the read pointer's fanout over 64 multiplexers.
+Commit dc2cb19 answers each miss: every byte of a queue's head gets its own copy of the read pointer, the clock buffer's sinks are split, the scan outputs are buffered, and the repair keeps 25% slew and capacitance margin.
+Run P7 with that commit had reached its antenna repair when this record was written.
