@@ -99,3 +99,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      -
      - 535,018 um2 of cells on 1,208,044 um2 of rows, 44.3%
      - compositor_place.rst
+   * - T0 to T6
+     - compositor
+     - global route at most (trials of scan, tree and routing stages)
+     - -0.19 at global route (T4)
+     - -1.46 (T4)
+     - -0.03 (T4)
+     - 0 to 965 edges, see record
+     -
+     - die about 3,380 x 2,015 um from T4
+     - compositor_trials.rst
