@@ -31,8 +31,10 @@ The top drives all four planes' reset pins from one synchronizer in the centre o
 Top floorplan
 -------------
 
-The die is 3,300.5 x 2,014.7 um, an aspect ratio of 1.64 (run C2).
-Its width is two planes and a central column of 920 um, and its height is two planes and a 30 um channel.
+The die is 3,380.2 x 2,014.7 um, an aspect ratio of 1.68 (runs C6 to C8).
+Its width is two planes and a central column of 1,000 um, and its height is two planes and a 30 um channel.
+With a 920 um column (run C2, 1.64:1) the global router cleared the corners of the store stack only by sending the northern planes' link buses round the die once scan, the tree and its hold cells were in (run C4).
+The rows between the two planes of a side are cut back to the column, so the channels hold no cells.
 
 - Cyan is north-west (MX), magenta south-west (R0), yellow north-east (R180) and black south-east (MY), so every plane's pin edge faces the central column and its pins cluster near the mid-height channel.
 - The central column holds the two alpha banks at its north end, face to face, with the mask store below them facing the centre, and the four transfer tables in the centre beside the luminosity lanes.

@@ -304,6 +304,176 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SCAN CHAINS
+# Each chain is traced from its scan_in port to its scan_out port, through buffers, scan flops and the
+# planes' own chains. Chains 0 to 7 pass one plane each, and the top's flops lie on chains 8 and 9
+# (clk, about equal) and 10 (pclk), with every scan flop on exactly one chain.
+set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set plain_masters {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+proc clock_port { net } {
+  while { $net != "NULL" } {
+    set bterms [$net getBTerms]
+    if { [llength $bterms] } {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Scan inputs and ports that a net reaches through buffers
+proc scan_stops { net } {
+  set stops {}
+  set front [list $net]
+  set seen {}
+  while { $front != {} } {
+    set next {}
+    foreach net $front {
+      if { [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if { [string match scan_out* [$bterm getName]] } {
+          lappend stops [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if { $pin == "SCD" } {
+          lappend stops [list flop $inst]
+        } elseif { $master == "plane" && [string match scan_in* $pin] } {
+          lappend stops [list plane $inst $pin]
+        } elseif { [regexp {^sg13g2_(buf|dlygate)} $master] } {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $stops
+}
+
+set chain_count 11
+set chained {}
+set chain_lengths {}
+set failures_before $failures
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    fail "chain $chain has no scan_in port"
+    continue
+  }
+  set net [$bterm getNet]
+  set flops 0
+  set planes {}
+  set clocks {}
+  set ending ""
+  while { $ending == "" } {
+    set stops [scan_stops $net]
+    if { [llength $stops] != 1 } {
+      set ending "breaks after $flops flops, where it reaches [llength $stops] scan inputs"
+      break
+    }
+    lassign [lindex $stops 0] kind object pin
+    switch $kind {
+      port {
+        if { $object != "scan_out\[$chain\]" } {
+          set ending "ends at $object"
+        } else {
+          set ending done
+        }
+      }
+      plane {
+        lappend planes [$object getName]
+        set net [[$object findITerm [string map {scan_in scan_out} $pin]] getNet]
+        if { $net == "NULL" } {
+          set ending "stops inside [$object getName]"
+        }
+      }
+      flop {
+        set name [$object getName]
+        if { [dict exists $chained $name] } {
+          set ending "runs into a loop at $name"
+          break
+        }
+        dict set chained $name $chain
+        if { [regexp {(^|[./])stage1($|\$)} $name] } {
+          fail "chain $chain passes the synchronizer first stage $name"
+        }
+        incr flops
+        dict set clocks [clock_port [[$object findITerm CLK] getNet]] 1
+        set net [[$object findITerm Q] getNet]
+      }
+    }
+  }
+  if { $ending != "done" } {
+    fail "chain $chain from scan_in\[$chain\] $ending"
+    continue
+  }
+  dict set chain_lengths $chain $flops
+  set clocks [dict keys $clocks]
+  if { $chain < 8 } {
+    if { [llength $planes] != 1 || $flops != 0 } {
+      fail "chain $chain passes [llength $planes] planes and $flops top flops, expected one plane"
+    }
+  } else {
+    set expected [expr {$chain == 10 ? "pclk" : "clk"}]
+    if { $planes != {} || $flops == 0 || $clocks != [list $expected] } {
+      fail "chain $chain holds $flops flops on clocks {$clocks} and passes [llength $planes] planes,\
+        expected flops on $expected alone"
+    }
+  }
+}
+set scan_flops 0
+set plain_flops 0
+set unchained {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master in $scan_masters } {
+    incr scan_flops
+    if { ![dict exists $chained [$inst getName]] } {
+      lappend unchained [$inst getName]
+    }
+  } elseif { $master in $plain_masters && ![regexp {(^|[./])stage1($|\$)} [$inst getName]] } {
+    incr plain_flops
+  }
+}
+if { $unchained != {} } {
+  fail "[llength $unchained] scan flops are on no chain, among them [lindex [lsort $unchained] 0]"
+}
+if { $plain_flops } {
+  fail "$plain_flops flops outside the synchronizers' first stages are not scan flops"
+}
+if { [dict exists $chain_lengths 8] && [dict exists $chain_lengths 9] } {
+  set lengths [list [dict get $chain_lengths 8] [dict get $chain_lengths 9]]
+  if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * [tcl::mathfunc::max {*}$lengths] } {
+    fail "chains 8 and 9 hold [join $lengths { and }] flops, more than 2% apart"
+  }
+}
+if { $failures == $failures_before } {
+  pass "$chain_count scan chains, [dict size $chained] of $scan_flops scan flops, top chain lengths\
+    [join [lmap chain {8 9 10} { dict get $chain_lengths $chain }] {, }]"
+}
+
 # MEMORY RELEASE
 set forbidden 0
 foreach lib [[ord::get_db] getLibs] {

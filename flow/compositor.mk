@@ -8,6 +8,7 @@ COMPOSITOR_RESULTS = $(COMPOSITOR_WORK)/flow/results/ihp-sg13g2/compositor/base
 COMPOSITOR_REPORTS = $(COMPOSITOR_WORK)/reports
 COMPOSITOR_PLANE_DIR ?= $(COMPOSITOR_ROOT)/build/flow/abstract/plane
 COMPOSITOR_PLATFORM ?= $(COMPOSITOR_ROOT)/build/platform/ihp-sg13g2
+COMPOSITOR_PLANE_GDS = $(COMPOSITOR_ROOT)/build/flow/results/ihp-sg13g2/plane/base/6_final.gds
 COMPOSITOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(COMPOSITOR_CONFIG) WORK_HOME=$(COMPOSITOR_WORK)/flow NUM_CORES=6 \
     PLANE_ABSTRACT_DIR=$(abspath $(COMPOSITOR_PLANE_DIR)) PLATFORM_DIR=$(abspath $(COMPOSITOR_PLATFORM))
@@ -28,15 +29,28 @@ COMPOSITOR_INPUTS.synth = $(sort $(wildcard $(COMPOSITOR_ROOT)/rtl/*.v)) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,\
         $(COMPOSITOR_PLATFORM)/lib/$(macro)_$(corner).lib))
 COMPOSITOR_INPUTS.floorplan = $(COMPOSITOR_STAMPS)/synth.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,tracks.tcl routing_layers.tcl macro_place.tcl pins.tcl \
-        south_pins.txt halos.tcl pdn.tcl)
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,scan_swap.tcl tracks.tcl routing_layers.tcl macro_place.tcl \
+        pins.tcl south_pins.txt halos.tcl pdn.tcl)
 COMPOSITOR_INPUTS.place = $(COMPOSITOR_STAMPS)/floorplan.hash \
-    $(COMPOSITOR_ROOT)/flow/compositor/capture_cells.tcl
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,global_place.tcl capture_cells.tcl scan_chains.tcl tie_cells.tcl)
+COMPOSITOR_INPUTS.cts = $(COMPOSITOR_STAMPS)/place.hash \
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,cts_prepare.tcl cts.tcl)
+COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
+    $(COMPOSITOR_ROOT)/flow/compositor/global_route.tcl
+COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
+COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/route.hash \
+    $(COMPOSITOR_PLANE_GDS) \
+    $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
 
-.PHONY: compositor-synth compositor-floorplan compositor-place compositor-report compositor-check compositor-clean
+.PHONY: compositor-synth compositor-floorplan compositor-place compositor-cts compositor-route compositor-finish \
+    compositor-grt compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
 compositor-synth: $(COMPOSITOR_STAMPS)/synth.done
 compositor-floorplan: $(COMPOSITOR_STAMPS)/floorplan.done
 compositor-place: $(COMPOSITOR_STAMPS)/place.done
+compositor-cts: $(COMPOSITOR_STAMPS)/cts.done
+compositor-grt: $(COMPOSITOR_STAMPS)/grt.done
+compositor-route: $(COMPOSITOR_STAMPS)/route.done
+compositor-finish: $(COMPOSITOR_STAMPS)/finish.done
 
 # STAGES
 # A stage runs when the hash of its inputs changes, since every checkout is laid down anew with new dates.
@@ -52,6 +66,10 @@ $(COMPOSITOR_STAMPS)/%.hash: FORCE
 
 $(COMPOSITOR_STAMPS)/floorplan.hash: $(COMPOSITOR_STAMPS)/synth.hash
 $(COMPOSITOR_STAMPS)/place.hash: $(COMPOSITOR_STAMPS)/floorplan.hash
+$(COMPOSITOR_STAMPS)/cts.hash: $(COMPOSITOR_STAMPS)/place.hash
+$(COMPOSITOR_STAMPS)/grt.hash: $(COMPOSITOR_STAMPS)/cts.hash
+$(COMPOSITOR_STAMPS)/route.hash: $(COMPOSITOR_STAMPS)/grt.hash
+$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/route.hash
 
 $(COMPOSITOR_STAMPS)/synth.done: $(COMPOSITOR_STAMPS)/synth.hash
 	$(COMPOSITOR_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -65,6 +83,24 @@ $(COMPOSITOR_STAMPS)/place.done: $(COMPOSITOR_STAMPS)/place.hash $(COMPOSITOR_ST
 	$(COMPOSITOR_ORFS) do-place
 	touch $@
 
+$(COMPOSITOR_STAMPS)/cts.done: $(COMPOSITOR_STAMPS)/cts.hash $(COMPOSITOR_STAMPS)/place.done
+	$(COMPOSITOR_ORFS) do-cts
+	touch $@
+
+# Global routing is a stage of its own, since congestion and timing are judged there before the
+# detailed router's hour is spent.
+$(COMPOSITOR_STAMPS)/grt.done: $(COMPOSITOR_STAMPS)/grt.hash $(COMPOSITOR_STAMPS)/cts.done
+	$(COMPOSITOR_ORFS) do-5_1_grt
+	touch $@
+
+$(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_STAMPS)/grt.done
+	$(COMPOSITOR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/route.done
+	$(COMPOSITOR_ORFS) do-finish do-gds
+	touch $@
+
 # REPORTS AND CHECKS
 compositor-report: $(COMPOSITOR_STAMPS)/place.done
 	@mkdir -p $(COMPOSITOR_REPORTS)
@@ -75,6 +111,35 @@ compositor-check: $(COMPOSITOR_STAMPS)/place.done
 	TOP_DB=$(COMPOSITOR_RESULTS)/3_place.odb SOUTH_PINS=$(COMPOSITOR_ROOT)/flow/compositor/south_pins.txt \
 	    FLOW_CONFIG=$(COMPOSITOR_CONFIG) \
 	    openroad -no_init -no_splash -exit -threads 6 $(COMPOSITOR_ROOT)/flow/check_top_floorplan.tcl
+
+# TIMING BY CORNER
+# Slack, worst paths, electrical misses and clock arrivals at each kind of sink, one corner to a
+# session, on the final database with its extracted parasitics or on COMPOSITOR_REPORT_STAGE
+COMPOSITOR_REPORT_STAGE ?= 6_final
+COMPOSITOR_LIBS.slow = $(COMPOSITOR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/lib/$(macro)_slow_1p08V_125C.lib) \
+    $(COMPOSITOR_PLANE_DIR)/plane_slow.lib
+COMPOSITOR_LIBS.fast = $(COMPOSITOR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/lib/$(macro)_fast_1p32V_m55C.lib) \
+    $(COMPOSITOR_PLANE_DIR)/plane_fast.lib
+
+.PHONY: compositor-corner-report
+compositor-corner-report:
+	@mkdir -p $(COMPOSITOR_REPORTS)
+	set -e; $(foreach corner,slow fast,TOP_DB=$(COMPOSITOR_RESULTS)/$(COMPOSITOR_REPORT_STAGE).odb \
+	    TOP_SDC=$(COMPOSITOR_RESULTS)/$(COMPOSITOR_REPORT_STAGE).sdc \
+	    $(if $(filter 6_final,$(COMPOSITOR_REPORT_STAGE)),TOP_SPEF=$(COMPOSITOR_RESULTS)/6_final.spef) \
+	    REPORT_CORNER=$(corner) REPORT_LIBRARIES="$(COMPOSITOR_LIBS.$(corner))" PLATFORM_DIR=$(abspath $(COMPOSITOR_PLATFORM)) \
+	    openroad -no_init -no_splash -exit -threads 6 $(COMPOSITOR_ROOT)/flow/compositor/report_corner.tcl \
+	    > $(COMPOSITOR_REPORTS)/$(COMPOSITOR_REPORT_STAGE)_$(corner).rpt;)
+
+# LAYOUT PICTURE
+# The routed top with its cells, macros and signal wires, half a pixel for each micron
+compositor-picture: $(COMPOSITOR_STAMPS)/finish.done
+	@mkdir -p $(COMPOSITOR_REPORTS)
+	TOP_DB=$(COMPOSITOR_RESULTS)/6_final.odb TOP_PICTURE=$(COMPOSITOR_REPORTS)/compositor_route.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit -threads 6 $(COMPOSITOR_ROOT)/flow/compositor/picture.tcl
+	test -s $(COMPOSITOR_REPORTS)/compositor_route.png
 
 compositor-clean:
 	rm -rf $(COMPOSITOR_WORK)/flow $(COMPOSITOR_STAMPS) $(COMPOSITOR_REPORTS)

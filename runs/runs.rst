@@ -99,13 +99,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      -
      - 535,018 um2 of cells on 1,208,044 um2 of rows, 44.3%
      - compositor_place.rst
-   * - T0 to T6
+   * - C3 to C8
      - compositor
-     - global route at most (trials of scan, tree and routing stages)
-     - -0.19 at global route (T4)
-     - -1.46 (T4)
-     - -0.03 (T4)
-     - 0 to 965 edges, see record
+     - global route at most (scan, tree and routing stages brought up)
+     - -0.28 at global route (C7)
+     - -3.40 (C7)
+     - met (C7)
+     - 37 edges after the repair (C7)
      -
-     - die about 3,380 x 2,015 um from T4
+     - 40,378 cells, 48.5% of rows (C7)
      - compositor_trials.rst

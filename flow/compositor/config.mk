@@ -49,11 +49,14 @@ export SYNTH_HIERARCHICAL = 0
 # FLOORPLAN
 # The die follows from the plane, with two planes and the central column across, and two planes and the
 # channel high. The margins keep the core on the site and row grid, which starts at the die's origin.
-# The column is 70 um wider than the stores, so that the gaps beside the store stack keep rows for the
-# link registers of the northern planes and tracks for the alpha banks' wiring. At 850 um they overflowed.
+# The column is wider than the stores, so that the gaps beside the store stack keep rows for the link
+# registers of the northern planes and tracks for the alpha banks' wiring. At 850 um they overflowed
+# before scan. At 920 um, with scan, the tree and its hold repair, the global router cleared the
+# corners of the store stack only by sending the northern planes' link buses 7 to 11 mm around the
+# die's margins (run C4).
 MARGIN_X = 26.88
 MARGIN_Y = 26.46
-COLUMN_WIDTH = 920
+COLUMN_WIDTH = 1000
 CHANNEL_HEIGHT = 30
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -68,6 +71,8 @@ endif
 export CORE_AREA := $(shell echo $(CORE_SIZE) | awk '{printf "%.2f %.2f %.2f %.2f", $(MARGIN_X), $(MARGIN_Y), $(MARGIN_X) + $$1, $(MARGIN_Y) + $$2}')
 export DIE_AREA := $(shell echo $(CORE_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $(MARGIN_X) + $$1, 2 * $(MARGIN_Y) + $$2}')
 
+export POST_FLOORPLAN_TCL = $(COMPOSITOR_FLOW)/scan_swap.tcl
+export COMPOSITOR_SDC = $(SDC_FILE)
 export MAKE_TRACKS = $(COMPOSITOR_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMPOSITOR_FLOW)/routing_layers.tcl
 export MACRO_PLACEMENT_TCL = $(COMPOSITOR_FLOW)/macro_place.tcl
@@ -79,16 +84,26 @@ export TAPCELL_TCL = $(COMPOSITOR_FLOW)/halos.tcl
 export PDN_TCL = $(COMPOSITOR_FLOW)/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(COMPOSITOR_FLOW)/capture_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMPOSITOR_FLOW)/global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(COMPOSITOR_FLOW)/cts_prepare.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMPOSITOR_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(COMPOSITOR_FLOW)/global_route.tcl
+# The last overflow beside the store stack cleared only at the 30th extra iteration (run C4).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5
+# Antenna repair at global route moved wires up by 375 jumpers and left 38 overflowing edges beside
+# the transfer tables (run C6). The router's own repair after detailed routing takes its place.
+export SKIP_ANTENNA_REPAIR = 1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
