@@ -105,4 +105,34 @@ It failed ``record``, because no run has been recorded in ``runs/signoff.csv`` y
 Sign-off extracts at maximum resistance and capacitance, and read the queue path 0.77 ns worse than our flat timing script on the flow's nominal extraction.
 Of its 8.2 ns, 5.4 ns are a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` that the repair built for the read pointer's fanout over 64 multiplexers.
 Commit dc2cb19 answers each miss: every byte of a queue's head gets its own copy of the read pointer, the clock buffer's sinks are split, the scan outputs are buffered, and the repair keeps 25% slew and capacitance margin.
-Run P7 with that commit had reached its antenna repair when this record was written.
+
+Run P7
+------
+
+Run P7 builds commit dc2cb19 from synthesis in a folder of its own, so that the sign-off of P6 could finish on its files.
+Its first global route ended 30 rounds with one Metal5 edge over by one track (GRT-0116); with 60 rounds it ended without overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, flow's report)
+     - P5
+     - P7
+   * - placed WNS / TNS (ns)
+     - -1.87 / -473
+     - -0.57 / -61.5
+   * - after the tree (ns, 0.2 ns margin)
+     - +0.21
+     - +0.21
+   * - at global route (ns)
+     - +0.18
+     - +0.16
+   * - scan chains
+     - 1,250 and 1,251
+     - 1,264 and 1,265
+   * - extracted before the repair
+     - -0.33 ns, 10 slew, 3 capacitance, 12 fanout
+     - -0.07 ns, 32 slew, 0 capacitance, 7 fanout
+
+The clock buffer of the read-out branch had its 16 sinks split under two buffers after the tree.
+The repair routed 90 nets again, the detailed router took 20 rounds to reach 0 markers, and the antenna rounds that follow were still running when this record was written, so P7 has no final report, GDS, views or sign-off yet.

@@ -79,6 +79,16 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 0
      - 52.4% at the floorplan
      - plane_repair.rst
+   * - P7
+     - plane
+     - repair on the routed database, antenna rounds not finished
+     - -0.57 (placed), +0.16 (global route), -0.07 (extracted before the repair)
+     - -61.5 (placed)
+     -
+     - 0 after 60 rounds
+     - 0 before the antenna rounds
+     - 52.4% at the floorplan
+     - plane_repair.rst
    * - C1
      - compositor
      - placement, stand-in plane view
