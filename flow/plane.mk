@@ -34,7 +34,8 @@ PLANE_PLACE_HASH := $(call plane_hash,$(PLANE_FLOORPLAN_HASH),$(addprefix $(PLAN
 PLANE_CTS_HASH := $(call plane_hash,$(PLANE_PLACE_HASH),$(PLANE_FLOW)/cts_prepare.tcl $(PLANE_FLOW)/cts.tcl)
 PLANE_ROUTE_HASH := $(call plane_hash,$(PLANE_CTS_HASH),$(PLANE_FLOW)/fastroute.tcl)
 PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH),$(PLANE_FLOW)/extract.tcl $(PLANE_FLOW)/eco.tcl)
-PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/config.mk)
+PLANE_NAMES_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/names.tcl)
+PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_NAMES_HASH),$(PLANE_FLOW)/config.mk)
 PLANE_ABSTRACT_HASH := $(call plane_hash,$(PLANE_FINISH_HASH),$(PLANE_FLOW)/abstract.tcl)
 
 # STAGES
@@ -92,7 +93,12 @@ $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH): | $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HAS
 	cp $(PLANE_RESULTS)/5_4_eco.odb $(PLANE_RESULTS)/5_route.odb
 	touch $@
 
-$(PLANE_STAMPS)/finish-$(PLANE_FINISH_HASH): | $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
+$(PLANE_STAMPS)/names-$(PLANE_NAMES_HASH): | $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
+	rm -f $(@D)/names-*
+	$(PLANE_ORFS) RUN_SCRIPT=$(PLANE_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_names run
+	touch $@
+
+$(PLANE_STAMPS)/finish-$(PLANE_FINISH_HASH): | $(PLANE_STAMPS)/names-$(PLANE_NAMES_HASH)
 	rm -f $(@D)/finish-*
 	$(PLANE_ORFS) do-finish do-gds
 	touch $@
