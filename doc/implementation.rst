@@ -65,3 +65,14 @@ The router takes many wires round the banks, so slews, loads and setup slack of 
 A stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
 It repairs slew and capacitance with 25% margin and setup with 0.25 ns margin, because repaired nets are timed by wire load until they are routed again, and it buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
 New and resized cells are legalized with every other cell locked, and only the nets whose pins changed are routed again.
+The top has the same stage, without the scan output buffers, which the top's chain stitch already places.
+
+Timing exceptions
+-----------------
+
+Apart from the crossings and the reset pins, the func mode of the top has one exception.
+The luminosity weights are copied into the sequencer's pass registers when a pass starts, and those registers sit behind the pass clock gate, whose branch of the tree arrived 0.32 to 0.46 ns after the lanes' own leaves in runs C6 and C7.
+Their paths through the four multiplications of each lane into its sum register were the only setup misses of run C7 at global route (-0.28 ns, 26 endpoints).
+No READ_OUT word enters the lanes in the clock after a pass start, because the reads of a MASK pass begin later and the previous pass has drained, so the sums are given two clocks from the weights (``set_multicycle_path -setup 2`` with ``-hold 1``).
+An assertion in the luminosity unit fails any simulation in which the weights change while a word is in the lanes, and every bench run executes it.
+

@@ -40,7 +40,8 @@ Coverage
 --------
 
 The sign-off coverage check counts every bench run together, at each level.
-On the RTL of commit dc2cb19 the runs reach every line and every branch of both levels (CI run on a clean clone), so no exclusion is listed.
+The runs reach every line and every branch of both levels, so no exclusion is listed.
+The top's figures are from ``signoff run --only coverage,mutants`` on the RTL with the gated weight links and the weight assertion (the commit that added them), and the plane's from CI on commit dc2cb19, since the plane's RTL has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,8 @@ On the RTL of commit dc2cb19 the runs reach every line and every branch of both 
      - lines
      - branches
    * - compositor
-     - 868 of 868
-     - 357 of 357
+     - 875 of 875
+     - 359 of 359
    * - plane (``dut.u_plane_c``)
      - 253 of 253
      - 85 of 85
@@ -67,6 +68,15 @@ Three short checks of our own cover what the sign-off command does not trace.
 - ``make flat-timing`` times the top's final netlist with the four planes' final netlists and parasitics in one ``sta`` session for each mode and corner, and fails on negative slack.
 
 Each was seen to fail on a bad input: a copy of the RTL with one valid register's reset removed, a plane netlist with one chain link cut and another with an inverter in a chain, and the plane's own negative slack of an earlier run.
+
+Timing exception check
+----------------------
+
+The multicycle path from the pass weights to the luminosity lanes' sums rests on an assertion in ``rtl/luminosity_unit.v``.
+It fails when a word enters the lanes in the clock after the weights changed.
+All ten bench runs execute it and pass.
+It was seen to fail on a bad input: a short Verilator bench of the luminosity unit alone that changes the weights one clock after a capture starts stops at the assertion.
+A copy of the sequencer with its MASK drain cut from 12 clocks to 1 fails four bench runs on writeback data, but does not fire the assertion, so the bench does not show that a pass with new weights can follow a MASK pass that is still reading.
 
 Mutant survivors
 ----------------

@@ -40,6 +40,21 @@ module luminosity_unit (
 
     wire lane_valid = (capture_valid & run_mask) | second_half;
 
+    // WEIGHT CHANGE CHECK
+    // The func constraints give the paths from the pass weights to the lane sums two clocks. A pass
+    // copies its weights only when it starts, and no word enters the lanes in the clock after that copy.
+    // The copy below serves only this assertion, so synthesis removes it.
+    reg [31:0] weights_before;
+
+    always @(posedge clk) begin
+        weights_before <= pass_weights;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(lane_valid && (pass_weights != weights_before)));
+    end
+
     wire [31:0] luminosity;
 
     genvar lane;

@@ -82,8 +82,24 @@ module plane_link (
         bt_level      <= link_bt_level;
         bt_group      <= link_bt_group;
         sd_data       <= {load_word[63:32], load_select ? load_word[31:0] : source_word};
-        wt_alpha_b    <= link_alpha_b;
-        wt_mix        <= link_mix;
+    end
+
+    // WEIGHT LAUNCH
+    // The weight registers load only with their strobes. Ungated, synthesis merged the four links'
+    // copies with each other and with the alpha lanes' backdrop register, so that one flop drove the
+    // alpha arithmetic and the pins of all four planes.
+    wire alpha_b_clk;
+    wire mix_clk;
+
+    clock_gate u_alpha_b_gate (.clk(clk), .enable(link_alpha_b_valid), .scan_en(scan_en), .gated_clk(alpha_b_clk));
+    clock_gate u_mix_gate     (.clk(clk), .enable(link_mix_valid),     .scan_en(scan_en), .gated_clk(mix_clk));
+
+    always @(posedge alpha_b_clk) begin
+        wt_alpha_b <= link_alpha_b;
+    end
+
+    always @(posedge mix_clk) begin
+        wt_mix <= link_mix;
     end
 
     // READ_OUT CAPTURE
