@@ -1,6 +1,7 @@
 # PATHS
 COMPOSITOR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
+COMPOSITOR_CORES ?= 8
 COMPOSITOR_WORK ?= $(COMPOSITOR_ROOT)/build/compositor
 COMPOSITOR_CONFIG = $(COMPOSITOR_ROOT)/flow/compositor/config.mk
 COMPOSITOR_STAMPS = $(COMPOSITOR_WORK)/stamps
@@ -10,7 +11,7 @@ COMPOSITOR_PLANE_DIR ?= $(COMPOSITOR_ROOT)/build/flow/abstract/plane
 COMPOSITOR_PLATFORM ?= $(COMPOSITOR_ROOT)/build/platform/ihp-sg13g2
 COMPOSITOR_PLANE_GDS = $(COMPOSITOR_ROOT)/build/flow/results/ihp-sg13g2/plane/base/6_final.gds
 COMPOSITOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(COMPOSITOR_CONFIG) WORK_HOME=$(COMPOSITOR_WORK)/flow NUM_CORES=6 \
+    DESIGN_CONFIG=$(COMPOSITOR_CONFIG) WORK_HOME=$(COMPOSITOR_WORK)/flow NUM_CORES=$(COMPOSITOR_CORES) \
     PLANE_ABSTRACT_DIR=$(abspath $(COMPOSITOR_PLANE_DIR)) PLATFORM_DIR=$(abspath $(COMPOSITOR_PLATFORM))
 
 # STAGE INPUTS
@@ -38,18 +39,21 @@ COMPOSITOR_INPUTS.cts = $(COMPOSITOR_STAMPS)/place.hash \
 COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
     $(COMPOSITOR_ROOT)/flow/compositor/global_route.tcl
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
-COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/route.hash \
+COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl)
+COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
 
 .PHONY: compositor-synth compositor-floorplan compositor-place compositor-cts compositor-route compositor-finish \
-    compositor-grt compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
+    compositor-grt compositor-eco compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
 compositor-synth: $(COMPOSITOR_STAMPS)/synth.done
 compositor-floorplan: $(COMPOSITOR_STAMPS)/floorplan.done
 compositor-place: $(COMPOSITOR_STAMPS)/place.done
 compositor-cts: $(COMPOSITOR_STAMPS)/cts.done
 compositor-grt: $(COMPOSITOR_STAMPS)/grt.done
 compositor-route: $(COMPOSITOR_STAMPS)/route.done
+compositor-eco: $(COMPOSITOR_STAMPS)/eco.done
 compositor-finish: $(COMPOSITOR_STAMPS)/finish.done
 
 # STAGES
@@ -69,7 +73,8 @@ $(COMPOSITOR_STAMPS)/place.hash: $(COMPOSITOR_STAMPS)/floorplan.hash
 $(COMPOSITOR_STAMPS)/cts.hash: $(COMPOSITOR_STAMPS)/place.hash
 $(COMPOSITOR_STAMPS)/grt.hash: $(COMPOSITOR_STAMPS)/cts.hash
 $(COMPOSITOR_STAMPS)/route.hash: $(COMPOSITOR_STAMPS)/grt.hash
-$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/route.hash
+$(COMPOSITOR_STAMPS)/eco.hash: $(COMPOSITOR_STAMPS)/route.hash
+$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/eco.hash
 
 $(COMPOSITOR_STAMPS)/synth.done: $(COMPOSITOR_STAMPS)/synth.hash
 	$(COMPOSITOR_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -97,7 +102,14 @@ $(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_ST
 	$(COMPOSITOR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/route.done
+# The repair on the routed database reads the router's 5_2_route.odb and writes its own, so it can run again
+$(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
+	$(COMPOSITOR_ORFS) RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(COMPOSITOR_ORFS) RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(COMPOSITOR_RESULTS)/5_4_eco.odb $(COMPOSITOR_RESULTS)/5_route.odb
+	touch $@
+
+$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/eco.done
 	$(COMPOSITOR_ORFS) do-finish do-gds
 	touch $@
 

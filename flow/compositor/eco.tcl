@@ -1,0 +1,102 @@
+# Repair of the routed top against its own extracted parasitics. The global router's estimates missed
+# the slews at the SRAM data inputs behind the hold cells and some long link nets (run C7), so the last
+# slew, capacitance, fanout, setup and hold misses are mended here on the routed database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+set block [ord::get_db_block]
+
+# The violation counts need the limit checks run once first, or the fanout count crashes
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "eco before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+puts "eco before: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
+    [sta::max_fanout_violation_count] fanout violations"
+
+# NET SIGNATURES
+# A net whose pins change, or whose cells move or change size, loses its wires below.
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins "port [$bterm getName]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Sign-off extracts with maximum resistance and capacitance, which read slews and loads up to a fifth
+# above the flow's nominal extraction in the plane's run P6, so slew and capacitance keep a quarter in
+# hand. Changed nets are timed by wire load until they are routed again, so setup aims higher too.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.03
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Every other cell is locked, so that no routed neighbour moves.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+set after [net_signatures $block]
+set changed 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: the top has unrouted nets after the repair"
+}
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
