@@ -25,9 +25,9 @@ reset-check:
 
 # FLAT TIMING
 # One sta session for each mode and corner. The SPEF still names the antenna diodes that the final
-# netlist leaves out, so those warnings are counted rather than shown.
+# netlist leaves out (the flow's ANTENNA_N and the top's plane_antenna_N), so those warnings are counted rather than shown.
 FLAT_DESIGN ?= compositor
-FLAT_ANTENNA_WARNING = ^Warning 16(48|50): .* (instance ANTENNA_[0-9]+:[A-Z]+|net ANTENNA_[0-9]+) not found\.$$
+FLAT_ANTENNA_WARNING = ^Warning 16(48|50): .* (instance (plane_antenna|ANTENNA)_[0-9]+:[A-Z]+|net (plane_antenna|ANTENNA)_[0-9]+) not found\.$$
 
 flat-timing:
 	@mkdir -p $(CHECKS_WORK)/flat_timing

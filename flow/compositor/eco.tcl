@@ -4,7 +4,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_2_route_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_2_route_fast.spef
 set block [ord::get_db_block]
 
 # The violation counts need the limit checks run once first, or the fanout count crashes
@@ -47,8 +48,60 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.03
+
+# Setup repair can leave slew misses behind (the plane's run P7), so the design is repaired once more.
+repair_design -slew_margin 25 -cap_margin 25
+
+# LONG ROUTED NETS
+# repair_design judges nets by wire load, so a net that the router took round a bank keeps a slew or
+# load that only the extracted parasitics show (four bank write-data nets at 2.9 to 3.2 ns against
+# 2.5 ns in the plane's run P8). Each net still over a limit gets a buffer beside its driver.
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set long_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
+set long_nets {}
+foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [lsearch -exact $long_nets [get_full_name $net]] < 0} {
+        lappend long_nets [get_full_name $net]
+    }
+}
+set long_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach name $long_nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $long_buffer -net [get_nets $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name long_net_buffer_$long_count -net_name long_net_$long_count
+    incr long_count
+}
+puts "eco: $long_count long nets buffered at their drivers"
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Every other cell is locked, so that no routed neighbour moves.
