@@ -96,7 +96,7 @@ repair_design -slew_margin 25 -cap_margin 25
 # LONG ROUTED NETS
 # repair_design judges nets by wire load, so a net that the router took round a bank keeps a slew or
 # load that only the extracted parasitics show (four bank write-data nets at 2.9 to 3.2 ns against
-# 2.5 ns in the plane's run P8). Each net still over a limit gets a buffer beside its driver.
+# 2.5 ns in the plane's run P8). Each net still near a limit gets a buffer beside its driver.
 proc limit_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -110,6 +110,10 @@ proc limit_violators {} {
     return [lsort -unique $pins]
 }
 
+# The limits are tightened by about an eighth for this step alone, because sign-off still found a
+# register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (P9).
+set_max_capacitance 0.26 [current_design]
+set_max_transition 2.2 [current_design]
 set long_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
 set long_nets {}
 foreach name [limit_violators] {
