@@ -56,6 +56,8 @@ Clocks
 Both levels build their own tree with clusters of at most 8 sinks, because the kit's Liberty limits fanout to 8.
 The top's tree is rooted at the centre of the die and balances its registers against the planes' clock pins plus the internal latency in the planes' timing views, which are written one corner to a session.
 In the plane the two banks' clock pins hang on a branch of their own, one buffer straight from the clock pin, so the banks launch read data and take write data ahead of the registers.
+At the top each SRAM's clock pin gets a buffer of its own, driven from the net eight buffers above the register leaf nearest to it, which clocks the SRAMs about 1 ns ahead of their registers at slow.
+The SRAMs want about 1.0 ns of hold at slow on their inputs, and clocked with their registers they needed 200 delay cells at their pins, which the full channels could not hold (run C10).
 After the tree is built, any clock buffer that drives more than eight sinks has its sinks split by location under buffers of their own.
 
 Repair on the routed plane

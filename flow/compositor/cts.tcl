@@ -76,6 +76,22 @@ foreach inst [$block getInsts] {
     utl::error FLW 602 "No leaf of the [$property getValue] tree has room for the clock of [$inst getName]"
   }
 
+  # The branch starts eight buffers above that leaf, about 1 ns earlier at slow, which covers the
+  # SRAMs' hold on their inputs without delay cells and gives their read data that much more time.
+  # In run C10, 200 delay cells at the SRAM inputs, pushed out of the full channel between the alpha
+  # banks, left 444 routing violations over the mask store after ten rounds of detailed routing.
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [$parent getFirstOutput]
+    if { ![is_clock_buffer $driver] } {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if { [input_count $upper] >= $max_fanout } {
+      break
+    }
+    set parent $upper
+  }
+
   # The buffer sits outside the halo, in front of the clock pin on the pin edge
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$branches"]
   set branch [odb::dbNet_create $block "sram_clock_$branches"]
