@@ -65,7 +65,10 @@ Repair on the routed plane
 
 The router takes many wires round the banks, so slews, loads and setup slack of the routed plane come out worse than the estimates at global routing.
 A stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
-It repairs slew and capacitance with 25% margin and setup with 0.25 ns margin, because repaired nets are timed by wire load until they are routed again, and it buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
+The extracted capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off scales the kit's nominal rules.
+It repairs slew and capacitance with 25% margin and setup with 0.25 ns margin, because repaired nets are timed by wire load until they are routed again, then slew and capacitance once more, and it buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
+Because the repair judges nets by wire load, a net that the router took round a bank can keep a miss that only the extracted parasitics show, so every net still above 2.2 ns of slew or 0.26 pF of load then gets a buffer beside its driver (26 nets in run P10).
+A last stage gives the buffers of the clock fanout split names that differ from their nets' names.
 New and resized cells are legalized with every other cell locked, and only the nets whose pins changed are routed again.
 The top has the same stage, without the scan output buffers, which the top's chain stitch already places.
 

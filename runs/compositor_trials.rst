@@ -61,3 +61,4 @@ Open points
 - Detailed routing, the antenna repair after it, fill, the final report, the GDS merge and any sign-off run of the top have not run.
 - Synthesis merges the four planes' link registers of the shared weight buses (``wt_mix`` and likely ``wt_alpha_b``), so one register a bit drives the pins of all four planes across the column, about 2 mm of wire, instead of one link row a plane.
 - The SRAMs' clock pins are on the register tree, so their 1.0 ns hold is met by delay cells. The plane's early bank branch has not been tried at the top.
+The open points above are taken up in the record of runs C9 to C11 (``compositor_route.rst``).

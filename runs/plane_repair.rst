@@ -135,4 +135,88 @@ Its first global route ended 30 rounds with one Metal5 edge over by one track (G
      - -0.07 ns, 32 slew, 0 capacitance, 7 fanout
 
 The clock buffer of the read-out branch had its 16 sinks split under two buffers after the tree.
-The repair routed 90 nets again, the detailed router took 20 rounds to reach 0 markers, and the antenna rounds that follow were still running when this record was written, so P7 has no final report, GDS, views or sign-off yet.
+The repair routed 90 nets again, and the detailed router reached 0 markers after 20 rounds and two antenna rounds.
+
+The first sign-off run of P7 stopped in gate simulation, power and IR drop, because the final netlist declared two names twice::
+
+   ERROR: Cannot add cell `\clkbuf_0_u_store/read_out_clk_split_0' because a signal with the same
+   name was already created
+
+The clock split had named each new buffer after the net that it drives.
+The same names carry a ``/``, so the repair stage read no parasitics for those two nets (STA-1652, 240 lines).
+A names stage after the repair now renames them (commit ea7ea5b), and with their parasitics read the views give the plane 29 ps more clock latency at slow (1.473 ns against 1.444 ns).
+
+Sign-off of P7
+--------------
+
+``signoff run signoff/plane.toml --record`` on P7 with the names stage took 57 minutes on 4 threads.
+It passed 26 checks, DRC (3,414 s) and LVS among them, with power 37.5 mW, and was open on two::
+
+   OPEN  slack  fail setup/func/slow_1p08V_125C: -0.065516 ns (at least 0),
+         g_lane[0].u_lane/backdrop[2]$_SDFF_PN0_/Q to g_lane[0].u_lane/u_blend/factor_y_1[0]$_DFF_P_/D;
+         1 of 5356 endpoints miss
+   OPEN  electrical  slew/func/slow_1p08V_125C: 8 pins over; worst u_store/g_bank[1].port_data[37]$_DFF_P_/D
+         3.496 ns (at most 2.507)
+         capacitance/func/slow_1p08V_125C: 4 pins over; worst u_store/read_word[15]$_DFF_P_/Q 329.2 fF (at most 300)
+
+``record`` failed only on its pending row, which nothing failed under once the figures were written to ``runs/signoff.csv``.
+The fanout and scan-output misses of P6 are gone, and the queue path of P6 passes.
+Our flat timing script on the flow's nominal extraction gave +0.427 ns setup at slow and +0.065 ns hold at fast, so sign-off read this plane 0.49 ns worse than the nominal parasitics.
+The scan shift simulation passes through both chains (1,264 and 1,265 flops).
+
+Runs P8 and P9
+--------------
+
+Both start from P7's routed database and change only the repair stage.
+
+- P8: the repair reads parasitics scaled as sign-off scales the kit's nominal rules (capacitance times 1.12 at slow and 0.88 at fast, ``adjust_rc``), removes no buffers for setup, and repairs slew and capacitance once more after the timing repair, which had left 31 slew and 28 capacitance misses behind.
+  Our flat timing gave +0.875 ns setup and +0.058 ns hold, but the flow's final report still showed the same four bank write-data nets at 2.85 to 3.25 ns of slew.
+- The cause: each of these nets runs from an ``sg13g2_o21ai_1`` in the bank channel round the upper bank to a write-data register about 215 um away, with 0.24 pF of routed wire. ``repair_design`` judges nets by wire load (EST-0027 in the log) and counts them repaired.
+- P9: after the repair, every net that the extracted parasitics still show over a slew or capacitance limit gets an ``sg13g2_buf_8`` beside its driver. Four nets were buffered, and the flow's final report showed no slew, capacitance or fanout miss.
+- P10: the same step judges against 2.2 ns and 0.26 pF instead of the limits, which buffered 26 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P7
+     - P8
+     - P9
+     - P10
+   * - own flat timing, setup at slow / hold at fast (ns)
+     - +0.427 / +0.065
+     - +0.875 / +0.058
+     - +0.913 / +0.058
+     - +0.900 / +0.057
+   * - flow's final report: slew, capacitance, fanout misses
+     - 8, 0, 0
+     - 8, 0, 0
+     - 0, 0, 0
+     - 0, 0, 2
+   * - sign-off setup at slow (ns)
+     - -0.066
+     - not run
+     - +0.479
+     - +0.466
+   * - sign-off electrical misses
+     - 8 slew, 4 capacitance
+     - not run
+     - 1 capacitance (``u_store/read_word[10]`` Q, 312.5 fF against 300 fF)
+     - none (worst 258.7 fF and 0.549 ns against 0.595 ns at an SRAM data pin)
+
+The sign-off run of P9 (57 minutes on 4 threads) passed 27 checks, among them slack in every mode and corner (setup +0.479 ns, hold +0.058 ns), DRC, LVS, IR drop, gate simulation and mutants, and failed only on that one capacitance pin.
+The two fanout misses of P10's flow report are repair buffers that drive 8 and 8 pins plus two and one antenna diodes of the router's repair, which sign-off leaves aside.
+
+Sign-off of P10
+---------------
+
+``signoff run signoff/plane.toml --record`` on P10 took 47 minutes on 4 threads and ended::
+
+   SIGNOFF PASS plane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Setup is +0.466 ns at slow in the functional mode and +26.0 ns in shift mode, hold +0.057 ns at fast, clock skew 0.296 ns and port skew 0.149 ns at slow.
+Power on the workload run is 37.5 mW at typical, and the worst static drop is 0.051% on VDD and 0.040% on VSS.
+DRC (862 rules) and LVS are clean, and gate simulation passes on the synthesized and the final netlist.
+Our own checks pass on P10 as well: scan shift through both chains, flat timing in both modes and the floorplan and target checks.
+The views of P10 are the ones that the top reads.
+

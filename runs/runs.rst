@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of a level's flow, in the order they were made on 2026-12-20 and 2026-12-21.
-Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it; no ``signoff`` timing run has been made yet.
+Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from our flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
 
@@ -81,13 +81,43 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - plane_repair.rst
    * - P7
      - plane
-     - repair on the routed database, antenna rounds not finished
-     - -0.57 (placed), +0.16 (global route), -0.07 (extracted before the repair)
+     - routed, repaired, names stage, GDS, views, sign-off
+     - -0.57 (placed), +0.16 (global route), +0.427 (own flat timing), -0.066 (sign-off)
      - -61.5 (placed)
-     -
+     - +0.058 (sign-off, fast)
      - 0 after 60 rounds
-     - 0 before the antenna rounds
+     - 0
      - 52.4% at the floorplan
+     - plane_repair.rst
+   * - P8
+     - plane
+     - P7's route, repair with scaled parasitics, GDS and views
+     - +0.875 (own flat timing)
+     -
+     - +0.058 (own flat timing, fast)
+     - 0
+     - 0
+     - 52.4% at the floorplan
+     - plane_repair.rst
+   * - P9
+     - plane
+     - P7's route, repair with long-net buffers, GDS, views, sign-off
+     - +0.913 (own flat timing), +0.479 (sign-off)
+     -
+     - +0.058 (sign-off, fast)
+     - 0
+     - 0
+     - 381,280 um2 of cells on 1,108,100 um2 of core
+     - plane_repair.rst
+   * - P10
+     - plane
+     - P7's route, long-net buffers against tightened limits, GDS, views, SIGNOFF PASS
+     - +0.900 (own flat timing), +0.466 (sign-off)
+     -
+     - +0.057 (sign-off, fast)
+     - 0
+     - 0
+     - 381,839 um2 of cells on 1,108,130 um2 of core, 61.5% with the banks
      - plane_repair.rst
    * - C1
      - compositor
@@ -119,3 +149,33 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      -
      - 40,378 cells, 48.5% of rows (C7)
      - compositor_trials.rst
+   * - C9
+     - compositor
+     - global route, pass-weight multicycle
+     - -0.28 (global route)
+     - -0.98
+     - met
+     - 26 edges at the first route
+     -
+     -
+     - compositor_route.rst
+   * - C10
+     - compositor
+     - detailed route stopped at round 13, gated weight links
+     - -0.10 (global route)
+     - -0.37
+     - met
+     - 1 edge at the first route
+     - 422 markers when stopped
+     -
+     - compositor_route.rst
+   * - C11
+     - compositor
+     - detailed route stopped at round 19, C10's placement, SRAM clocks 1 ns early
+     - -0.08 (global route)
+     - -0.65
+     - met
+     - 28 edges at the first route
+     - 132 markers after round 18
+     -
+     - compositor_route.rst

@@ -1,0 +1,88 @@
+Top routing: runs C9 to C11
+===========================
+
+These runs follow C7 (``compositor_trials.rst``), which ended at global route with setup -0.28 ns on the pass weights into the luminosity lanes.
+All three use the central column of 1,000 um, the settings of C7 and the slow corner of the flow's own reports.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS / TNS (ns), endpoints
+     - hold
+     - slew, capacitance
+     - worst path
+   * - C7
+     - (for comparison)
+     - -0.28 / -3.40, 26
+     - met
+     - 11, 0
+     - pass weights (pass clock gate) to a luminosity lane sum
+   * - C9
+     - two clocks from the pass weights to the lane sums, with the assertion that covers it; P6's views
+     - -0.28 / -0.98, 30
+     - met
+     - 9, 1
+     - ``u_link_c.wt_alpha_b[19]`` to an alpha lane's ``result_alpha``
+   * - C10
+     - the links' ``wt_alpha_b`` and ``wt_mix`` behind clock gates; P7's views
+     - -0.10 / -0.37, 13
+     - met
+     - 11, 0
+     - an alpha lane's ``source_alpha`` to ``masked_alpha``
+   * - C11
+     - C10's placement; each SRAM clock branch starts eight buffers above its leaf
+     - -0.08 / -0.65, 18
+     - met
+     - 0, 0
+     - a link's ``capture_low`` to a luminosity lane sum
+
+In C9 the pass-weight paths were gone, and the worst path started at a register that synthesis had made out of five: the four links' copies of the backdrop alpha and the alpha lanes' own ``backdrop_alpha_2``, which have the same input.
+That one flop drove the result-alpha arithmetic and the pins of all four planes, and sat 0.33 ns later on the tree than the alpha lanes.
+With the links' weight registers behind clock gates on their strobes, which is how the planes sample them, each link keeps its own registers and C10 improved to -0.10 ns.
+
+Detailed routing of C10
+-----------------------
+
+C10's global route had one overflowing edge, beside the transfer tables.
+The detailed router went from 22,374 markers after its first round to 8,609, 7,624 and then slowly down to 444 after ten rounds, which took 70 minutes on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 22374.
+   [INFO DRT-0199]   Number of violations = 8609.
+   [INFO DRT-0199]   Number of violations = 7624.
+   ...
+   [INFO DRT-0199]   Number of violations = 444.
+
+Of those 444, 301 were shorts and 129 spacing errors, 239 on Metal4 and 128 on TopMetal1, almost all at x 1,500 to 1,800 um and y 1,300 to 1,700 um, over the mask store and the lower alpha bank, many against VDD and VSS.
+The nets there run from hold delay cells (``sg13g2_dlygate4sd3_1``) at y 1,270 um up across the mask store to the address and data pins of the lower alpha bank at y 1,724 um.
+The tree repair had put 1,029 hold cells in, 200 of them straight in front of SRAM pins, because the SRAMs want about 1.0 ns of hold at slow and were clocked with their registers, and the full channel between the alpha banks pushed the cells out across the store stack.
+The run was stopped at its thirteenth round (422 markers).
+
+C11 hangs each SRAM clock eight buffers above the register leaf nearest to it, about 1 ns earlier at slow.
+The hold on the SRAM inputs is then covered by the clock, and the SRAMs' read data get that much more time.
+The tree repair put in 598 hold cells, 28 of them in front of SRAM pins.
+
+Detailed routing of C11
+-----------------------
+
+C11 was routed with at most 20 rounds on 8 threads.
+Its markers fell faster than C10's but stopped falling in the same place::
+
+   round      0       1      2    3    4    5    6    7    8    9   10   11   12   13   14   15
+   C10   22,374   8,609  7,624  ...  961  608  517  491  481  444
+   C11   22,081   7,944  6,898  634  374  300  266  238  230  227  200  174  167  162  154  145
+
+After round 15, 140 of C11's 145 markers lay over the mask store and the lower alpha bank (99 shorts, 41 spacing errors, 96 of them on Metal4, 21 on Metal5 and 18 on TopMetal1), many of them against VDD and VSS, on nets such as the alpha banks' read data (``alpha_capture``).
+The SRAM abstract blocks Metal4 only in strips and carries its supply pins on Metal4, so the global router counts Metal4 tracks over the SRAMs that the detailed router cannot use cleanly, and vertical nets that cross the store stack are given those tracks.
+Round 18 ended at 132 markers, and the run was stopped in round 19 to free the machine, before its antenna rounds, so it has no final database, GDS or sign-off run.
+
+Open points
+-----------
+
+- The vertical nets that cross the store stack need room that the detailed router can use: a Metal4 routing blockage over each SRAM, so that global routing counts only Metal5 and TopMetal1 there, and more room beside the stack or fewer nets across it. This is the next top-level run.
+- The 1,000 um column gives a die of 3,380.2 x 2,014.7 um, an aspect ratio of 1.68 against the specification's 1.6:1.
+- The repair stage on the routed top, the final report, the GDS merge and the whole sign-off run of the top have not run.
