@@ -48,7 +48,8 @@ Power
 The plane's supply pins are TopMetal1 straps, and Metal5 straps cross the banks to pick up their Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and the logic's Metal1 rails.
 The top runs TopMetal2 straps across the whole die, joined to each plane's TopMetal1 pins by a macro grid that only connects, and TopMetal1 and Metal5 straps in the central column.
 The static IR-drop share is 1.5% in the plane and 1.0% at the top.
-No drop has been judged by ``signoff`` yet.
+The plane's sign-off of run P10 gave 0.051% on VDD and 0.040% on VSS.
+The top's drop has not been judged yet.
 
 Clocks
 ------
