@@ -1,4 +1,4 @@
-Top routing: runs C9 to C11
+Top routing: runs C9 to C12
 ===========================
 
 These runs follow C7 (``compositor_trials.rst``), which ended at global route with setup -0.28 ns on the pass weights into the luminosity lanes.
@@ -80,9 +80,16 @@ After round 15, 140 of C11's 145 markers lay over the mask store and the lower a
 The SRAM abstract blocks Metal4 only in strips and carries its supply pins on Metal4, so the global router counts Metal4 tracks over the SRAMs that the detailed router cannot use cleanly, and vertical nets that cross the store stack are given those tracks.
 Round 18 ended at 132 markers, and the run was stopped in round 19 to free the machine, before its antenna rounds, so it has no final database, GDS or sign-off run.
 
+Run C12, global route only
+--------------------------
+
+C12 repeats C11's global route from its tree database with Metal4 blocked over each SRAM (``flow/compositor/global_route.tcl``), so that nets cross the SRAMs on Metal5 and TopMetal1 only.
+Its first route had 24 overflowing edges (overflow 1 or 2), none of them over the store stack; all lay at the west mouth of the transfer tables' channel, as in C11 (28).
+After the flow's repair, setup was -0.10 ns (TNS -0.26 ns, 9 endpoints, an alpha lane's ``coverage`` to ``masked_alpha``), hold was met and no slew, load or fanout limit was missed.
+Its detailed routing has not run, so whether the markers over the store stack are gone is not yet known.
+
 Open points
 -----------
 
-- The vertical nets that cross the store stack need room that the detailed router can use: a Metal4 routing blockage over each SRAM, so that global routing counts only Metal5 and TopMetal1 there, and more room beside the stack or fewer nets across it. This is the next top-level run.
+- Detailed routing of C12, then the repair stage, the final report, the GDS merge and the whole sign-off run of the top.
 - The 1,000 um column gives a die of 3,380.2 x 2,014.7 um, an aspect ratio of 1.68 against the specification's 1.6:1.
-- The repair stage on the routed top, the final report, the GDS merge and the whole sign-off run of the top have not run.

@@ -179,3 +179,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 132 markers after round 18
      -
      - compositor_route.rst
+   * - C12
+     - compositor
+     - global route from C11's tree, Metal4 blocked over the SRAMs
+     - -0.10 (global route)
+     - -0.26
+     - met
+     - 24 edges at the first route, none over the store stack
+     -
+     -
+     - compositor_route.rst

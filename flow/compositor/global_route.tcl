@@ -51,3 +51,21 @@ utl::info FLW 701 "Placed $diodes antenna diodes at the planes' pins and the gat
 global_connect
 detailed_placement
 check_placement -verbose
+
+# METAL4 OVER THE SRAMS
+# The SRAM abstract blocks Metal4 only in strips between its Metal4 supply pins, so the global router
+# counted tracks over the SRAMs that the detailed router could not use, and runs C10 and C11 were
+# left with 130 to 440 shorts and spacing errors over the store stack. Metal4 over each SRAM is
+# blocked here, so that nets cross the SRAMs on Metal5 and TopMetal1 only.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set sram_blockages 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [$master getName] == "plane" } {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr sram_blockages
+}
+utl::info FLW 702 "Blocked Metal4 over $sram_blockages SRAMs"

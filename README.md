@@ -35,7 +35,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports: the links' weight registers load through clock gates, so that synthesis no longer merges them into one flop for four planes and the alpha lanes, and the luminosity unit holds an assertion that covers the one multicycle path (pass weights to the lane sums).
 - The RTL of both levels, the reference model and the top-level testbench are complete. All ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
 - The plane's own sign-off passes: `signoff run signoff/plane.toml` on run P10 gave SIGNOFF PASS (28 checks, among them slack in both modes at every corner, electrical limits, clocks, equivalence, gate simulation, DRC, LVS, power 37.5 mW and IR drop), recorded in `runs/signoff.csv`. Run P10 starts from P7's routed database and differs from it only in the repair stage, which now reads parasitics scaled as sign-off scales them and buffers nets that routing took round the banks (`runs/plane_repair.rst`).
-- The top's best run, C11, reached global route with setup -0.08 ns, hold met and no slew or load miss. Its detailed routing still had 132 markers after 18 rounds, almost all over the mask store and the lower alpha bank, where vertical nets cross the store stack on Metal4 beside the SRAMs' Metal4 supply pins, and it was stopped there (`runs/compositor_route.rst`). The top has no final database, GDS or sign-off run yet.
+- The top's best run, C11, reached global route with setup -0.08 ns, hold met and no slew or load miss. Its detailed routing still had 132 markers after 18 rounds, almost all over the mask store and the lower alpha bank, where vertical nets cross the store stack on Metal4 beside the SRAMs' Metal4 supply pins, and it was stopped there. Run C12 blocks Metal4 over the SRAMs and reached global route with setup -0.10 ns and no overflow over the store stack, but has not been detail-routed (`runs/compositor_route.rst`). The top has no final database, GDS or sign-off run yet.
 - The top synthesizes to 33,733 cells against the estimate of 15,000 with lanes at 4. The eight alpha and luminosity lanes alone are 14,832 cells of a plain Yosys mapping, and every flop without a reset needs a tie cell for its reset pin, because the kit has no flip-flop without one (about 1,950 shared ties). Nothing was padded or cut.
 - The project's own checks pass on the plane (scan shift through both chains of 1,264 and 1,265 flops, four-state reset, flat timing, run P10) and fail on the top, whose final netlist and database do not exist yet.
 - Open items stand in `signoff/pending`, each with its figure and cause.
