@@ -7,7 +7,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 ![plane after routing and repair (run P10)](runs/plane_repair.png)
 
 **The design is not signed off.**
-The plane has a whole `signoff` run on run P10 (see Status). The top is detail-routed in run C11 with routing errors left over its SRAMs, and has no whole sign-off run yet.
+The plane's whole `signoff` run on run P10 gives SIGNOFF PASS. The top's detailed routing (run C11) was stopped with routing errors over its SRAMs, so the top has no whole sign-off run yet (see Status).
 
 ## Targets
 
@@ -17,7 +17,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.466 ns at slow, hold +0.057 ns at fast, in both modes; SIGNOFF PASS | P10 | 145e7e8 |
-| core clock, top | 117 MHz | setup -0.08 ns at global route, not signed off | C11 | see runs/compositor_route.rst |
+| core clock, top | 117 MHz | setup -0.08 ns at global route, not signed off | C11 | f3c6209 |
 | tile without nesting | at most 1,200 clocks | 1,179 | bench run workload | 67f7aa9 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps | 67f7aa9 |
 | plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P10 | dc2cb19 |
