@@ -86,10 +86,51 @@ Run C12, global route only
 C12 repeats C11's global route from its tree database with Metal4 blocked over each SRAM (``flow/compositor/global_route.tcl``), so that nets cross the SRAMs on Metal5 and TopMetal1 only.
 Its first route had 24 overflowing edges (overflow 1 or 2), none of them over the store stack; all lay at the west mouth of the transfer tables' channel, as in C11 (28).
 After the flow's repair, setup was -0.10 ns (TNS -0.26 ns, 9 endpoints, an alpha lane's ``coverage`` to ``masked_alpha``), hold was met and no slew, load or fanout limit was missed.
-Its detailed routing has not run, so whether the markers over the store stack are gone is not yet known.
+
+Detailed routing of C12
+-----------------------
+
+C12 was detail-routed on 6 threads and stopped after its sixth round, since it fell more slowly than C11::
+
+   round      0       1      2    3    4    5
+   C11   22,081   7,944  6,898  634  374  300
+   C12   22,029   7,943  7,302  869  832  827
+
+The Metal4 blockage had moved the trouble up one layer.
+Of the 832 markers in the report after round 5, 565 were on TopMetal1 (342 spacing errors, 223 shorts) and 168 were Metal4 shorts, and 805 lay at x 1,500 to 1,750 um and y 1,250 to 1,750 um::
+
+   violation type: Metal Spacing
+           srcs: net:net15568 net:VSS
+           bbox = (1591.3800, 1377.1800) - (1592.0800, 1390.8200) on Layer TopMetal1
+
+These nets run from buffers at y 1,100 to 1,230 um, south of the store stack, up across the mask store to the write data and address pins of the lower alpha bank (y 1,724 um) and to the data inputs of the upper bank's port registers in the channel between the banks.
+The technology gives TopMetal1 a pitch of 2.28 um, but its width and spacing are 1.64 um each, so two neighbouring tracks cannot both carry a wire.
+The global router counted every track, while the detailed router could use at most every other one.
+
+Run C13
+-------
+
+C13 is the committed flow from synthesis, with TopMetal1 tracks at 3.28 um (``flow/compositor/tracks.tcl``).
+Its first route overflowed on one edge at the fifth extra iteration and none at the end, and the flow's repair left setup at -0.14 ns (TNS -1.18 ns) with hold met.
+The detailed router cleared the store stack within four rounds::
+
+   round      0       1      2    3    4   5   6   7   8   9  10  11  12
+   C12   22,029   7,943  7,302  869  832  827
+   C13   21,947   7,834  7,348  461  109  42  34  33  31  28  24  21  21
+
+After round 10, 18 of the 24 markers were Metal2 shorts and spacing errors at the west end of the transfer tables (x 1,300 to 1,360 um, y 690 to 790 um), on the root nets of the command queue's gated entry clocks (``clknet_0_u_host_interface.u_queue.g_entry[8].entry_clock`` and its neighbours) against the queue's data nets.
+Three more were spacing errors between the clk and pclk pins on the west edge, which sit one Metal3 track apart::
+
+   violation type: Metal Spacing
+           srcs: net:clk net:pclk
+           bbox = (0.0000, 1002.6400) - (1.5400, 1002.8600) on Layer Metal3
+
+The tree builder gives its root nets a rule of double spacing, so neither could be mended where the tracks are full, and the router would have gone on to its 64th round at about six minutes a round.
+C13 was stopped in round 12.
+The next run takes the default rule on every clock net before global routing (``flow/compositor/global_route.tcl``, 201 nets).
+The last three markers of C13 were Metal5 shorts at the write data pins of the lower alpha bank, on nets from buffers south of the store stack.
 
 Open points
 -----------
 
-- Detailed routing of C12, then the repair stage, the final report, the GDS merge and the whole sign-off run of the top.
 - The 1,000 um column gives a die of 3,380.2 x 2,014.7 um, an aspect ratio of 1.68 against the specification's 1.6:1.

@@ -69,3 +69,17 @@ foreach inst [$block getInsts] {
   incr sram_blockages
 }
 utl::info FLW 702 "Blocked Metal4 over $sram_blockages SRAMs"
+
+# CLOCK WIRES
+# The tree builder gives its root nets double spacing. In run C13 those wires held the last markers
+# of detailed routing through rounds 5 to 10: the sixteen gated entry clocks of the command queue,
+# which share a small area at the west end of the transfer tables, and the clk and pclk pins, which
+# sit one track apart on the west edge. The tree's nets take the default rule here.
+set default_rule 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr default_rule
+  }
+}
+utl::info FLW 703 "Default wiring rule on $default_rule clock nets"
