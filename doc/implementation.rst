@@ -31,7 +31,7 @@ The top drives all four planes' reset pins from one synchronizer in the centre o
 Top floorplan
 -------------
 
-The die is 3,380.2 x 2,014.7 um, an aspect ratio of 1.68 (runs C6 to C8).
+The die is 3,388.3 x 2,022.3 um, an aspect ratio of 1.675 (run C14).
 Its width is two planes and a central column of 1,000 um, and its height is two planes and a 30 um channel.
 With a 920 um column (run C2, 1.64:1) the global router cleared the corners of the store stack only by sending the northern planes' link buses round the die once scan, the tree and its hold cells were in (run C4).
 The rows between the two planes of a side are cut back to the column, so the channels hold no cells.
@@ -40,7 +40,14 @@ The rows between the two planes of a side are cut back to the column, so the cha
 - The central column holds the two alpha banks at its north end, face to face, with the mask store below them facing the centre, and the four transfer tables in the centre beside the luminosity lanes.
 - The stream port registers, the tile loader and the writeback unit sit at the south end of the column, next to their pins.
 - The three streams and ``seq_done`` leave the south edge in the order of ``flow/compositor/south_pins.txt``, which the pin script reads.
-- APB, clocks and resets enter on the west edge inside the span of the west channel, on Metal3 and Metal5 at one-track pitch (0.48 um), and the scan ports are on the north edge.
+- APB, clocks and resets enter on the west edge inside the span of the west channel, on Metal3 and Metal5 at one-track pitch (0.42 um), and the scan ports are on the north edge.
+
+Top routing
+-----------
+
+- Over the SRAMs only Metal5 and TopMetal1 carry signals. The SRAM abstract blocks Metal4 only in strips between its Metal4 supply pins, so Metal4 is blocked over each SRAM before global routing.
+- TopMetal1 tracks are 3.28 um apart, its width plus spacing. With the technology's pitch of 2.28 um, two neighbouring tracks cannot both carry a wire, and the global router counted twice the tracks that the detailed router could use over the store stack (runs C12 and C13).
+- Clock nets take the default wiring rule. The tree builder's double spacing on its root nets could not be met at the command queue's sixteen gated clocks or between the clk and pclk pins (run C13).
 
 Power
 -----
@@ -49,7 +56,7 @@ The plane's supply pins are TopMetal1 straps, and Metal5 straps cross the banks 
 The top runs TopMetal2 straps across the whole die, joined to each plane's TopMetal1 pins by a macro grid that only connects, and TopMetal1 and Metal5 straps in the central column.
 The static IR-drop share is 1.5% in the plane and 1.0% at the top.
 The plane's sign-off of run P10 gave 0.051% on VDD and 0.040% on VSS.
-The top's drop has not been judged yet.
+The top's sign-off of run C14 gave 0.08% on each rail.
 
 Clocks
 ------

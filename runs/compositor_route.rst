@@ -130,6 +130,57 @@ C13 was stopped in round 12.
 The next run takes the default rule on every clock net before global routing (``flow/compositor/global_route.tcl``, 201 nets).
 The last three markers of C13 were Metal5 shorts at the write data pins of the lower alpha bank, on nets from buffers south of the store stack.
 
+Run C14
+-------
+
+C14 is the committed flow from C13's tree database (the stages before global routing were unchanged), with the default rule on every clock net.
+Global routing cleared its last overflow during the extra iterations, and the flow's repair left setup at -0.16 ns (TNS -1.08 ns) with hold met.
+Detailed routing reached zero markers in eight rounds, 57 minutes on 8 threads::
+
+   round      0       1      2    3    4    5    6    7
+   C13   21,947   7,834  7,348  461  109   42   34   33
+   C14   20,540   7,320  6,323  183   13    7    7    0
+
+The last seven markers of rounds 5 and 6 were Metal5 shorts beside the west pins (``prdata``, ``pwdata``), which sit one track apart on Metal3 and Metal5, and one at the lower alpha bank's pins; round 7 cleared them.
+The router's antenna repair then took three rounds (377, 28 and 3 violations, 682 diodes), each followed by a detailed route back to zero markers, and the stage ended after 1 hour 43 minutes with no marker and no antenna violation.
+
+Repair stage and GDS of C14
+---------------------------
+
+The repair stage read C14's routed database with extracted parasitics scaled as sign-off scales them::
+
+   eco before: setup -0.809 ns, hold -0.015 ns
+   eco before: 39 slew, 51 capacitance, 19 fanout violations
+   eco: 234 long nets buffered at their drivers
+   eco: 1052 nets routed again
+
+The detailed router took the 1,052 changed nets back to zero markers in seven rounds, and two antenna rounds (71 and 6 violations, 175 diodes) ended clean as well.
+The stage took 38 minutes, and the final report and the GDS merge another five.
+
+Sign-off of C14
+---------------
+
+``signoff run signoff/compositor.toml`` was run whole on C14's final database and GDS, on 12 threads.
+The timing and electrical checks came out as follows::
+
+   FAIL  electrical   7 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 30 pins over; worst ANTENNA_410/A 3.299 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 12 pins over; worst fanout18077/X 530.5 fF (at most 300)
+   FAIL  slack        38 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.081544 ns (at least 0), u_link_c.capture_low[30]$_DFF_P_/Q to
+                u_luminosity_unit.g_lane[3].u_lane.sum_high[7]$_DFF_P_/D; 4 of 11839 endpoints miss, by 0.2048 ns in all
+           fail setup/shift/slow_1p08V_125C: -6.0274 ns (at least 0), rst_n to u_host_interface.u_core_reset_sync.stage1$_DFF_PN1_/D
+
+Hold is met in both modes at every corner.
+The slew and capacitance misses are on nets that the repair stage itself buffered.
+The fanout buffers that ``repair_design`` put on the backdrop-alpha broadcast (``fanout18075`` to ``fanout18077``, which drive the links' ``wt_alpha_b`` registers of three planes and the alpha lanes) and the long-net buffers were placed and judged by wire load, and their routed nets cross the column, so the routed loads reach 0.35 to 0.53 pF.
+A second repair round on the routed and extracted database after the first is the fix that follows from this.
+The four setup misses in the functional mode are the luminosity lane sums from the links' captured plane data, the same paths as at global route.
+
+The shift-mode misses are not a layout fault.
+In shift mode the SDC gives rst_n and presetn the tester's input budget of 10 ns, as every port has in that mode, and the crossing bound of 8.5 ns into the other domain's reset synchronizer then counts from that input delay, so no layout can meet it.
+The bound has to count from the pin in shift mode, as the functional SDC does with an input delay of zero on the reset pins.
+
 Open points
 -----------
 

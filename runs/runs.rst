@@ -189,3 +189,23 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      -
      -
      - compositor_route.rst
+   * - C13
+     - compositor
+     - detailed route stopped in round 12, TopMetal1 tracks at 3.28 um
+     - -0.14 (global route)
+     - -1.18
+     - met
+     - none at the end of the first route
+     - 21 markers after round 11
+     -
+     - compositor_route.rst
+   * - C14
+     - compositor
+     - GDS and whole sign-off run, default rule on clock nets
+     - -0.082 (sign-off, func), -6.03 (sign-off, shift)
+     - -0.20 (func)
+     - met
+     - none at the end of the first route
+     - 0 markers after round 7 and after each antenna and repair round
+     - 5,823,269 um2, 89% of the core (macros included)
+     - compositor_route.rst

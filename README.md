@@ -4,10 +4,10 @@ This block composites PDF transparency groups and soft masks into one 64 x 32-pi
 The raster engine loads a tile and streams source objects into it over 256-bit and 160-bit valid/ready streams, and the result is streamed back, while a host queues the passes over APB.
 It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four copies of one hardened partition, `plane` (one for each colorant), with 15 SRAM macros.
 
-![plane after routing and repair (run P10)](runs/plane_repair.png)
+![top after routing and repair (run C14)](runs/compositor_route.png)
 
 **The design is not signed off.**
-The plane's whole `signoff` run on run P10 gives SIGNOFF PASS. The top's detailed routing (run C11) was stopped with routing errors over its SRAMs, so the top has no whole sign-off run yet (see Status).
+The plane's whole `signoff` run on run P10 gives SIGNOFF PASS. The top (run C14) is routed without a marker and streamed to GDS, and its whole `signoff` run fails on slew, load and setup misses that its repair stage left (see Status).
 
 ## Targets
 
@@ -17,14 +17,14 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.466 ns at slow, hold +0.057 ns at fast, in both modes; SIGNOFF PASS | P10 | 145e7e8 |
-| core clock, top | 117 MHz | setup -0.08 ns at global route, not signed off | C11 | f3c6209 |
+| core clock, top | 117 MHz | sign-off setup -0.082 ns at slow (4 endpoints), hold met; shift mode -6.03 ns on the reset crossing bound (an SDC fault, see Status) | C14 | 99914bf |
 | tile without nesting | at most 1,200 clocks | 1,179 | bench run workload | 67f7aa9 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps | 67f7aa9 |
 | plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P10 | dc2cb19 |
-| top cells | about 15,000 | 33,733 (flow synthesis), see Status | C10, C11 | 67f7aa9 |
+| top cells | about 15,000 | 33,733 (flow synthesis), see Status | C10 to C14 | 67f7aa9 |
 | plane utilization | 52% at the start | 52.4% at the floorplan | P7 to P10 | dc2cb19 |
-| top aspect ratio | about 1.6:1 | 1.68 (3,380.2 x 2,014.7 um) | C7 to C11 | 4d4b091 |
-| channels between planes | at most 30 um | 27.9 um | C7 to C11 | 4d4b091 |
+| top aspect ratio | about 1.6:1 | 1.675 (3,388.3 x 2,022.3 um) | C14 | 99914bf |
+| channels between planes | at most 30 um | 28.9 um | C14 | 99914bf |
 | static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.040% (VSS) at sign-off | P10 | 145e7e8 |
 | static IR drop, top | 1.0% of the 2.5% per rail | not judged yet | | |
 | coverage | 90% of lines and branches | 100% at both levels | top: 67f7aa9, plane: CI | 67f7aa9, dc2cb19 |
@@ -35,9 +35,9 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports: the links' weight registers load through clock gates, so that synthesis no longer merges them into one flop for four planes and the alpha lanes, and the luminosity unit holds an assertion that covers the one multicycle path (pass weights to the lane sums).
 - The RTL of both levels, the reference model and the top-level testbench are complete. All ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
 - The plane's own sign-off passes: `signoff run signoff/plane.toml` on run P10 gave SIGNOFF PASS (28 checks, among them slack in both modes at every corner, electrical limits, clocks, equivalence, gate simulation, DRC, LVS, power 37.5 mW and IR drop), recorded in `runs/signoff.csv`. Run P10 starts from P7's routed database and differs from it only in the repair stage, which now reads parasitics scaled as sign-off scales them and buffers nets that routing took round the banks (`runs/plane_repair.rst`).
-- The top's best run, C11, reached global route with setup -0.08 ns, hold met and no slew or load miss. Its detailed routing still had 132 markers after 18 rounds, almost all over the mask store and the lower alpha bank, where vertical nets cross the store stack on Metal4 beside the SRAMs' Metal4 supply pins, and it was stopped there. Run C12 blocks Metal4 over the SRAMs and reached global route with setup -0.10 ns and no overflow over the store stack, but has not been detail-routed (`runs/compositor_route.rst`). The top has no final database, GDS or sign-off run yet.
+- The top's run C14 is routed without a marker or antenna violation, repaired on its routed database and streamed to GDS. Two changes made that possible: TopMetal1 tracks at its width plus spacing (3.28 um, where the technology's pitch of 2.28 um had let the global router count twice the usable tracks over the store stack), and the default wiring rule on the clock nets, whose double spacing held the last markers at the command queue and the west clock pins (`runs/compositor_route.rst`). Its whole `signoff run signoff/compositor.toml` fails on electrical limits (slew up to 3.30 ns on 30 pins, load up to 530 fF on 12 pins, on nets that the repair stage buffered by wire load), on functional setup (-0.082 ns on four luminosity lane sums) and on the shift mode's reset crossing bound (-6.03 ns), which counts from the tester's 10 ns input delay and needs an SDC change. Hold is met in both modes at every corner.
 - The top synthesizes to 33,733 cells against the estimate of 15,000 with lanes at 4. The eight alpha and luminosity lanes alone are 14,832 cells of a plain Yosys mapping, and every flop without a reset needs a tie cell for its reset pin, because the kit has no flip-flop without one (about 1,950 shared ties). Nothing was padded or cut.
-- The project's own checks pass on the plane (scan shift through both chains of 1,264 and 1,265 flops, four-state reset, flat timing, run P10) and fail on the top, whose final netlist and database do not exist yet.
+- The project's own scan shift simulation passes through every chain of both levels (the plane's two chains of 1,264 and 1,265 flops, run P10, and the top's 11 chains with 2,314, 2,315 and 637 flops of its own, run C14), as do the four-state reset simulation and the target checks on both final databases.
 - Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Layout of the repository
