@@ -160,7 +160,10 @@ The stage took 38 minutes, and the final report and the GDS merge another five.
 Sign-off of C14
 ---------------
 
-``signoff run signoff/compositor.toml`` was run whole on C14's final database and GDS, on 12 threads.
+``signoff run signoff/compositor.toml`` was started whole on C14's final database and GDS, on 12 threads.
+Every check but DRC reported within 22 minutes, and 27 of those 29 passed, among them LVS (with the planes and SRAMs as black boxes), routing, antennas, equivalence, crossings, clocks, gate simulation, mutants, power and IR drop (0.08% on each rail against the top's share of 1.0%).
+The kit's DRC decks were still running on the 192 MB merged GDS after 12 minutes, and the plane's decks had taken up to 49 minutes on its 73 MB GDS, so the run was stopped there to land the work.
+It has no verdict and recorded no figures, and DRC of the top is not judged.
 The timing and electrical checks came out as follows::
 
    FAIL  electrical   7 of 19 items passed
