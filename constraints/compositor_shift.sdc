@@ -13,8 +13,12 @@ set_timing_derate -late 1.05 -net_delay
 
 # MODE
 # Scan shift holds scan_en and test_mode high. That opens every clock gate and passes the reset pins
-# straight to the registers, so both resets are ordinary tester inputs here.
+# straight to the registers.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# The tester holds both resets released while it shifts, since either one would clear the chains. The
+# reset pins then start no path, and in particular none into the other domain's reset synchronizer.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -57,11 +61,11 @@ proc synchronizer_inputs {clock} {
     return $pins
 }
 
-# Gray write pointer into the clk synchronizers, and presetn seen on clk
+# Gray write pointer into the clk synchronizers
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks pclk] -to [synchronizer_inputs clk]
 set_false_path -hold -from [get_clocks pclk] -to [synchronizer_inputs clk]
 
-# Gray read pointer, event toggles and rst_n seen on pclk
+# Gray read pointer and event toggles into the pclk synchronizers
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [synchronizer_inputs pclk]
 set_false_path -hold -from [get_clocks clk] -to [synchronizer_inputs pclk]
 

@@ -474,6 +474,7 @@ Modes are ``func`` and ``shift``.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz (40 ns).
 Every clock gate is a wrapper around sg13g2_slgcp_1 with its test enable on ``scan_en``.
 With ``test_mode`` 1 the reset synchronizers pass the reset pins straight through, so scan controls every reset.
+The tester must hold ``rst_n`` and ``presetn`` high while it shifts, because either reset would clear the chains, and the shift-mode constraints time the design so.
 
 Every flip-flop except the first stage of a synchronizer is a scan flop.
 Each plane has two chains and the top has two on clk and one on pclk, so the top has 11 chains, ``scan_in[10:0]`` to ``scan_out[10:0]``.
