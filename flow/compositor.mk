@@ -102,11 +102,18 @@ $(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_ST
 	$(COMPOSITOR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The repair on the routed database reads the router's 5_2_route.odb and writes its own, so it can run again
+# The repair on the routed database runs in rounds, each extracted from the database of the round before.
+# The first reads the router's 5_2_route.odb, so the stage can run again.
+COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco 5_4_eco:5_5_eco
 $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
-	$(COMPOSITOR_ORFS) RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	$(COMPOSITOR_ORFS) RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(COMPOSITOR_RESULTS)/5_4_eco.odb $(COMPOSITOR_RESULTS)/5_route.odb
+	for round in $(COMPOSITOR_ECO_ROUNDS); do \
+	    input=$${round%:*}; output=$${round#*:}; \
+	    $(COMPOSITOR_ORFS) ECO_INPUT=$$input.odb RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/extract.tcl \
+	        RUN_LOG_NAME_STEM=$${output}_extract run || exit 1; \
+	    $(COMPOSITOR_ORFS) ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/eco.tcl \
+	        RUN_LOG_NAME_STEM=$$output run || exit 1; \
+	done
+	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))).odb $(COMPOSITOR_RESULTS)/5_route.odb
 	touch $@
 
 $(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/eco.done
