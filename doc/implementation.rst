@@ -78,7 +78,10 @@ It repairs slew and capacitance with 25% margin and setup with 0.25 ns margin, b
 Because the repair judges nets by wire load, a net that the router took round a bank can keep a miss that only the extracted parasitics show, so every net still above 2.2 ns of slew or 0.26 pF of load then gets a buffer beside its driver (26 nets in run P10).
 A last stage gives the buffers of the clock fanout split names that differ from their nets' names.
 New and resized cells are legalized with every other cell locked, and only the nets whose pins changed are routed again.
-The top has the same stage, without the scan output buffers, which the top's chain stitch already places.
+The top has the same stage, without the scan output buffers, which the top's chain stitch already places, and runs it in three rounds, each on the database and the extracted parasitics of the round before.
+At the top, ``repair_design`` had placed fanout buffers (``sg13g2_buf_1``) by wire load whose routed nets crossed the column with up to 530 fF (run C14), so each round ends with one more ``repair_design`` on placement estimates of every net.
+A long net with more loads than the fanout limit gets one buffer for each group of at most eight loads, placed among them.
+``repair_design`` runs ahead of ``repair_timing`` in each round, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
 
 Timing exceptions
 -----------------
@@ -88,4 +91,7 @@ The luminosity weights are copied into the sequencer's pass registers when a pas
 Their paths through the four multiplications of each lane into its sum register were the only setup misses of run C7 at global route (-0.28 ns, 26 endpoints).
 No READ_OUT word enters the lanes in the clock after a pass start, because the reads of a MASK pass begin later and the previous pass has drained, so the sums are given two clocks from the weights (``set_multicycle_path -setup 2`` with ``-hold 1``).
 An assertion in the luminosity unit fails any simulation in which the weights change while a word is in the lanes, and every bench run executes it.
+
+The shift mode holds ``rst_n`` and ``presetn`` at 1 by case analysis, because the tester must not reset the chains while it shifts.
+Given the 10 ns tester budget of every shift-mode input, the reset pins' paths into the other domain's reset synchronizer could not meet the 8.5 ns crossing bound otherwise (-6.03 ns in run C14).
 

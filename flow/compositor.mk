@@ -41,6 +41,7 @@ COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl)
+COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS)
 COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
@@ -65,7 +66,8 @@ $(COMPOSITOR_STAMPS)/%.hash: FORCE
 	@for file in $(COMPOSITOR_INPUTS.$*); do \
 	    test -f $$file || { echo "compositor: missing input $$file" >&2; exit 1; }; \
 	done
-	@for file in $(COMPOSITOR_INPUTS.$*); do sha256sum < $$file; done | sha256sum > $@.new
+	@{ for file in $(COMPOSITOR_INPUTS.$*); do sha256sum < $$file; done; \
+	    $(if $(COMPOSITOR_SETTINGS.$*),echo '$(COMPOSITOR_SETTINGS.$*)';) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "compositor: $* inputs changed"; fi
 
 $(COMPOSITOR_STAMPS)/floorplan.hash: $(COMPOSITOR_STAMPS)/synth.hash
@@ -104,7 +106,7 @@ $(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_ST
 
 # The repair on the routed database runs in rounds, each extracted from the database of the round before.
 # The first reads the router's 5_2_route.odb, so the stage can run again.
-COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco 5_4_eco:5_5_eco
+COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco 5_4_eco:5_5_eco 5_5_eco:5_6_eco
 $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
 	for round in $(COMPOSITOR_ECO_ROUNDS); do \
 	    input=$${round%:*}; output=$${round#*:}; \
