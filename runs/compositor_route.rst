@@ -1,4 +1,4 @@
-Top routing: runs C9 to C12
+Top routing: runs C9 to C16
 ===========================
 
 These runs follow C7 (``compositor_trials.rst``), which ended at global route with setup -0.28 ns on the pass weights into the luminosity lanes.
@@ -184,7 +184,116 @@ The shift-mode misses are not a layout fault.
 In shift mode the SDC gives rst_n and presetn the tester's input budget of 10 ns, as every port has in that mode, and the crossing bound of 8.5 ns into the other domain's reset synchronizer then counts from that input delay, so no layout can meet it.
 The bound has to count from the pin in shift mode, as the functional SDC does with an input delay of zero on the reset pins.
 
+DRC of C14
+----------
+
+``signoff run signoff/compositor.toml --only drc`` was run again on C14 by itself, on 4 threads.
+It took 63 minutes and found no violation in the top's own layout::
+
+   FAIL  drc          3 of 4 items passed, 3775 s
+           fail pending/*: nothing fails under the pending row compositor:drc: remove the row
+           note: black boxes, not checked inside: plane (passed in .../signoff/plane/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The only failing item is the pending row, which had listed DRC as not judged.
+The check does not judge density, and the planes and SRAMs are black boxes in it.
+
+Shift-mode reset crossing
+-------------------------
+
+The shift SDC gave ``rst_n`` and ``presetn`` the tester's 10 ns input delay, as every port has in that mode, and the crossing bound of 8.5 ns into the other domain's reset synchronizer counted from it.
+The tester must hold both resets released while it shifts, because either one clears the chains, so the shift SDC now sets them to 1 by case analysis (commit 2d2ad64).
+``signoff run --only slack,sdc,constrained,exceptions`` on C14's database then passed shift-mode setup and hold at every corner, where setup had been -6.03 ns, and the sdc, constrained and exceptions checks passed as well.
+
+Runs C15 and C16: repair in rounds
+----------------------------------
+
+C14's misses sat on nets that its repair stage had made itself.
+``repair_design`` in the repair session has no parasitics for a net that it creates (EST-0027, wire load models), so it split the backdrop-alpha broadcast under ``sg13g2_buf_1`` fanout buffers whose routed nets crossed the column, and the long-net step gave a net of 21 loads a single buffer, which then broke the fanout limit.
+The stage now runs in rounds, each on the database and extracted parasitics of the round before, and each round ends with one more ``repair_design`` on placement estimates of every net (commit 06aefdf).
+A long net with more loads than the fanout limit gets one buffer for each group of at most eight loads.
+``repair_timing`` ahead of the first ``repair_design`` stopped with RSZ-0074 (no global route to one pin of a net), so the order stays as before.
+
+C15 ran two rounds and C16 three, both from C14's routed database.
+Each round read the round before through the flow's extraction, scaled as sign-off scales it (the setup figure includes the scan enable paths that the flow leaves free and sign-off holds constant)::
+
+   round  input       setup    hold    slew  load  fanout  long-net buffers  nets routed again
+   1      5_2_route  -0.809  -0.015    39    51     19          245             1,082
+   2      5_4_eco    -1.005  +0.029     2    12      7          181               505
+   3      5_5_eco    -0.523  +0.030     0     1      1          155               400
+
+Every round routed back to zero markers, and its antenna rounds ended clean (65, 4 and 0 violations in round 1, 23 and 0 in round 2, 23, 2 and 0 in round 3).
+Round 1 took 66 minutes, because its fourth and fifth detailed-routing rounds spent 12 minutes each on 15 markers, and rounds 2 and 3 took 26 and 33 minutes on 8 threads.
+
+Sign-off of C15
+---------------
+
+``signoff run signoff/compositor.toml --record`` ran whole on C15 on 12 threads in 80 minutes, 76 of them in DRC, and C16's run later replaced the figures that it recorded::
+
+   SIGNOFF FAIL compositor (not signed off): 27 passed; failed: drc; open: slack, electrical
+   OPEN  electrical   15 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst wire18423/X 347.9 fF (at most 300)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.52294 ns (at least 0), u_host_interface.u_queue.read_pointer[0]$_DFFE_PN0P_/Q
+                to u_sequencer.run_load$_DFFE_PN0P_/D; 7 of 11839 endpoints miss, by 1.01 ns in all
+   FAIL  drc          3 of 4 items passed, 4587 s
+           fail pending/*: nothing fails under the pending row compositor:drc: remove the row
+
+DRC, LVS, antennas, routing, IR drop and every other check passed; the DRC failure is only the stale pending row.
+Shift mode passed at every corner, and hold was +0.024 ns.
+The one load miss is a ``repair_design`` wire buffer (``sg13g2_buf_1``) that round 2 placed by wire load, 900 um south of its load.
+The setup miss runs through two long-net buffers in series and a fanout buffer of round 2 (``sg13g2_buf_1``, 262 fF, 1.26 ns)::
+
+     2  282.8788    0.1881    0.1854    7.0875 ^ long_net_buffer_9918539/X (sg13g2_buf_8)
+     3  262.0227    1.6541    1.2580    8.3455 ^ fanout18417/X (sg13g2_buf_1)
+
+The third round reads both misses from the extracted parasitics, which is why C16 was run.
+
+Sign-off of C16
+---------------
+
+``signoff run signoff/compositor.toml --record`` ran whole on C16 on 12 threads in 77 minutes, 72 of them in DRC::
+
+   SIGNOFF OPEN compositor (not signed off): 28 passed; open: slack, electrical
+   PASS  drc          3 of 3 items passed, 4331 s
+   OPEN  electrical   15 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output5990/X 368.5 fF (at most 300)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.086277 ns (at least 0), u_link_c.capture_low[30]$_DFF_P_/Q to
+                u_luminosity_unit.g_lane[3].u_lane.sum_high[7]$_DFF_P_/D; 3 of 11839 endpoints miss, by 0.2051 ns in all
+
+The third round mended C15's two misses, and two others are left.
+``output5990`` is the output buffer of ``prdata[0]``, a ``sg13g2_buf_1`` at the west side of the central column (x 1,205 um), and its net runs 1,205 um through the west channel to the pin.
+The kit's Liberty gives every cell the same limit of 0.3 pF (``default_max_capacitance``), so a larger buffer beside the driver, which is what the long-net step adds, cannot mend a net that is simply too long.
+Its load was under the limit in C15 and came back over it in C16, so the next repair must put a repeater halfway along such a net.
+The setup misses are the luminosity lane sums of C14 again.
+The repair rounds time the nets that they change by wire load until they are routed again, and the third round had read this path as met.
+DRC, LVS, antennas, routing, IR drop (0.08% per rail) and the other checks passed. Hold was met at every corner in both modes (+0.025 ns), and shift mode met setup with the reset pins held. Both open items stand in ``signoff/pending``.
+
+The project's flat timing on C16 passed in both modes (setup +0.163 ns in func and +2.748 ns in shift at slow, hold +0.007 ns at fast in both, nominal extracted parasitics of both levels).
+
+Antenna ratios by a stricter deck
+---------------------------------
+
+Sign-off's antenna check reads OpenROAD's antenna model, and the kit's antenna deck counts a net as protected when its driver's diffusion joins it, even through a higher metal only.
+We ran a stricter copy of the kit's deck, in which only an antenna diode protects a gate, on the GDS of C14 and C16 (``klayout -b``, about 30 minutes each, outside the project's scripts).
+It flags these gates against the ratio limit of 200::
+
+   run  gate                                                            ratio (cumulative metal to gate)
+   C14  a gate at (1761.7, 1785.6) um                                     569.0 (Metal3)
+   C14  hold17280 (sg13g2_dlygate4sd3_1) behind ld_data[201]              201.3
+   C16  a gate inside u_luminosity_unit.g_table[1] at (1809.7, 822.5)     232.7 (Metal5)
+   C16  a gate inside u_mask_store.u_bank at (1676.3, 1362.0)             221.2 (Metal3)
+   C16  a gate inside u_alpha_store.g_bank[0].u_bank at (1689.1, 1713.5)  207.4 (Metal5)
+   C16  hold17280 behind ld_data[201]                                     201.3
+
+C14's worst gate was rerouted by the repair rounds.
+Three of C16's four lie inside SRAMs, behind the nets to their input pins.
+The router's antenna check passed those nets with the gate areas that the SRAM abstracts give, and we have not yet found why the two readings differ.
+They are a weakness of the layout that ``signoff`` does not judge, listed here until a diode at each such pin, or a proof that the stricter reading is wrong there, settles them.
+
 Open points
 -----------
 
-- The 1,000 um column gives a die of 3,380.2 x 2,014.7 um, an aspect ratio of 1.68 against the specification's 1.6:1.
+- The 1,000 um column gives a die of 3,388.3 x 2,022.3 um (C14 to C16), an aspect ratio of 1.675 against the specification's 1.6:1.

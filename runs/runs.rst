@@ -201,11 +201,31 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - compositor_route.rst
    * - C14
      - compositor
-     - GDS and whole sign-off run, default rule on clock nets
+     - GDS and sign-off run, its DRC run apart, default rule on clock nets
      - -0.082 (sign-off, func), -6.03 (sign-off, shift)
      - -0.20 (func)
      - met
      - none at the end of the first route
-     - 0 markers after round 7 and after each antenna and repair round
+     - 0 markers after round 7 and after each antenna and repair round; sign-off DRC clean
      - 5,823,269 um2, 89% of the core (macros included)
+     - compositor_route.rst
+   * - C15
+     - compositor
+     - GDS and whole sign-off run, C14's routing repaired in two rounds
+     - -0.523 (sign-off, func)
+     - -1.01 (func)
+     - met (+0.024, sign-off)
+     - C14's route
+     - 0 markers after each repair round; sign-off DRC clean
+     - 5,828,508 um2, 89% of the core (macros included)
+     - compositor_route.rst
+   * - C16
+     - compositor
+     - GDS and whole sign-off run (SIGNOFF OPEN), C14's routing repaired in three rounds
+     - -0.086 (sign-off, func)
+     - -0.21 (func)
+     - met (+0.025, sign-off)
+     - C14's route
+     - 0 markers after each repair round; sign-off DRC clean
+     - 5,832,443 um2, 89% of the core (macros included)
      - compositor_route.rst
