@@ -43,8 +43,9 @@ The channels between the two planes of a side hold repeaters only.
 Their rows are cut back to the column, except for a bay of five rows and 120 um at the midpoint of the west channel.
 
 - Every APB, clock and reset net runs the 1,170 um length of the west channel, and a buffer at either end cannot shorten that wire (prdata[0] drove 368.5 fF against the kit's 300 fF at sign-off in run C16).
-- After global routing, every net of a west pin whose load at slow exceeds 160 fF on the global routes gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise). Sign-off read about 1.55 times the global router's load on these wires in run C16, so 160 fF stands for about 250 fF routed.
-- A repeated piece that still exceeds 160 fF and runs on into the column (a clock net towards its root at the column's centre) gets a second repeater where the channel meets the column's rows.
+- After global routing, every net of a west pin gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise), except paddr[1:0], which nothing reads. Up to run C21 only nets over 160 fF on the global routes were repeated, and prdata[4] reached 331.3 fF at sign-off from a load under that threshold, since sign-off read up to twice the global router's load on these wires.
+- A repeated piece over 100 fF on the global routes that runs on into the column (a clock net towards its root at the column's centre) gets a second repeater where the channel meets the column's rows.
+- The repeaters are inserted on placement estimates and routed together. With parasitics from the global routes, each insertion rerouted every changed net, and with 65 repeaters at one spot a single insertion took over ten minutes (run C22's first attempt).
 - The bay's rows are made only when the repeaters go in. With rows under a blockage from the floorplan on, the placer put port buffers beside the bay, out of the legalizer's reach (DPL-0036 in run C17's first placement).
 - pdngen cannot supply rows between the planes (PDN-0179), so a VSS strap of TopMetal2 runs along the channel beside the regular VDD strap, and the bay's rails and TopMetal1 straps reach both through copies of the column's own via stacks.
 
@@ -93,7 +94,9 @@ New and resized cells are legalized with every other cell locked, and only the n
 The top's repair stage differs, because repairs judged by wire load left new misses in every round of runs C15 and C16.
 It reads the routed database with its extracted parasitics and repeats one pass until the pass changes nothing (three passes in run C21).
 
+- Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The tree builder had hung u_alpha_store.port_data[1][7] straight on a branch net across an SRAM, and its clock pin read 187.8 ps at typical against sign-off's 150 ps (run C21).
 - A pass runs ``repair_design``, ``repair_timing`` for setup with 0.15 ns in hand, and ``repair_timing`` for hold with 0.1 ns in hand. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
+- The pass then strengthens the driver of every signal pin still over its slew limit, a buffer or inverter to the _8 cell of its kind and any other driver by a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
 - New and resized cells are legalized with every other cell locked, and the changed nets are routed globally at once.
 - The pass is then judged with the changed nets on those global routes and every other net on its extracted parasitics, read from a copy of the SPEF without the changed nets.
 - From the second pass on, the repair itself reads placement estimates for the changed nets, because ``repair_design`` stopped with RSZ-0074 on global routes of nets that only the detailed router had wired (run C21).

@@ -1,11 +1,9 @@
 # WEST CHANNEL REPEATERS
-# A net that crosses the west channel gets a repeater in the channel's bay when its load at slow on the
-# global routes exceeds 160 fF. Sign-off extracts about 1.55 times the global router's load on these
-# wires (prdata[0]: 236.8 fF at global routing and 368.5 fF at sign-off in run C16), so the threshold
-# stands for about 250 fF routed. Inputs and outputs are treated alike.
+# Every net that crosses the west channel gets a repeater in the channel's bay. Up to run C21 only nets
+# over 160 fF on the global routes were repeated, and prdata[4] came to 331.3 fF at sign-off from a load
+# under that threshold, because sign-off extracts up to twice the global router's load on these wires.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set threshold 160e-15
 set scene [sta::find_scene slow]
 
 # BAY ROWS
@@ -25,18 +23,17 @@ for {set index $first_row} {$index < $last_row} {incr index} {
 }
 
 # NETS ACROSS THE CHANNEL
-# Every port on the west edge enters through the channel.
+# Every port on the west edge enters through the channel. The APB's byte offset paddr[1:0] is read by
+# nothing and stays unrepeated.
 set die_lx [[$block getDieArea] xMin]
 set crossing {}
 foreach bterm [$block getBTerms] {
-  if { [$bterm getSigType] in {POWER GROUND} || [[$bterm getBBox] xMin] != $die_lx } {
+  if { [$bterm getSigType] in {POWER GROUND} || [[$bterm getBBox] xMin] != $die_lx
+       || [llength [[$bterm getNet] getITerms]] == 0 } {
     continue
   }
   set net [get_nets [[$bterm getNet] getName]]
-  set load [$net capacitance $scene max]
-  if { $load > $threshold } {
-    lappend crossing [list [$bterm getName] [$bterm getNet] $load]
-  }
+  lappend crossing [list [$bterm getName] [$bterm getNet] [$net capacitance $scene max]]
 }
 
 # REPEATERS
@@ -47,6 +44,11 @@ set clock_buffer [lindex [get_lib_cells */sg13g2_buf_16] 0]
 set centre_x [expr {($bay_lx + $bay_ux) / 2.0 / $dbu}]
 set centre_y [expr {($bay_ly + $bay_uy) / 2.0 / $dbu}]
 global_route -start_incremental
+
+# insert_buffer reroutes every changed net on each call while the parasitics come from global routes,
+# and with 65 repeaters at one spot that took over ten minutes a call (run C22's first attempt). The
+# repeaters are inserted on placement estimates, and routed together below.
+estimate_parasitics -placement
 set count 0
 foreach entry [lsort -real -decreasing -index 2 $crossing] {
   lassign $entry port net load
@@ -82,9 +84,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_channel_repeaters.rpt
 
 # SECOND REPEATERS AT THE CHANNEL'S MOUTH
-# A piece of a repeated net that still exceeds the threshold runs on from the channel into the column
-# (the clock roots are at the column's centre), so it gets a second repeater where the channel meets the
-# column's rows.
+# A piece of a repeated net over 100 fF on the global routes, which can read twice that at sign-off,
+# runs on from the channel into the column (the clock roots are at the column's centre), so it gets a
+# second repeater where the channel meets the column's rows.
 estimate_parasitics -global_routing
 set mouth_x [[$block getDieArea] xMin]
 foreach inst [$block getInsts] {
@@ -93,6 +95,7 @@ foreach inst [$block getInsts] {
   }
 }
 set mouth_x [expr {$mouth_x / double($dbu) + 8.0}]
+set threshold 100e-15
 global_route -start_incremental
 set mouths 0
 set repeaters {}
@@ -102,6 +105,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 808 "[llength $repeaters] repeaters in the bay: [lmap inst [lrange $repeaters 0 2] {$inst getName}] ..."
+set long_pieces {}
 foreach repeater $repeaters {
   foreach pin {A X} {
     set piece [[$repeater findITerm $pin] getNet]
@@ -109,12 +113,16 @@ foreach repeater $repeaters {
     set ports [llength [$piece getBTerms]]
     utl::info FLW 806 "[format {%-24s %6.1f fF} [$piece getName] [expr {$load * 1e15}]]"
     if { $load > $threshold && $ports == 0 } {
-      set buffer [expr {[$piece getSigType] eq "CLOCK" ? $clock_buffer : $signal_buffer}]
-      insert_buffer -net [get_nets [$piece getName]] -buffer_cell $buffer -location [list $mouth_x $centre_y] \
-        -buffer_name channel_mouth_$mouths -net_name channel_mouth_net_$mouths
-      incr mouths
+      lappend long_pieces $piece
     }
   }
+}
+estimate_parasitics -placement
+foreach piece $long_pieces {
+  set buffer [expr {[$piece getSigType] eq "CLOCK" ? $clock_buffer : $signal_buffer}]
+  insert_buffer -net [get_nets [$piece getName]] -buffer_cell $buffer -location [list $mouth_x $centre_y] \
+    -buffer_name channel_mouth_$mouths -net_name channel_mouth_net_$mouths
+  incr mouths
 }
 utl::info FLW 807 "$mouths repeaters at the channel's mouth"
 set locked {}

@@ -101,6 +101,49 @@ proc mixed_parasitics {block before input source} {
     return [llength $changed]
 }
 
+# DRIVERS OF PINS OVER THEIR SLEW LIMIT
+# repair_design left four SRAM address and data pins over their slew limit in run C21, each about
+# 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered. The driver of each signal pin
+# still over its limit is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8
+# beside it.
+proc strengthen_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    set done {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $name]]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK" || [get_full_name $net] in $done} {
+            continue
+        }
+        lappend done [get_full_name $net]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set master ""
+        if {[llength $driver] == 1} {
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+        }
+        if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size < 8} {
+            replace_cell $inst [lindex [get_lib_cells */sg13g2_${kind}_8] 0]
+        } else {
+            set db_driver [$db_net getFirstOutput]
+            set box [expr {$db_driver eq "NULL" ? [[lindex [$db_net getBTerms] 0] getBBox] : [[$db_driver getInst] getBBox]}]
+            insert_buffer -net $net -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] \
+                -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name slew_buffer -net_name slew_net
+        }
+        utl::info FLW 912 "$name: driver $master of [get_full_name $net] strengthened"
+        incr count
+    }
+    return $count
+}
+
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Every other cell is locked, so that no routed neighbour moves.
 proc legalize_changes {block masters} {
@@ -120,6 +163,51 @@ proc legalize_changes {block masters} {
     check_placement -verbose
 }
 
+# INCREMENTAL ROUTING
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+remove_fillers
+
+# CLOCK PINS AT THE FAR END OF A TREE NET
+# The tree builder hung u_alpha_store.port_data[1][7] straight on a branch net that crosses an SRAM, and
+# its clock pin read 187.8 ps of slew at typical against sign-off's limit of 150 ps (run C21, 231 ps at
+# slow here). Each register clock pin over 150 ps at slow gets a sg13g2_buf_16 placed among it and the
+# net's other sinks within 100 um, and that buffer then drives them alone. The timing repair below
+# absorbs the buffer's delay.
+set clock_buffer [lindex [get_lib_cells */sg13g2_buf_16] 0]
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= 0.150} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net getName] in $split_nets} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+        lassign [[sta::sta_to_db_pin $sink] getAvgXY] found x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= 100 * $dbu} {
+            lappend group $sink
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+    utl::info FLW 910 "[get_full_name $pin]: [format %.3f [get_property $pin slew_max]] ns on [$net getName],\
+        [llength $group] sinks moved to a buffer at $location"
+    lappend split_nets [$net getName]
+    insert_buffer -load_pins $group -buffer_cell $clock_buffer -location $location \
+        -buffer_name clock_sink_buffer -net_name clock_sink_net
+    [$iterm getNet] setSigType CLOCK
+}
+utl::info FLW 911 "[llength $split_nets] clock nets split at their far sinks"
+
 # REPAIR
 # Slew, capacitance, setup and hold, on extracted parasitics first and then on the mix above. Sign-off
 # extracts with maximum resistance and capacitance, which read slews and loads up to a fifth above the
@@ -129,9 +217,6 @@ proc legalize_changes {block masters} {
 # C16's routed database (-0.19 against -0.81 ns), and the changed nets are timed on them.
 # repair_timing ahead of repair_design stops with RSZ-0074 on the incremental global routes, so
 # repair_design goes first.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-remove_fillers
 set max_passes 4
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
     if {$pass > 1} {
@@ -142,6 +227,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
     repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -setup_margin 0.15 -sequence "sizeup,swap,buffer"
     repair_timing -hold -hold_margin 0.1
+    strengthen_drivers
     set moved [expr {[net_signatures $block] ne $signature_before}]
     legalize_changes $block $masters
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${output}_$pass.rpt

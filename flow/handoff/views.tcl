@@ -35,7 +35,9 @@ if {$level ne "plane"} {
 
 # PARASITICS
 # The flow extracts only the nominal corner of the final database. A missing corner is extracted here
-# with the flow's scaling of the kit's nominal rules (1.12 at the slow corner, 0.88 at the fast one).
+# with the flow's scaling of the kit's nominal rules (1.12 at the slow corner, 0.88 at the fast one),
+# on resistance as well as capacitance. With capacitance scaled alone, the fast corner's read-back
+# session gave hold of -0.030 ns on run C21, where sign-off's minimum-RC extraction gave +0.097 ns.
 set sources {slow 6_final_slow.spef typ 6_final.spef fast 6_final_fast.spef}
 set scales {slow 1.12 typ 1.0 fast 0.88}
 set scale ""
@@ -50,7 +52,7 @@ dict for {corner source} $sources {
         set scale 1.0
     }
     set factor [expr {[dict get $scales $corner] / $scale}]
-    adjust_rc -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     set scale [dict get $scales $corner]
     write_spef $out/${level}_$corner.spef
 }
