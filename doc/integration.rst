@@ -2,11 +2,13 @@ Integration notes
 =================
 
 The compositor is delivered as two hardened levels.
-The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``, which also holds seven SRAMs of its own, so the chip sees one block with 15 SRAMs.
-Every figure below names the run that made it, as listed in Runs.
-The plane's figures are from run P10, whose views the top reads.
-The top's figures are from run C16 and are marked (C16), because C16 has the last whole sign-off run of the top.
-The current top database, run C21, has the same outline, pins and clock entry, with a repeater bay in the west channel, and its partial sign-off figures are in Top closure: runs C17 to C21.
+The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
+The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
+Each figure below names the run that produced it, as listed in the document Runs.
+Figures for the plane are from run P10, whose views the top reads.
+Figures for the top are from run C16 and are marked (C16), because C16 is the last complete sign-off run of the top.
+The current top database, run C21, has the same outline, pins and clock entry and adds a repeater bay in the west channel.
+Its partial sign-off figures are given in the document Top closure: runs C17 to C21.
 
 Outlines and pins
 -----------------
@@ -30,21 +32,24 @@ Outlines and pins
      - west on Metal3 and Metal5 (43 each) at 0.42 um, south and north on Metal2
      - C16
 
-The four planes are placed north-west (MX), south-west (R0), north-east (R180) and south-east (MY), so each plane's pin edge faces the central column.
-On the top, the west edge carries APB, both clocks and both resets, the south edge carries the three streams and ``seq_done`` in the order given in Compositor interface, section South-edge pin order, and the north edge carries the scan ports.
+The four planes are placed north-west (MX), south-west (R0), north-east (R180) and south-east (MY).
+In these orientations the pin edge of each plane faces the central column.
+On the top, the west edge carries APB, both clocks and both resets.
+The south edge carries the three streams and ``seq_done`` in the order given in Compositor interface, section South-edge pin order.
+The north edge carries the scan ports.
 The ports themselves are listed in Compositor interface, sections Top-level ports and Plane partition ports.
-Every top output is driven from a register.
+All top outputs are driven from registers.
 
 Power
 -----
 
-The plane's supply pins are TopMetal1 straps, 3.0 um wide at a pitch of 37.8 um over the whole height of the plane (30 VDD, 31 VSS).
-The top joins them to its own grid through a macro grid that only connects.
-The top's supply pins are its TopMetal2 straps, which run east to west across the whole die, 4.0 um wide, with 26 straps of each net at a pitch of 75.6 um (C16).
+The supply pins of the plane are TopMetal1 straps, 3.0 um wide at a pitch of 37.8 um over the whole height of the plane (30 VDD, 31 VSS).
+The top joins them to its power grid through a macro grid that only connects.
+The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 26 straps of each net at a pitch of 75.6 um (C16).
 The integrator connects VDD and VSS to these straps.
 
 The static IR-drop budget is 2.5% per rail, of which the plane takes 1.5% and the top 1.0%.
-The drops below are from the sign-off's static analysis with the bench's workload activity.
+The drops below come from the static analysis of the sign-off, with the activity of the workload testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +76,12 @@ Clocks
 ------
 
 ``clk`` (117 MHz, 8.547 ns) and ``pclk`` (50 MHz, 20 ns) enter on the west edge and are asynchronous to each other.
-Each level builds its own tree, so the integrator drives the two pins and accounts for the block's insertion delay below.
+The clock trees are built inside each level.
+The integrator drives the two pins and accounts for the insertion delay of the block given below.
 No clock latency outside the pins is assumed by the constraints.
 
-The table gives the latest clock arrival at each kind of sink, measured from the top's clock pin on C16's final database with extracted parasitics.
-The plane registers are the arrival at the plane's clock pin plus the internal latency that the plane's timing view states (``max_clock_tree_path``, 1.467 ns at slow and 0.703 ns at fast from run P10).
+The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of C16 with extracted parasitics.
+For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane (``max_clock_tree_path``, 1.467 ns at slow and 0.703 ns at fast from run P10).
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +111,8 @@ The plane registers are the arrival at the plane's clock pin plus the internal l
      - 1.74 / 1.82 / 1.90
      - 0.82 / 0.85 / 0.89
 
-The SRAMs are clocked about 1 ns ahead of their registers on purpose, which covers their input hold at slow.
-The sign-off clock check reads the same tree as follows.
+The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow.
+The sign-off clock check reports the following figures for the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -130,16 +136,17 @@ The sign-off clock check reads the same tree as follows.
      - 55.9 ps
      - 111.6 ps (C16)
 
-The figures above come from the corner report of the top's flow (slow and fast, written for C16's final database) and from the sign-off reports of P10 and C16.
-The flow's own finishing report gives a setup skew of 2.08 ns on clk, but it counts the planes at their clock pins without their internal latency, so it is not a skew between registers.
+The figures above come from the corner report of the top-level flow (slow and fast, written for the final database of C16) and from the sign-off reports of P10 and C16.
+The finishing report of the flow gives a setup skew of 2.08 ns on clk.
+That report counts the planes at their clock pins without their internal latency, and its figure is therefore not a skew between registers.
 
 Resets
 ------
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain.
 Both enter on the west edge, are active low, and are asserted asynchronously.
-Each is released in its own domain through a two-stage synchronizer and is seen in the other domain through a two-flop synchronizer.
-The planes' ``rst_n`` pins are driven from the top's core reset synchronizer, so the integrator never drives a plane reset.
+Each is released through a two-stage synchronizer in the domain that it resets, and is seen in the other domain through a two-flop synchronizer.
+The ``rst_n`` pins of the planes are driven from the core reset synchronizer of the top, and the integrator does not drive a plane reset.
 
 Each reset pin must be held low for at least five pclk cycles (100 ns) with both clocks running, so that the other domain clears its end of the command queue and of the event toggles before the release.
 Either reset can be applied alone, with the effects in the table.
@@ -167,18 +174,19 @@ Either reset can be applied alone, with the effects in the table.
      - kept
 
 The core sees ``presetn`` at the second rising edge of clk after it falls.
-The pclk domain leaves reset at the second rising edge of pclk after ``presetn`` rises, and every access then gets three wait states until the state of the other domain is known.
+The pclk domain leaves reset at the second rising edge of pclk after ``presetn`` rises, and an access then gets three wait states until the state of the other domain is known.
 The full rules are in Compositor interface, section Resets.
 
-In the functional constraints each reset pin counts from its own clock with an input delay of 0 and has a bound of 8.5 ns into the other domain's synchronizer, without a hold check.
-With ``test_mode`` at 1 the synchronizers pass the reset pins straight through, so the tester controls every reset.
+In the functional constraints each reset pin is timed from the clock of its domain with an input delay of 0.
+Its path into the synchronizer of the other domain has a bound of 8.5 ns and no hold check.
+With ``test_mode`` at 1 the synchronizers pass the reset pins straight through, and the tester then controls all resets.
 
 Scan
 ----
 
-Every flop except the 17 synchronizer first stages of the top is a scan flop, and the chains are stitched by the flow.
+All flops except the 17 synchronizer first stages of the top are scan flops, and the chains are stitched by the flow.
 Chains 0 to 9 shift on clk and chain 10 on pclk.
-The lengths below were measured by the project's scan shift simulation on the final netlists, and every chain carried the pattern unchanged.
+The lengths below were measured by the scan shift simulation of the project on the final netlists, and all chains carried the pattern unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -210,9 +218,10 @@ The lengths below were measured by the project's scan shift simulation on the fi
      - C16
 
 The top floorplan check traces the same chains through the database and counts 2,314 and 2,315 scan flops on chains 8 and 9 (C16), against the 2,225 and 2,240 shifts of the simulation.
-We have not yet found the cause of that difference, so a tester program must take its lengths from the simulation and be checked against the next run.
+We have not yet found the cause of that difference.
+A tester program must therefore take its lengths from the simulation and be checked against the next run.
 
-The shift mode is timed with these case values, and both clocks at 25 MHz (40 ns).
+The shift mode is timed with the case values below and with both clocks at 25 MHz (40 ns).
 
 .. list-table::
    :header-rows: 1
@@ -235,17 +244,18 @@ The shift mode is timed with these case values, and both clocks at 25 MHz (40 ns
      - a reset would clear the chains while they shift
 
 The functional values of ``scan_en`` and ``test_mode`` are applied at sign-off only, and the flow leaves them free so that the shift paths get hold repair.
-Every shift-mode input and output has 10 ns outside the block.
-Shift mode passed setup and hold at every corner in C16's sign-off.
-Our flat timing across the hierarchy gave +2.748 ns setup at slow and +0.007 ns hold at fast in shift mode (C16).
+All shift-mode inputs and outputs have 10 ns outside the block.
+Shift mode passed setup and hold at all corners in the sign-off of C16.
+Flat timing across the hierarchy gave +2.748 ns setup at slow and +0.007 ns hold at fast in shift mode (C16).
 
 Port budgets
 ------------
 
 A budget is the part of the clock period that is left outside the level, given as the maximum input or output delay from the clock at the pins, with a minimum of 0 ns everywhere.
 
-Every plane input is captured by a register at its pin and every output leaves a register.
-In the top each plane pin is driven from or captured in a link register of the central column, within about 600 um, so the budgets below are what the top's wiring between link registers and plane pins must meet.
+Each plane input is captured by a register at its pin, and each output leaves a register.
+In the top, each plane pin is driven from or captured in a link register of the central column, within about 600 um.
+The budgets below are therefore what the wiring of the top between link registers and plane pins must meet.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +292,9 @@ In the top each plane pin is driven from or captured in a link register of the c
      - plane func SDC, sign-off default row
 
 The derivation is in Implementation notes, section Plane port budgets.
-The reset has less than the links, because it fans out over the whole plane and its recovery check missed by 0.23 ns with 5.0 ns outside (run P3).
+The reset has a smaller budget than the links, because it fans out over the whole plane and its recovery check missed by 0.23 ns with 5.0 ns outside (run P3).
 
-The top's budgets are the chip's, and the integrator's logic must meet them.
+The budgets of the top are those of the chip, and the logic that the integrator connects to the top must meet them.
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +348,9 @@ The top's budgets are the chip's, and the integrator's logic must meet them.
      - held at 1
      - top func and shift SDC, top sign-off limits (max_delay_ns)
 
-Every input is driven by ``sg13g2_buf_4`` and every output has a load of 15 fF in both levels' constraints.
+In the constraints of both levels, each input is driven by ``sg13g2_buf_4`` and each output has a load of 15 fF.
 Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 840 of its 24,728 endpoints are excepted (C16).
-C16's exceptions, the crossings and the pass-weight multicycle, are described in Implementation notes, section Timing exceptions.
+The exceptions of C16, which are the crossings and the pass-weight multicycle, are described in Implementation notes, section Timing exceptions.
 The constraints that C17 is built with no longer hold the pass-weight multicycle.
 
 SRAMs
@@ -365,9 +375,9 @@ SRAMs
      - 4
      - 4
 
-The BIST pins of every macro are tied off and ``A_DLY`` is tied to 1.
+The BIST pins of all macros are tied off and ``A_DLY`` is tied to 1.
 No RM_IHPSG13_1P_1024x64 is instantiated.
-The platform set-up leaves that macro's views out, and the view check of ``make target-check`` fails on any netlist, LEF, DEF, database or GDS that names it.
+The platform set-up leaves out the views of that macro, and the view check of ``make target-check`` fails on any netlist, LEF, DEF, database or GDS that names it.
 That check and the top floorplan check (``no 1024x64 macro``) passed on the final results of P10 and C16.
 
 Sign-off status
@@ -401,15 +411,16 @@ The plane signs off and the top does not.
 The two open items of C16 are these:
 
 - The output buffer of ``prdata[0]`` drives 368.5 fF against the 300 fF limit at slow, because its net runs about 1,200 um through the west channel to the pin.
-- Three luminosity lane sums, fed from the links' captured plane data, miss functional setup at slow by 0.086 ns (TNS -0.21 ns).
+- Three luminosity lane sums, fed from the plane data captured by the links, miss functional setup at slow by 0.086 ns (TNS -0.21 ns).
 
 On C16 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, gate simulation, mutants, power and IR drop.
-The project's own checks passed on both final databases: scan shift through every chain, the four-state reset simulation, flat timing across the hierarchy and the target checks.
-Flat timing on C16 gave +0.163 ns setup at slow and +0.007 ns hold at fast in the functional mode, with the nominal extracted parasitics of both levels, where sign-off reads the top with scaled parasitics and finds -0.086 ns.
+The project checks passed on both final databases: scan shift through all chains, the four-state reset simulation, flat timing across the hierarchy and the target checks.
+Flat timing on C16 gave +0.163 ns setup at slow and +0.007 ns hold at fast in the functional mode, with the nominal extracted parasitics of both levels.
+Sign-off reads the top with scaled parasitics and finds -0.086 ns.
 
 These were not measured, or not judged:
 
-- The top's DRC and LVS treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean in P10.
-- A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flags four gates in C16's GDS against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.
-- The top's aspect ratio is 1.675 in C16 against the 1.6:1 of the specification.
+- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in P10.
+- A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.
+- The aspect ratio of the top is 1.675 in C16 against the 1.6:1 of the specification.
 - The RTL changes that C17 is built from have been through none of the layout checks above.

@@ -2,8 +2,8 @@ Compositor interface
 ====================
 
 The compositor is driven by a host over APB and by the raster engine over three wide valid/ready streams.
-The host queues register writes and pass commands, the core runs the passes in order, and each finished pass is reported on ``seq_done`` and in the interrupt status.
-This document gives what is seen at the ports of both levels, the stream formats and the register map.
+The host queues register writes and pass commands, and the core runs the passes in order.
+Each finished pass is reported on ``seq_done`` and in the interrupt status.
 The equations that a pass applies are in the specification, section Passes.
 
 Top-level ports
@@ -143,7 +143,7 @@ APB signals are on ``pclk`` and follow the APB protocol with wait states (``prea
      - north
      - scan chains 0 to 9 on clk (8 through the planes), chain 10 on pclk
 
-Every output of the top is driven from a register.
+All outputs of the top are driven from registers.
 The stream readies are 0 while the core is in reset and while no pass of their kind runs.
 
 Stream formats
@@ -173,7 +173,7 @@ Each run is four color beats followed by one alpha beat.
      - ``8i+7:8i``
      - alpha of pixel ``32r+i`` for ``i`` = 0 to 31
 
-``ld_last`` must be 1 on beat 320 of a LOAD pass and 0 on every other beat.
+``ld_last`` must be 1 on beat 320 of a LOAD pass and 0 on all other beats.
 ``wb_last`` is 1 on beat 320 of a WRITEBACK pass.
 
 Source beats
@@ -182,15 +182,15 @@ Source beats
 A CONTENT pass takes 512 source beats of four pixels each, in raster order.
 Beat ``n`` carries pixels ``4n`` to ``4n+3``, and pixel ``4n+i`` is in bits ``40i+39:40i`` as C, M, Y, K and A from the low byte.
 A source pixel with alpha 0 leaves its backdrop unchanged.
-``src_last`` must be 1 on beat 512 and 0 on every other beat.
+``src_last`` must be 1 on beat 512 and 0 on all other beats.
 
-A last flag that disagrees with the beat count does not change the pass, which always takes exactly 320 or 512 beats.
-It raises the STREAM_ERROR event.
+A last flag that disagrees with the beat count raises the STREAM_ERROR event.
+It does not change the pass, which always takes 320 or 512 beats.
 
 South-edge pin order
 ~~~~~~~~~~~~~~~~~~~~
 
-The raster engine's pins are placed west to east in this order, each bus in ascending bit order with its handshake first.
+The pins to the raster engine are placed west to east in the order below, with each bus in ascending bit order and its handshake first.
 The pin script reads the order from ``flow/compositor/south_pins.txt``, which holds one port name per line.
 
 .. list-table::
@@ -208,7 +208,7 @@ The pin script reads the order from ``flow/compositor/south_pins.txt``, which ho
      - wb_valid, wb_ready, wb_last, wb_data[0] to wb_data[255]
 
 The pin order check writes the table below from the final top database, with one row for each bus and one for each handshake pin.
-A position is the x of the pin's centre on the south edge, in um from the die's west edge.
+A position is the x coordinate of the pin centre on the south edge, in um from the west edge of the die.
 The check fails when the pin list, the database and this table do not agree on the order and the layer.
 
 .. south pin table begin
@@ -307,10 +307,10 @@ Registers
 ---------
 
 Addresses are byte offsets on ``paddr``.
-Every access completes with OKAY unless this table or section Access outcomes says otherwise.
+An access completes with OKAY unless the table below or section Access outcomes says otherwise.
 An access of either kind to an address that is not listed, or a write to a read-only register, completes with PSLVERR and has no effect.
-Bits 11:2 of ``paddr`` are decoded in full, so no register appears at more than one address.
-Bits that no field names read as 0 and are ignored on writes.
+Because bits 11:2 of ``paddr`` are decoded in full, no register appears at more than one address.
+Bits that are not named by a field read as 0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +382,10 @@ Queued writes
 A write to a queued register enters a 16-entry command queue that crosses from pclk to clk.
 The core takes entries in order.
 A parameter write (CONST_ALPHA, LUMA_WEIGHTS, BACKDROP_COLOR) takes effect when the core takes it, and a pass uses the parameters that are in effect when it starts.
-A COMMAND entry is taken only when the previous pass has drained, so every entry that follows a COMMAND takes effect after that pass has started, and parameter writes may be taken while it runs.
-A TABLE_WRITE entry is taken only while no MASK pass is running or draining, so a MASK pass uses the tables as they stood when it started.
+A COMMAND entry is taken only when the previous pass has drained.
+Any entry that follows a COMMAND therefore takes effect after that pass has started, and parameter writes can be taken while it runs.
+A TABLE_WRITE entry is taken only while no MASK pass is running or draining.
+As a result, a MASK pass uses the tables as they stood when it started.
 The transfer tables are not cleared by any reset.
 
 Commands
@@ -433,21 +435,23 @@ The entries behind it in the queue go on normally.
 Events and seq_done
 ~~~~~~~~~~~~~~~~~~~
 
-``seq_done`` is a one-clock pulse for every pass that runs.
-It is 1 in the clock after the pass's last store write, and for WRITEBACK in the clock after the ``wb_last`` transfer.
-Each pulse also raises PASS_DONE in IRQ_STATUS about three pclk cycles later and adds one to DONE_COUNT.
-CMD_ERROR and STREAM_ERROR are raised the same way from the core.
+``seq_done`` is a one-clock pulse for each pass that runs.
+It is 1 in the clock after the last store write of the pass, and for WRITEBACK in the clock after the ``wb_last`` transfer.
+Each pulse also raises PASS_DONE in IRQ_STATUS and adds one to DONE_COUNT, with the delay given in section APB timing.
+CMD_ERROR and STREAM_ERROR are raised from the core in the same way.
 
 APB timing
 ~~~~~~~~~~
 
 An access without wait states takes two pclk cycles, and ``pready``, ``pslverr`` and ``prdata`` come from registers.
 The outcome of an access and its effect (a register write, a queue entry or a status clear) are decided together in its last cycle.
-``prdata`` is 0 on an error response and in every cycle other than the completing cycle of a read.
+``prdata`` is 0 on an error response and in all cycles other than the completing cycle of a read.
 A write to a queued register always takes two wait states.
-It is judged two cycles after its setup phase, when a core reset that fell before the access has passed the synchronizer, so a queued write that starts after ``rst_n`` falls completes with PSLVERR.
-A queued entry reaches the core two to three clk cycles after the pclk edge that accepts it, and QUEUE_LEVEL counts it until the pclk side sees it taken, two to three pclk cycles after the core takes it.
-PASS_DONE, CMD_ERROR and STREAM_ERROR reach IRQ_STATUS three to four pclk cycles after the core's event, and DONE_COUNT and ``irq`` change on the same edge.
+Its outcome is decided two cycles after its setup phase, by which time a core reset that fell before the access has passed the synchronizer.
+A queued write that starts after ``rst_n`` falls therefore completes with PSLVERR.
+A queued entry reaches the core two to three clk cycles after the pclk edge that accepts it.
+QUEUE_LEVEL counts the entry until the pclk side sees it taken, which is two to three pclk cycles after the core takes it.
+PASS_DONE, CMD_ERROR and STREAM_ERROR reach IRQ_STATUS three to four pclk cycles after the event in the core, and DONE_COUNT and ``irq`` change on the same edge.
 The core sends at most one event of each kind every four clk cycles, and events of one kind closer together than that are merged.
 This loses nothing, because a pass lasts far longer than four clk cycles and the error bits only record that an event occurred.
 
@@ -489,16 +493,18 @@ Access outcomes
 Resets
 ~~~~~~
 
-Either reset is asserted asynchronously, and is released in its own domain through a two-stage synchronizer.
-Each domain sees the other domain's reset only through a two-stage synchronizer, so a reset of one domain never changes a register of the other domain asynchronously.
+Each reset is asserted asynchronously and is released through a two-stage synchronizer in the domain that it resets.
+The other domain sees that reset only through a two-stage synchronizer, and a reset of one domain therefore cannot change a register of the other domain asynchronously.
 Each reset pin must be held low for at least five pclk cycles (100 ns), so that the other domain clears its end of the queue and of the event toggles before the release.
 The core sees presetn at the second rising edge of clk after it falls.
-Entries that the core takes up to that edge remain taken, and the rest are cleared without being taken, so a COMMAND that would have started at the third edge or later never runs.
-The completion of a pass that was running in any clock while presetn was seen on clk is dropped.
-Only its PASS_DONE is dropped, and its CMD_ERROR and STREAM_ERROR events are reported once presetn is no longer seen.
+Entries that the core takes up to that edge remain taken, and the rest are cleared without being taken.
+A COMMAND that would have started at the third edge or later therefore does not run.
+A pass that was running in any clock while presetn was seen on clk raises no PASS_DONE when it completes.
+Its CMD_ERROR and STREAM_ERROR events are reported once presetn is no longer seen.
 
 The pclk domain leaves reset at the second rising edge of pclk after presetn rises, and no access completes in the three cycles that follow.
-An access then takes its usual two cycles, so an access whose setup phase is at the first rising edge of pclk after the rise completes at the seventh.
+An access then takes its usual two cycles.
+For example, an access whose setup phase is at the first rising edge of pclk after the rise completes at the seventh.
 
 .. list-table::
    :header-rows: 1
@@ -522,19 +528,22 @@ An access then takes its usual two cycles, so an access whose setup phase is at 
      - contents kept, with every write made before rst_n fell
      - kept
 
-A pass cut short by rst_n makes no store write after rst_n falls, and every write whose bank edge came before the fall stands.
-The clocks of these writes are those of the slot schedule in the specification.
-A CONTENT pass cut short thus leaves the color of every source beat whose E13 came before the fall and the alpha of every beat whose E6 came before it.
-A LOAD cut just after an alpha beat leaves the new tile's beats up to that beat in level 0, while the four alpha words of that beat, which drain at E0+2 and E0+3, keep their earlier contents.
+A pass cut short by rst_n makes no store write after rst_n falls, and the writes whose bank edge came before the fall stand.
+The clocks of these writes are given in the specification, section Slot schedule.
+A CONTENT pass cut short thus leaves the color of each source beat whose E13 came before the fall, and the alpha of each beat whose E6 came before it.
+A LOAD cut just after an alpha beat leaves the beats of the new tile up to that beat in level 0.
+The four alpha words of that beat, which drain at E0+2 and E0+3, keep their earlier contents.
 A WRITEBACK queued after the reset without a new LOAD returns level 0 as it stands.
-In test mode rst_n reaches the core without its synchronizer, so a reset applied while clk is held cuts a pass in the same way without a single clk edge.
+In test mode rst_n reaches the core without passing through its synchronizer.
+A reset applied while clk is held therefore cuts a pass in the same way without any clk edge.
 
 Plane partition ports
 ---------------------
 
-The plane has its signal pins on one edge.
-Every input is captured by a register at the pin, and every output is driven by a register, so the boundary timing is set by the top's link registers.
-The cycle in which the plane's input register captures a value is called P0 below.
+The plane has all its signal pins on one edge.
+Each input is captured by a register at the pin, and each output is driven by a register.
+The boundary timing is set by the link registers in the top.
+The cycle in which an input register of the plane captures a value is called P0 below.
 
 .. list-table::
    :header-rows: 1
@@ -636,5 +645,6 @@ The word of group ``g`` at level ``d`` is in bank ``g[0]``, row ``{d, g[7:1]}``.
    * - beat with cmd_whole 1
      - the half-0 result is held and both halves are written as one word with the half-1 result; with cmd_whole 0 each half is written alone with the byte mask
 
-A beat's result write takes its bank at P0+11, and an operation captured at P0+9 on the same bank would meet it there.
-The top never issues such a pair, and never issues a read whose word would overflow an operand queue, so the plane has no arbitration of its own.
+The result write of a beat takes its bank at P0+11, where it would meet an operation on the same bank captured at P0+9.
+The top never issues such a pair, nor a read whose word would overflow an operand queue.
+For this reason the plane contains no arbitration.

@@ -1,8 +1,9 @@
 Verification
 ============
 
-The top-level testbench (``tb/compositor_tb.sv``) is written from the specification and the interface document, and compares every writeback beat with the bit-exact reference model (``model/compositor_model.py``) through generated case files (``tests/cases/``, written by ``tests/gen_cases.py``).
-It tests the plane where it stands, as instance ``dut.u_plane_c``, so one bench serves both levels.
+The top-level testbench (``tb/compositor_tb.sv``) is written from the specification and the compositor interface.
+It compares each writeback beat with the bit-exact reference model (``model/compositor_model.py``) through generated case files (``tests/cases/``, written by ``tests/gen_cases.py``).
+It tests the plane in place, as instance ``dut.u_plane_c``, and one testbench therefore serves both levels.
 
 Runs
 ----
@@ -33,15 +34,16 @@ Runs
    * - apb_errors
      - PSLVERR cases, queue full, IRQ_STATUS and IRQ_ENABLE, TABLE_WRITE queued behind a MASK, wrong last flags
 
-Every run counts one ``seq_done`` for each queued pass and checks that no stream ready is 1 while the core is in reset.
-Every CONTENT pass at full source rate checks that ``src_ready`` stays 1 from its rise to the last beat.
+Each run counts one ``seq_done`` for each queued pass and checks that no stream ready is 1 while the core is in reset.
+In each CONTENT pass at full source rate, the testbench checks that ``src_ready`` stays 1 from its rise to the last beat.
 
 Coverage
 --------
 
-The sign-off coverage check counts every bench run together, at each level.
-The runs reach every line and every branch of both levels, so no exclusion is listed.
-The top's figures are from ``signoff run --only coverage,mutants`` on the RTL with the gated weight links and the weight assertion (the commit that added them), and the plane's from CI on commit dc2cb19, since the plane's RTL has not changed since.
+The sign-off coverage check counts all testbench runs together, at each level.
+Because the runs reach all lines and branches of both levels, no exclusion is listed.
+The figures for the top are from ``signoff run --only coverage,mutants`` on the RTL with the gated weight links and the weight assertion (the commit that added them).
+The figures for the plane are from CI on commit dc2cb19, because the RTL of the plane has not changed since then.
 
 .. list-table::
    :header-rows: 1
@@ -56,33 +58,41 @@ The top's figures are from ``signoff run --only coverage,mutants`` on the RTL wi
      - 253 of 253
      - 85 of 85
 
-CI runs the check at both levels on every landing.
+CI runs the check at both levels on each landing.
 
-Own checks
-----------
+Project checks
+--------------
 
-Three short checks of our own cover what the sign-off command does not trace.
+Three short project checks cover what the sign-off command does not trace.
 
 - ``make reset-check`` simulates the RTL of each level in Icarus with four-state values, from asserted resets and known inputs, and fails if a control output (``ld_ready``, ``src_ready``, ``wb_valid``, ``wb_last``, ``seq_done``, ``pready``, ``pslverr``, ``irq`` and ``scan_out`` at the top, ``rd_valid`` and ``scan_out`` in the plane) is unknown from the fifth pclk cycle of the reset until 400 clk cycles after its release. It runs in CI.
-- ``make scan-check`` shifts a marker and a ``0011`` pattern through every chain of each level's final netlist in shift mode and fails on a broken, inverting or unknown chain. It prints each chain's length.
-- ``make flat-timing`` times the top's final netlist with the four planes' final netlists and parasitics in one ``sta`` session for each mode and corner, and fails on negative slack.
+- ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain. It prints the length of each chain.
+- ``make flat-timing`` times the final netlist of the top together with the final netlists and parasitics of the four planes in one ``sta`` session for each mode and corner, and fails on negative slack.
 
-Each was seen to fail on a bad input: a copy of the RTL with one valid register's reset removed, a plane netlist with one chain link cut and another with an inverter in a chain, and the plane's own negative slack of an earlier run.
+Each was seen to fail on a bad input:
+
+- a copy of the RTL with the reset of one valid register removed
+- a plane netlist with one chain link cut, and another with an inverter in a chain
+- the negative slack that the plane had in an earlier run
 
 Timing exception check
 ----------------------
 
 The multicycle path from the pass weights to the luminosity lanes' pair registers rests on an assertion in ``rtl/luminosity_unit.v``.
 It fails when a word enters the lanes in the clock after the weights changed.
-All ten bench runs execute it and pass.
-It was seen to fail on a bad input: a short Verilator bench of the luminosity unit alone that changes the weights one clock after a capture starts stops at the assertion (before run C17, when the exception led to the lane sums).
-A sequencer whose MASK drain was cut from 12 clocks to 1 (before run C17) failed four bench runs on writeback data without firing it, so the bench does not show that a pass with new weights can follow a MASK pass that is still reading.
+All ten testbench runs execute it and pass.
+It was seen to fail on a bad input.
+A short Verilator testbench of the luminosity unit alone, which changes the weights one clock after a capture starts, stops at the assertion.
+This was shown before run C17, when the exception led to the lane sums.
+A sequencer whose MASK drain was cut from 12 clocks to 1 (before run C17) failed four testbench runs on writeback data without firing the assertion.
+The testbench therefore does not show that a pass with new weights can follow a MASK pass that is still reading.
 
 Mutant survivors
 ----------------
 
 The sign-off mutant check passes at both levels.
-These survivors of its draw remain, and for each no behaviour at the ports can differ, so no test can catch it.
+The survivors of its draw listed below remain.
+For each of them no behaviour at the ports can differ, and no test can therefore catch it.
 
 .. list-table::
    :header-rows: 1
@@ -100,4 +110,5 @@ These survivors of its draw remain, and for each no behaviour at the ports can d
    * - a lane clock gate's test pin held on
      - the extra loads are never used, because the mode is held for a whole pass
 
-Two "never reset" mutants (the tile loader's pending alpha beat and the mask store's capture valid) are caught only by a core reset in test mode with clk held, because in functional mode the reset synchronizer always lets clk edges through the reset, and those edges clear both valids.
+Two "never reset" mutants (the pending alpha beat of the tile loader and the capture valid of the mask store) are caught only by a core reset in test mode with clk held.
+In functional mode the reset synchronizer always lets clk edges through the reset, and those edges clear both valids.
