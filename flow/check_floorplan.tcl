@@ -32,7 +32,7 @@ foreach line [split [read $config] \n] {
     }
 }
 close $config
-foreach name {CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLANE_MACRO_HALO PLANE_BANK_CHANNEL PLANE_SCAN_CHAINS} {
+foreach name {PLANE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLANE_MACRO_HALO PLANE_BANK_CHANNEL PLANE_SCAN_CHAINS} {
     if {![dict exists $settings $name]} {
         puts "check_floorplan: FAIL $config_path does not set $name"
         exit 1
@@ -72,7 +72,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * $synth_area / $core_area}]
-set target [dict get $settings CORE_UTILIZATION]
+set target [dict get $settings PLANE_UTILIZATION]
 if {abs($utilization - $target) > 3.0} {
     fail "utilization at the floorplan is [format %.1f $utilization]%, not within 3 points of $target%"
 }

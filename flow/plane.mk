@@ -6,8 +6,8 @@ PLANE_PLATFORM := $(PLANE_ROOT)/build/platform/ihp-sg13g2
 PLANE_REPORTS := $(PLANE_WORK)/reports/ihp-sg13g2/plane/base
 PLANE_RESULTS := $(PLANE_WORK)/results/ihp-sg13g2/plane/base
 PLANE_LOGS := $(PLANE_WORK)/logs/ihp-sg13g2/plane/base
-PLANE_CORES ?= 6
-PLANE_ROUTE_CORES ?= 8
+PLANE_CORES ?= 14
+PLANE_ROUTE_CORES ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 

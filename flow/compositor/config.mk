@@ -57,7 +57,8 @@ export SYNTH_HIERARCHICAL = 0
 # was given its real pitch (runs C12, C13), narrower columns were tried again. At 850 um the gaps beside
 # the 784.5 um store stack lose their rows, and the global router still had 3,067 overflowing edges
 # after 25 rounds (run C17). At 920 um the overflow cleared, but only by detours that left a 1.32 pF
-# net and setup at -18.7 ns on global routes (run C20). The column stays at 1,000 um (1.675:1).
+# net and setup at -18.7 ns on global routes (run C20). The column stays at 1,000 um, and the plane's
+# fixed outline of 1,132.8 x 1,000.2 um brings the die to 3,319.2 x 2,082.8 um (1.594:1, trial C23).
 MARGIN_X = 26.88
 MARGIN_Y = 26.46
 COLUMN_WIDTH ?= 1000

@@ -36,12 +36,15 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -follo
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 37.8 -extend_to_boundary
 
-# WEST CHANNEL GROUND
-# The west channel's repeater bay lies where only a VDD strap of TopMetal2 passes between the planes,
-# so a VSS strap of its own runs along the channel, as far from the regular straps as the channel
-# allows. The regular straps stand every 37.8 um from the core's lower edge.
+# WEST CHANNEL SUPPLY
+# The west channel's repeater bay needs a TopMetal2 strap of each net over its rows. The regular straps
+# stand every 37.8 um from the core's lower edge, VSS first, so the bay holds one of them at most, and
+# the missing net gets a strap of its own where it is farthest from the others. Centres stay 9 um
+# apart, the strap's width and the wide-metal spacing, and 2 um inside the bay, where its TopMetal1
+# straps end.
 set dbu [$block getDbUnitsPerMicron]
 set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
 set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set west_planes {}
 foreach inst [$block getInsts] {
@@ -54,21 +57,39 @@ if { [llength $west_planes] != 2 } {
 }
 set channel_ly [expr {min([[lindex $west_planes 0] yMax], [[lindex $west_planes 1] yMax]) / double($dbu)}]
 set channel_uy [expr {max([[lindex $west_planes 0] yMin], [[lindex $west_planes 1] yMin]) / double($dbu)}]
-set best_offset ""
-for {set y [expr {$channel_ly + 7.0}]} {$y <= $channel_uy - 7.0} {set y [expr {$y + 0.42}]} {
-  set offset [expr {$y - $core_ly}]
-  set clearance [expr {abs($offset / 37.8 - round($offset / 37.8)) * 37.8}]
-  if { $best_offset eq "" || $clearance > $best_clearance } {
-    set best_offset $offset
-    set best_clearance $clearance
+
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set bay_ly [expr {$core_ly + ceil(($channel_ly + 5.0 - $core_ly) / $row_height - 1e-6) * $row_height}]
+set bay_uy [expr {$core_ly + floor(($channel_uy - 5.0 - $core_ly) / $row_height + 1e-6) * $row_height}]
+
+set straps {}
+set present {}
+for {set index 1} {$index * 37.8 < $core_height} {incr index} {
+  set y [expr {$core_ly + $index * 37.8}]
+  lappend straps $y
+  if { $y >= $bay_ly + 2.0 && $y <= $bay_uy - 2.0 } {
+    lappend present [expr {$index % 2 ? "VSS" : "VDD"}]
   }
 }
-if { $best_offset eq "" || $best_clearance < 9.0 } {
-  utl::error FLW 402 "No room for a VSS strap in the west channel 9 um from the regular straps"
+foreach net {VDD VSS} {
+  if { $net in $present } {
+    continue
+  }
+  set best_y ""
+  for {set y [expr {$bay_ly + 2.0}]} {$y <= $bay_uy - 2.0} {set y [expr {$y + 0.42}]} {
+    set clearance [tcl::mathfunc::min {*}[lmap strap $straps {expr {abs($y - $strap)}}]]
+    if { $best_y eq "" || $clearance > $best_clearance } {
+      set best_y $y
+      set best_clearance $clearance
+    }
+  }
+  if { $best_y eq "" || $best_clearance < 9.0 } {
+    utl::error FLW 402 "No room for a $net strap over the repeater bay 9 um from the other straps"
+  }
+  lappend straps $best_y
+  add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch [format %.2f $core_height] \
+    -offset [format %.2f [expr {$best_y - $core_ly}]] -nets $net -extend_to_boundary
 }
-set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch [format %.2f $core_height] -offset [format %.2f $best_offset] \
-  -nets VSS -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -1,5 +1,5 @@
 # WEST CHANNEL REPEATER BAY
-# Every APB, clock and reset net runs the 1,170 um length of the west channel, and a buffer at either
+# Every APB, clock and reset net runs the whole west channel, about 1,130 um, and a buffer at either
 # end of such a wire cannot shorten it (prdata[0] at 368.5 fF against the kit's 300 fF in run C16). The
 # channel keeps a bay at its midpoint for the repeaters of those nets alone. Its supply is drawn here,
 # and its rows are made only by the repeater step after global routing, because the placer put logic

@@ -32,9 +32,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8547
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.83
-export CORE_MARGIN = 4
+# The outline is fixed so that the top comes out at about 1.6:1 with its 1,000 um column. The height
+# leaves 2.28 um over whole 3.78 um rows, in the middle of the 2.01 to 2.56 um that give the top's west
+# channel the five rows of its repeater bay, and places a regular TopMetal2 strap over the bay. The
+# core width gives 52% utilization for the 576,716 um2 of cells and banks that synthesis gives.
+export PLANE_UTILIZATION = 52
+export DIE_AREA = 0 0 1132.80 1000.20
+export CORE_AREA = 4.32 7.56 1128.48 994.14
 export MAKE_TRACKS = $(PLANE_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(PLANE_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PLANE_DIR)/scan_swap.tcl
