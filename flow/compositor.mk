@@ -11,7 +11,7 @@ COMPOSITOR_REPORTS = $(COMPOSITOR_WORK)/reports
 COMPOSITOR_PLANE_DIR ?= $(COMPOSITOR_ROOT)/build/flow/abstract/plane
 COMPOSITOR_PLATFORM ?= $(COMPOSITOR_ROOT)/build/platform/ihp-sg13g2
 COMPOSITOR_PLANE_GDS = $(COMPOSITOR_ROOT)/build/flow/results/ihp-sg13g2/plane/base/6_final.gds
-COMPOSITOR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+COMPOSITOR_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(COMPOSITOR_CONFIG) WORK_HOME=$(COMPOSITOR_WORK)/flow NUM_CORES=$(COMPOSITOR_CORES) \
     PLANE_ABSTRACT_DIR=$(abspath $(COMPOSITOR_PLANE_DIR)) PLATFORM_DIR=$(abspath $(COMPOSITOR_PLATFORM))
 

@@ -14,7 +14,7 @@ PDK_ROOT ?= /opt/pdk
 PLANE_RTL_DIRS := $(PLANE_ROOT)/rtl
 PLANE_RTL_FILES := $(shell python3 $(PLANE_FLOW)/rtl_files.py plane $(PLANE_RTL_DIRS))
 
-PLANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PLANE_FLOW)/config.mk \
+PLANE_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PLANE_FLOW)/config.mk \
 	WORK_HOME=$(PLANE_WORK) NUM_CORES=$(PLANE_CORES) PLANE_RTL_DIRS="$(PLANE_RTL_DIRS)" \
 	OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 
