@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working concrete cases through it: ordinary operation, limits and mode changes, and budgets across boundaries and corners.
 A second reading of the plan found three more cases in the reset and table handling.
-The changes after RTL freeze to the luminosity lanes (rows L), and to the top floorplan's repeater bay and column width (rows F), were each read the same way by a reviewer who saw only the specification and the change.
+The changes after RTL freeze to the luminosity lanes (rows L), to the top floorplan's repeater bay and column width (rows F), and to the plane's outline (rows O), were each read the same way by a reviewer who saw only the specification and the change.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their plusargs in the top-level testbench (``+test=NAME``).
 
@@ -104,18 +104,18 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
    * - F1
      - A clock net keeps a long wire after one repeater, because its root is at the column's centre, 1,000 um from the bay.
      - serious
-     - Any repeated piece still over 160 fF that runs on into the column gets a second repeater at the channel's mouth.
-     - run C20's repeater step (every piece at most 154 fF, so no second repeater was needed)
+     - Any repeated piece still over 100 fF on the global routes that runs on into the column gets a second repeater at the channel's mouth (160 fF up to run C21).
+     - run C20's repeater step (every piece at most 154 fF, so no second repeater was needed), run C22's repeater step (44 second repeaters)
    * - F2
      - At 850 um the gaps beside the 784.5 um store stack are 32.6 um, too narrow for rows after the halos, so the northern planes' link registers lose their room.
      - serious
-     - The column stays at 1,000 um, and the die at 1.675:1, listed as a miss.
+     - The column stays at 1,000 um. The die reaches 1.594:1 by the plane's outline instead (rows O).
      - runs C17 (3,067 overflowing edges after 25 rounds) and C20 (detours, setup -18.7 ns on global routes)
    * - F3
      - The bay's VSS strap and the bay's rows were placed by two separate rules, and a channel slightly taller would put the strap outside the bay and stop the flow.
      - minor
-     - The bay accepts any TopMetal2 strap that crosses its TopMetal1 straps, and the channel strap is placed inside the channel's rows.
-     - floorplan of runs C17 to C21
+     - The bay accepts any TopMetal2 strap that crosses its TopMetal1 straps, and the added strap is placed inside the bay's rows.
+     - floorplan of runs C17 to C22 and trial C23
    * - F4
      - A plane slightly taller would leave three bay rows, too few for the repeaters.
      - minor
@@ -136,3 +136,23 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - minor
      - The floorplan check fails at 1.65.
      - floorplan check on C16's database (fails at 1.675)
+   * - O1
+     - With the plane's outline derived from utilization and aspect ratio, a change of 0.001 in the ratio moves the west channel by a fraction of a row, and the bay drops from five rows to four (aspect 0.875).
+     - serious
+     - The plane has a fixed outline of 1,132.8 x 1,000.2 um, whose height leaves 2.28 um over whole rows, in the middle of the 2.01 to 2.56 um that give five bay rows. The bay step still stops unless the channel holds five rows (FLW 452).
+     - floorplan of trial C23 (five bay rows)
+   * - O2
+     - If no regular TopMetal2 strap crosses the bay, a strap added outside the bay's rows would carry its TopMetal1 straps into the planes' halos.
+     - minor
+     - The supply step adds the missing net's strap only inside the bay, 2 um from its edges and 9 um from every other strap, and stops otherwise (FLW 402). The bay step checks that both nets cross the bay (FLW 455).
+     - floorplan of trial C23 (regular VSS strap and added VDD strap over the bay)
+   * - O3
+     - The top's timing at the new outline was judged at global route with the plane's clock-tree views, not its routed views, so a routed plane may read differently at the top.
+     - serious
+     - The next full run builds the top on the routed plane's views and is judged by sign-off.
+     - trial C23 global route (-0.05 ns on 2 endpoints); the full run is still to come
+   * - O4
+     - Comments in the flow still gave the 1,170 um channel and the 1.675:1 die.
+     - minor
+     - The comments give the new figures.
+     - read of the flow's floorplan scripts

@@ -31,23 +31,30 @@ The top drives all four planes' reset pins from one synchronizer in the centre o
 Top floorplan
 -------------
 
-The die is two planes and a central column of 1,000 um wide, and two planes and a 30 um channel high, which gives 3,388.3 x 2,022.3 um and an aspect ratio of 1.675.
-The requirements give the ratio as about 1.6:1, to one decimal, so the floorplan check accepts 1.55 up to, but not including, 1.65, and the top misses it.
-Narrower columns were tried again once the Metal3 and Metal5 tracks were on the cells' grid and TopMetal1 had its real pitch (runs C12 and C13), and neither routes.
+The die is two planes and a central column of 1,000 um wide, and two planes and a channel of about 30 um high.
+The requirements give the ratio as about 1.6:1, to one decimal, so the floorplan check accepts 1.55 up to, but not including, 1.65.
+Up to run C22 the plane's outline followed from its utilization and an aspect ratio of 0.83, which made the die 3,388.3 x 2,022.3 um, 1.675:1, and missed the check.
+The plane now has a fixed outline of 1,132.8 x 1,000.2 um at the same 52% utilization, about 30 um narrower and 26 um taller, which makes the die 3,319.2 x 2,082.8 um, 1.594:1 (trial C23).
+
+- The plane's height sets the west channel, and the channel must hold the five rows of the repeater bay. A height that leaves 2.01 to 2.56 um over whole 3.78 um rows gives five. 1,000.2 um leaves 2.28 um, in the middle of that window.
+- A plane derived from utilization at an aspect ratio of 0.875 gave four bay rows, and the bay step stopped (FLW 452). At 0.876 (1,136.5 x 996.6 um) the bay had five rows, but no VDD strap crossed it and the supply step stopped (FLW 455). The bay's supply step now adds whichever strap the bay lacks, and the outline is fixed, so that the bay no longer hangs on a few hundredths of a micron.
+- Judged at global route, with the plane's views from its clock-tree stage in place of its routed views: the 0.876 plane gave the top -0.11 ns of setup on 6 endpoints and no overflow; the fixed outline (trial C23) gave -0.05 ns on 2 endpoints, no overflow, and no slew, capacitance, fanout or hold misses.
+- The plane itself, at an aspect ratio of 0.876, routed globally without overflow at +0.18 ns of setup (P10: +0.16 ns), though its placement read worse (worst slack -1.05 ns against -0.57 ns). The fixed outline has not yet been through the plane's full flow.
+
+Narrower columns were tried once the Metal3 and Metal5 tracks were on the cells' grid and TopMetal1 had its real pitch (runs C12 and C13), and neither routes.
 
 - The store stack is 784.5 um wide. An 850 um column (1.601:1, run C17) leaves 32.6 um beside it, which after the halos is too narrow for rows, so the northern planes' link registers lose their room there. The global router still had 3,067 overflowing edges after 25 rounds, below the transfer tables and at the corners of the stack, and the run was stopped.
 - A 920 um column (1.636:1, runs C18 and C20) routes globally without overflow, but only by detours round the crowded corners. On its global routes one net to the alpha store's port registers carried 1.32 pF, setup was -18.7 ns, and 616 slew and 183 capacitance limits were broken. The same detours had sent the northern planes' link buses round the die in run C4.
-- Reaching 1.60:1 without losing the column's width needs a plane about 30 um narrower and 26 um taller at the same area, which means a new plane run, and was not tried.
 
 The channels between the two planes of a side hold repeaters only.
 Their rows are cut back to the column, except for a bay of five rows and 120 um at the midpoint of the west channel.
 
-- Every APB, clock and reset net runs the 1,170 um length of the west channel, and a buffer at either end cannot shorten that wire (prdata[0] drove 368.5 fF against the kit's 300 fF at sign-off in run C16).
+- Every APB, clock and reset net runs the whole west channel, about 1,130 um, and a buffer at either end cannot shorten that wire (prdata[0] drove 368.5 fF against the kit's 300 fF at sign-off in run C16).
 - After global routing, every net of a west pin gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise), except paddr[1:0], which nothing reads. Up to run C21 only nets over 160 fF on the global routes were repeated, and prdata[4] reached 331.3 fF at sign-off from a load under that threshold, since sign-off read up to twice the global router's load on these wires.
 - A repeated piece over 100 fF on the global routes that runs on into the column (a clock net towards its root at the column's centre) gets a second repeater where the channel meets the column's rows.
 - The repeaters are inserted on placement estimates and routed together. With parasitics from the global routes, each insertion rerouted every changed net, and with 65 repeaters at one spot a single insertion took over ten minutes (run C22's first attempt).
 - The bay's rows are made only when the repeaters go in. With rows under a blockage from the floorplan on, the placer put port buffers beside the bay, out of the legalizer's reach (DPL-0036 in run C17's first placement).
-- pdngen cannot supply rows between the planes (PDN-0179), so a VSS strap of TopMetal2 runs along the channel beside the regular VDD strap, and the bay's rails and TopMetal1 straps reach both through copies of the column's own via stacks.
+- pdngen cannot supply rows between the planes (PDN-0179). The regular TopMetal2 straps stand every 37.8 um, VSS first, so the bay holds one of them at most, and the supply step adds a strap of the missing net over the bay, at least 9 um from the others and 2 um inside the bay. The bay's rails and TopMetal1 straps reach both nets through copies of the column's own via stacks.
 
 - Cyan is north-west (MX), magenta south-west (R0), yellow north-east (R180) and black south-east (MY), so every plane's pin edge faces the central column and its pins cluster near the mid-height channel.
 - The central column holds the two alpha banks at its north end, face to face, with the mask store below them facing the centre, and the four transfer tables in the centre beside the luminosity lanes.

@@ -8,7 +8,8 @@ Each figure below names the run that produced it, as listed in the document Runs
 Figures for the plane are from run P10, whose views the top reads.
 Figures for the top are from run C16 and are marked (C16), because C16 is the last complete sign-off run of the top.
 The current top database, run C21, has the same outline, pins and clock entry and adds a repeater bay in the west channel.
-Its partial sign-off figures are given in the document Top closure: runs C17 to C21.
+Its partial sign-off figures are given in the document Top closure: runs C17 to C23.
+From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1, trial C23 at global route), and no run on that outline has yet reached GDS, so the figures below are those of the earlier outline.
 
 Outlines and pins
 -----------------
@@ -422,5 +423,5 @@ These were not measured, or not judged:
 
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in P10.
 - A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.
-- The aspect ratio of the top is 1.675 in C16 against the 1.6:1 of the specification.
+- The aspect ratio of the top is 1.675 in C16 against the 1.6:1 of the specification. The plane's fixed outline gives 1.594:1, so far only at global route (trial C23).
 - The RTL changes that C17 is built from have been through none of the layout checks above.

@@ -1,4 +1,4 @@
-Top closure: runs C17 to C20
+Top closure: runs C17 to C23
 ============================
 
 These runs follow C16 (Top routing: runs C9 to C16), which gave SIGNOFF OPEN on one output load of 368.5 fF and a setup miss of 0.086 ns in the luminosity lanes.
@@ -236,3 +236,140 @@ The clock slew at typical is on one register of the alpha store's write port and
 These three items stand in ``signoff/pending``.
 
 Own checks on C21: the scan shift simulation passes through all 11 chains (the top's own of 2,230, 2,273 and 637 flops, 4,555 shifts, 15 minutes), flat timing passes in both modes (func setup +0.336 ns at slow, hold +0.057 ns at fast), the four-state reset simulation passes, and the target check fails only on the aspect ratio, which stands in ``signoff/pending`` under ``target-check``.
+
+Run C22
+-------
+
+C22 is C21's design with the repair of commit f002e48, on P10's views, 8 threads up to global routing and 12 after.
+
+- Every west-pin net that has loads got a repeater in the bay (84 repeaters), and 44 pieces over 100 fF that run on into the column got a second one at the channel's mouth.
+- Setup at global route read -0.04 ns (reported before the repeaters went in).
+- The routing stage took about 1 h 54 min, on a machine shared with trial runs, with its antenna rounds.
+
+The repair stage on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at slow (ns)
+     - hold at fast (ns)
+     - slew, capacitance, fanout misses
+   * - before the repair
+     - -0.726
+     - +0.046
+     - 49, 41, 19
+   * - after pass 1
+     - +0.024
+     - +0.059
+     - 0, 0, 0
+   * - after pass 2
+     - +0.155
+     - +0.083
+     - 0, 0, 0
+   * - after pass 3
+     - no change
+     - no change
+     - 0, 0, 0
+
+Before its first pass the stage split three clock nets whose far register clock pins read over 0.150 ns of slew at slow, and each pass strengthened the drivers of slow pins.
+729 nets were routed again, and the stage ended with GDS.
+Sign-off, the hand-off views and the project's own checks were started on C22 at the end of that session and did not finish.
+The machine was then replaced and its build folder lost, so C22 has no sign-off figures.
+
+The hand-off hold figures of C21 were traced further on C22's scripts, without a new run of the top.
+A session with the fast corner alone gave the same -0.030 ns as the session with three corners, so the difference from sign-off is not the corners mixing.
+Scaling the wires' resistance as well as their capacitance to the corner (``adjust_rc -res_factor`` in the views script) gave -0.005 ns, against sign-off's +0.097 ns.
+The rest, probably the difference between sign-off's own minimum-RC extraction and the flow's, was not traced.
+
+Trial C23: the plane's fixed outline
+------------------------------------
+
+The plane on a fixed outline of 1,132.8 x 1,000.2 um (implementation notes, section Top floorplan) was taken through its clock tree, and the top was built on those views to global route in a build of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - plane outline (um)
+     - top die (um), aspect
+     - bay rows
+     - top at global route
+   * - aspect 0.875
+     - from utilization
+     - 
+     - 4
+     - stopped at the bay step (FLW 452)
+   * - aspect 0.876, C21's supply step
+     - 1,136.5 x 996.6
+     - 
+     - 5
+     - stopped at the supply step, no VDD strap over the bay (FLW 455)
+   * - aspect 0.876, supply step adds the missing strap
+     - 1,136.5 x 996.6
+     - 
+     - 5
+     - setup -0.11 ns on 6 endpoints, no overflow
+   * - C23
+     - 1,132.8 x 1,000.2 (fixed)
+     - 3,319.2 x 2,082.8, 1.594 (6,913,229 um2)
+     - 5
+     - setup -0.05 ns on 2 endpoints (TNS -0.05 ns), no overflow, no slew, capacitance, fanout or hold misses
+
+On the plane itself, the 0.876 outline routed globally without overflow at +0.18 ns of setup (P10: +0.16 ns), but placement read worse than P10 (worst slack -1.05 ns against -0.57 ns, TNS -604 ns against -61 ns, -0.13 ns after the clock tree against +0.49 ns).
+The plane on C23's fixed outline was stopped in detailed routing (6 markers at its 50th iteration) to free the cores, so no routed plane at the fixed outline exists yet.
+C23 is committed as the design (commit b3b0ca1); the next full run builds the plane and the top on it.
+
+First make signoff from an empty build
+--------------------------------------
+
+With the build folder lost, ``make signoff`` was started on a fresh clone of b3b0ca1 with ``build/`` linked to an empty folder.
+It stopped in its first minute: the outer ``-j 3`` reached the flow's own make, which then ran the plane's synthesis goals side by side, and ``do-yosys`` found no output of ``do-yosys-canonicalize``.
+Each call of the flow's make now takes ``-j 1`` (commit 93f34f9), and the run was started again on a fresh clone of that commit, with the plane's stages on 14 threads.
+
+The second attempt, on a fresh clone of 93f34f9 with build/ linked to an empty folder, gave these stage wall times (``build/stage_times.tsv``; the plane on 14 threads, the top on 8 up to global routing and 12 after; the CI script ran beside the plane's first 15 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - plane: platform, synthesis, floorplan
+     - 22
+   * - plane: placement
+     - 396
+   * - plane: clock tree
+     - 72
+   * - plane: routing
+     - 2,758
+   * - plane: repair on the routed database
+     - 800
+   * - plane: names, finish, views
+     - 98
+   * - plane's flow in all
+     - 4,146 (1 h 9 min)
+   * - plane: sign-off, beside the top's flow (3 threads)
+     - 1,512
+   * - top: synthesis, floorplan
+     - 46
+   * - top: placement
+     - 187
+   * - top: clock tree
+     - 116
+   * - top: global route with repeaters
+     - 255
+   * - top: detailed route
+     - 2,404
+
+The top's repair stage was running when the session had to end, and the run stopped there.
+
+The plane on the fixed outline (run P11) was judged by ``signoff`` inside this run: setup +0.697 ns at slow (P10: +0.466 ns), hold +0.038 ns at fast, DRC, LVS, slack at every corner, power (37.6 mW) and the outline goal (1,133,000 um2) pass. Its verdict line::
+
+   SIGNOFF FAIL plane (not signed off): 27 passed; failed: clocks, electrical, rebuilt, record; not applicable: frozen, levels, faults
+
+- electrical: three slews at slow over the limit (fanout3216/A 3.075 ns against 2.507 ns, and D pins of ``u_store/u_queue_a``), and three loads over 300 fF (wire4791/X 476.1 fF at slow). Not yet traced.
+- clocks: 12 of 2,529 clock pins over 150 ps at typical, the worst 263.25 ps at ``held_half[12]``. Not yet traced.
+- rebuilt: the committed plane views are P10's, on the earlier outline.
+- record: setup differs from P10's recorded figure by more than the record allows.
+
+These stand in ``signoff/pending`` as plane rows. P11's build was left in place, where the next session may find it.

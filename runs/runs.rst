@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made on 2026-12-20 and 2026-12-21.
+Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-22.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from our flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -278,4 +278,34 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - none after the first round
      - 0 markers after routing and after the repair; DRC not run
      - 5,832,412 um2, 89% of the core (macros included)
+     - compositor_closure.rst
+   * - C22
+     - compositor
+     - GDS; sign-off not finished, build lost with the machine (every west net repeated, repair of f002e48)
+     - +0.155 (repair stage, routed); -0.04 at global route
+     -
+     - +0.083 (repair stage)
+     - none
+     - 0 slew, capacitance and fanout misses after the repair; DRC not run
+     -
+     - compositor_closure.rst
+   * - C23
+     - compositor
+     - global route, trial (plane on a fixed 1,132.8 x 1,000.2 um outline, clock-tree views; die 1.594:1)
+     - -0.05 (global route, 2 endpoints)
+     - -0.05 (global route)
+     - met (global route)
+     - none
+     -
+     - die 6,913,229 um2
+     - compositor_closure.rst
+   * - P11
+     - plane
+     - GDS and sign-off in make signoff (fixed 1,132.8 x 1,000.2 um outline), SIGNOFF FAIL on clocks, electrical, rebuilt and record
+     - +0.697 (sign-off, func)
+     -
+     - +0.038 (sign-off, fast)
+     -
+     - DRC passes (sign-off)
+     -
      - compositor_closure.rst

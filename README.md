@@ -9,6 +9,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 **The design is not signed off.**
 The plane's whole `signoff` run gives SIGNOFF PASS (run P10, run again whole on commit 080dcfc with the outline goal and the committed views).
 The top's latest database, run C21, meets setup and hold in both modes at every corner, but its `signoff` run, which left out DRC, fails on four SRAM input slews, one output load and one clock slew, and its die is 1.675:1 against about 1.6:1 (see Status).
+Since commit b3b0ca1 the plane has a fixed outline of 1,132.8 x 1,000.2 um, which gives the top 1.594:1 (trial C23, at global route). Neither level has yet been built to the end on it, so the layout figures below come from the runs named, on the earlier outline, and the committed views in `views/` are still those of P10 and C21.
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
@@ -25,7 +26,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 | plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P10 | dc2cb19 |
 | top cells | about 15,000 | 34,402 (flow synthesis, 5,742 of them buffers that the floorplan removes), see Status | C21 | eaec267 |
 | plane utilization | 52% at the start | 52.4% at the floorplan | P7 to P10 | dc2cb19 |
-| top aspect ratio | about 1.6:1 | 1.675 (3,388.3 x 2,022.3 um); 850 and 920 um columns failed at global route | C17 to C21 | eaec267 |
+| top aspect ratio | about 1.6:1 | 1.675 (3,388.3 x 2,022.3 um) routed; 1.594 (3,319.2 x 2,082.8 um) at global route with the plane's fixed outline | C21; C23 | eaec267; b3b0ca1 |
 | channels between planes | at most 30 um | 28.9 um, the west one with a repeater bay | C21 | eaec267 |
 | static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.040% (VSS) at sign-off | P10 | 145e7e8 |
 | static IR drop, top | 1.0% of the 2.5% per rail | 0.078% (0.935 mV) at sign-off | C21 | eaec267 |
@@ -41,12 +42,13 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - After RTL freeze the luminosity lanes gained a register after their products, added in pairs (commit 31f3426), because the four products and their sum did not fit one clock. A MASK pass now ends one clock later, and nothing else moves. The pass weights still miss one clock into the new registers (-1.12 ns at global route), so their two-clock exception stays (a90be8b). A reviewer who saw only the specification and the change found no fault.
 - The west channel has a repeater bay at its midpoint, with its own supply, and every west-pin net over 160 fF on the global routes gets a repeater there (80ff73c). The repair on the routed database runs once, times its changes on global routes, and keeps 0.1 ns of hold (`runs/compositor_closure.rst`).
 - Run C21 is the top's current database. Its `signoff` run without DRC and without the views check passes functional setup (+0.047 ns at slow) and hold (+0.097 ns at fast) and shift mode at every corner, with equivalence, crossings, routing, antennas, power, gate simulation and the bench. It also passes LVS (with the planes as black boxes), IR drop (0.078%), mutants and the outline goal. It fails on four SRAM input slews at slow (up to 0.872 ns against 0.595 ns), one load of 331.3 fF on a buffer that the flow's repair at global route put on prdata[4], a net the repeater step left out, and one clock slew of 187.8 ps at typical. DRC of C21 was not run. The top's views in `views/compositor/` are built from C21, and `signoff run --only rebuilt` passes on them.
-- The die stays at 1.675:1. An 850 um column overflowed at global route (C17), and a 920 um column routed only by detours that left setup at -18.7 ns on its global routes (C20). A plane about 30 um narrower and 26 um taller would reach 1.6:1 with the present column, which needs a new plane run.
+- The die was 1.675:1 up to C22. An 850 um column overflowed at global route (C17), and a 920 um column routed only by detours that left setup at -18.7 ns on its global routes (C20). The plane now has a fixed outline about 30 um narrower and 26 um taller at the same 52% utilization, which gives 1.594:1 with the 1,000 um column. Trial C23 reached global route with it (-0.05 ns on 2 endpoints, no overflow), on the plane's clock-tree views (implementation notes, Top floorplan).
+- Run C22 repeats every west-pin net in the bay and adds a second repeater at the channel's mouth to any piece over 100 fF (f002e48). Its repair stage split the clock nets of far register clock pins and strengthened the drivers of slow pins, and ended at +0.155 ns setup, +0.083 ns hold and no slew, capacitance or fanout miss on its own reports. Its sign-off run did not finish before the machine was replaced, and its build was lost.
 - The shift-mode constraints hold both reset pins released, since the tester must not reset the chains while it shifts.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - The project's own checks on C21: the scan shift simulation passes through all 11 chains (plane chains of 1,264 and 1,265 flops, the top's own of 2,230, 2,273 and 637 flops, 4,555 shifts), flat timing passes in both modes (func setup +0.336 ns at slow, hold +0.057 ns at fast), the four-state reset simulation passes, and the target check fails only on the aspect ratio.
-- `make signoff` has not yet been run in one go from an empty build folder. From this session's stage times it would take about 6 hours (`runs/compositor_closure.rst`, Stage wall times).
+- `make signoff` has not yet finished in one go from an empty build folder. Its first attempt (b3b0ca1) stopped in its first minute, because the outer `-j 3` reached the flow's own make; each call of the flow's make now takes `-j 1` (93f34f9). From earlier stage times the whole run would take about 6 hours (`runs/compositor_closure.rst`, Stage wall times); the plane's stages now take 14 threads, since nothing runs beside them.
 - Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Layout of the repository
