@@ -33,7 +33,8 @@ PLANE_FLOORPLAN_HASH := $(call plane_hash,$(PLANE_SYNTH_HASH),$(addprefix $(PLAN
 PLANE_PLACE_HASH := $(call plane_hash,$(PLANE_FLOORPLAN_HASH),$(addprefix $(PLANE_FLOW)/,global_place.tcl place_checks.tcl))
 PLANE_CTS_HASH := $(call plane_hash,$(PLANE_PLACE_HASH),$(PLANE_FLOW)/cts_prepare.tcl $(PLANE_FLOW)/cts.tcl)
 PLANE_ROUTE_HASH := $(call plane_hash,$(PLANE_CTS_HASH),$(PLANE_FLOW)/fastroute.tcl)
-PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH),$(PLANE_FLOW)/extract.tcl $(PLANE_FLOW)/eco.tcl)
+PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH),$(PLANE_FLOW)/extract.tcl $(PLANE_FLOW)/eco.tcl \
+	$(PLANE_ROOT)/flow/eco_repair.tcl)
 PLANE_NAMES_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/names.tcl)
 PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_NAMES_HASH),$(PLANE_FLOW)/config.mk)
 PLANE_ABSTRACT_HASH := $(call plane_hash,$(PLANE_FINISH_HASH),$(PLANE_FLOW)/abstract.tcl)

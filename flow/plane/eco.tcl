@@ -1,6 +1,3 @@
-# Repair of the routed plane against its own extracted parasitics. Wires that the router took round
-# the banks come out longer than the estimates that the earlier repairs used, so the last slew,
-# capacitance, fanout and setup misses are mended here on the routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -14,34 +11,11 @@ puts "eco before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [
 puts "eco before: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance,\
     [sta::max_fanout_violation_count] fanout violations"
 
-# NET SIGNATURES
-# A net whose pins change, or whose cells move or change size, loses its wires below.
-proc net_signatures {block} {
-    set signatures [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins "port [$bterm getName]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
+source [file join [file dirname [info script]] .. eco_repair.tcl]
 set before [net_signatures $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters $block]
 
-# REPAIR
+# INCREMENTAL ROUTING
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -81,115 +55,19 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# The nets that the repair changes are timed by wire load until they are routed and extracted again, and
-# in run P5 the last setup miss came back at -0.10 ns after a repair to +0.11 ns, so setup aims higher.
-# Sign-off extracts with maximum resistance and capacitance, which read slews and loads up to a fifth
-# above the flow's nominal extraction in run P6, so slew and capacitance keep a quarter in hand.
-repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 0.25 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.03
+# CLOCK PINS AT THE FAR END OF A TREE NET
+# Twelve clock pins read over 150 ps at typical at the sign-off of run P11, the worst 263 ps.
+split_far_clock_sinks $block
 
-# Setup repair in run P7 left four bank write-data nets at 2.9 to 3.1 ns of slew against 2.5, so the
-# design is repaired once more after it. Buffers are no longer removed for setup.
-repair_design -slew_margin 25 -cap_margin 25
-
-# LONG ROUTED NETS
-# repair_design judges nets by wire load, so a net that the router took round a bank keeps a slew or
-# load that only the extracted parasitics show (four bank write-data nets at 2.9 to 3.2 ns against
-# 2.5 ns in the plane's run P8). Each net still near a limit gets a buffer beside its driver.
-proc limit_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set report [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $report "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return [lsort -unique $pins]
-}
-
-# The limits are tightened by about an eighth for this step alone, because sign-off still found a
-# register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (P9).
+# REPAIR
+# In run P5 the last setup miss came back at -0.10 ns after a repair to +0.11 ns, so setup aims higher.
+# Hold came within 38 ps of its limit at the sign-off of run P11 with a margin of 0.03 ns.
+# The limits are tightened by about an eighth, because sign-off still found a register output at 312 fF
+# against 300 fF that the scaled parasitics had kept under the limit (run P9).
 set_max_capacitance 0.26 [current_design]
 set_max_transition 2.2 [current_design]
-set long_buffer [lindex [get_lib_cells */sg13g2_buf_8] 0]
-set long_nets {}
-foreach name [limit_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [lsearch -exact $long_nets [get_full_name $net]] < 0} {
-        lappend long_nets [get_full_name $net]
-    }
-}
-set long_count 0
-set dbu [$block getDbUnitsPerMicron]
-foreach name $long_nets {
-    set net [sta::sta_to_db_net [get_nets $name]]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [[[$driver getInst] getMaster] isBlock]} {
-        continue
-    }
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell $long_buffer -net [get_nets $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name long_net_buffer_$long_count -net_name long_net_$long_count
-    incr long_count
-}
-puts "eco: $long_count long nets buffered at their drivers"
-
-# LEGALIZE NEW AND RESIZED CELLS
-# Every other cell is locked, so that no routed neighbour moves.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTING OF THE CHANGED NETS
-set after [net_signatures $block]
-set changed 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
-puts "eco: $changed nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_arguments
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    error "eco: the plane has unrouted nets after the repair"
-}
+repair_passes $block $before $masters 5_2_route 0.25 0.1
+route_changes $block $before 5_4_eco "the plane"
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)
