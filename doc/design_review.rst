@@ -1,9 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it: ordinary operation, limits and mode changes, and budgets across boundaries and corners.
-A second reading of the plan found three more cases in the reset and table handling.
-The changes after RTL freeze to the luminosity lanes (rows L), to the top floorplan's repeater bay and column width (rows F), and to the plane's outline (rows O), were each read the same way by a reviewer who saw only the specification and the change.
+The compositor was reviewed against the requirements at the planning stage, before any design work.
+The review worked concrete cases through the design, covering ordinary operation, limits and mode changes, and budgets across boundaries and corners.
+A second reading found three more cases in the reset and table handling.
+
+The changes made after RTL freeze were each read the same way, by a reviewer who saw only the specification and the change.
+They touched these parts of the design:
+
+- the luminosity lanes (rows L)
+- the top floorplan's repeater bay and column width (rows F)
+- the plane's outline (rows O)
+
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their plusargs in the top-level testbench (``+test=NAME``).
 
@@ -19,7 +27,7 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
    * - R1
      - Reads at fixed clocks after each beat meet the fixed writes on one bank at full rate (alpha bank 0 at clock 10, plane bank 0 at clock 16). Dropping src_ready on each clash costs 84 clocks a pass, and the tile comes to 1,265 clocks.
      - serious
-     - Reads are prefetched in pixel order into operand queues and take free slots; writes are half words at a fixed clock after each beat. The sequencer is the only scheduler.
+     - Reads are prefetched in pixel order into operand queues and take free slots. Writes are half words at a fixed clock after each beat. The sequencer is the only scheduler.
      - bench runs workload and gaps (same tile and latency figures), bit-exact comparison with the model in every run
    * - R2
      - Whole-word writes make the first beat of a group wait for its partner, so a 3-clock src_valid gap inside a group writes beat 2g after 19 clocks.
@@ -32,9 +40,9 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - Every beat has the same latency by construction, which the specification states.
      - bench run gaps, with a gap inside the last group and just before the last beat
    * - R4
-     - Backdrop alpha 128 and color 0, a non-isolated group and one Normal object of color 255 and alpha 128: GROUP_END with effective alpha 192 writes (146, 224) where PDF gives (170, 192).
+     - With backdrop alpha 128 and color 0, a non-isolated group and one Normal object of color 255 and alpha 128, GROUP_END with effective alpha 192 writes (146, 224) where PDF gives (170, 192).
      - serious
-     - A non-isolated group ends in Normal only, with result alpha a0 + mk(an - a0) and mix weight mk an / ar; another mode is a command error.
+     - A non-isolated group ends in Normal only, with result alpha a0 + mk(an - a0) and mix weight mk an / ar. Another mode is a command error.
      - bench run nonisolated, model test of the same case
    * - R5
      - An isolated mask group with a white object at alpha 128 over a black BC gives luminosity 255, where PDF composites over BC first and gives about 127.
@@ -42,12 +50,12 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - The mask-fill form of GROUP_BEGIN sets BC with alpha 255.
      - bench run maskedge
    * - R6
-     - After ten commands both queue pointers are at 10; presetn alone sets the write pointer to 0, and the core counts 22 entries and replays stale commands. rst_n alone replays ten, and the pass-done toggle raises a false interrupt the same way.
+     - After ten commands both queue pointers are at 10. presetn alone then sets the write pointer to 0, and the core counts 22 entries and replays stale commands. rst_n alone replays ten, and the pass-done toggle raises a false interrupt the same way.
      - serious
-     - Each reset reaches the other domain through a synchronizer and clears both sides of the queue, both pointer synchronizers and both toggle ends; queued writes get PSLVERR while the core is seen in reset.
+     - Each reset reaches the other domain through a synchronizer and clears both sides of the queue, both pointer synchronizers and both toggle ends. Queued writes get PSLVERR while the core is seen in reset.
      - bench runs core_reset and apb_reset, unit bench of the host interface
    * - R7
-     - A LOAD of tile N+1 started while WRITEBACK of tile N is stalled by wb_ready overwrites level 0; a blend-mode write queued between two CONTENT passes reaches pixels of the first pass still in flight.
+     - A LOAD of tile N+1 started while WRITEBACK of tile N is stalled by wb_ready overwrites level 0. A blend-mode write queued between two CONTENT passes reaches pixels of the first pass still in flight.
      - serious
      - A pass starts only after the previous one drains and latches its parameters when it starts.
      - bench run stalls
@@ -77,9 +85,9 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - The corner set-up pairs them and says so.
      - fast-corner hold report of the sign-off run, which names the SRAM views it read
    * - S1
-     - presetn alone falls 0.1 ns before a clk edge while the core pops a queued write; an asynchronous clear in the clk domain changes the read pointer and empty flag inside the setup window of the sequencer, which can take a mixed entry. rst_n alone likewise changes PSLVERR and the write pointer while the APB master samples.
+     - presetn alone falls 0.1 ns before a clk edge while the core pops a queued write. An asynchronous clear in the clk domain then changes the read pointer and empty flag inside the setup window of the sequencer, which can take a mixed entry. rst_n alone likewise changes PSLVERR and the write pointer while the APB master samples.
      - serious
-     - A domain sees the other reset only through a two-flop synchronizer and clears its queue side synchronously; APB accesses get wait states for three pclk cycles after a reset until the other domain's state is known.
+     - A domain sees the other reset only through a two-flop synchronizer and clears its queue side synchronously. APB accesses get wait states for three pclk cycles after a reset until the other domain's state is known.
      - unit bench of the host interface, bench runs core_reset and apb_reset
    * - S2
      - A TABLE_WRITE queued behind MASK 0 reaches the single-port tables while the pass reads them, so four pixels get wrong coverage or the write is lost, and later pixels use a mix of two curves.
@@ -87,7 +95,7 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - A TABLE_WRITE entry is taken only while no MASK pass runs or drains.
      - bench run apb_errors (table write queued behind a MASK)
    * - S3
-     - CONTENT has 400 beats left when presetn alone is pulsed; the host queues LOAD, and the finished CONTENT raises an interrupt that reads as the end of LOAD, so every later completion is counted one pass early.
+     - CONTENT has 400 beats left when presetn alone is pulsed, and the host queues LOAD. The finished CONTENT raises an interrupt that reads as the end of LOAD, so every later completion is counted one pass early.
      - serious
      - A pass that runs while presetn is seen in the clk domain finishes and pulses seq_done, but its completion is not sent to pclk.
      - bench run apb_reset, unit bench of the host interface
@@ -150,7 +158,7 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - The top's timing at the new outline was judged at global route with the plane's clock-tree views, not its routed views, so a routed plane may read differently at the top.
      - serious
      - The next full run builds the top on the routed plane's views and is judged by sign-off.
-     - trial C23 global route (-0.05 ns on 2 endpoints); the full run is still to come
+     - trial C23 global route (-0.05 ns on 2 endpoints). The full run is still to come.
    * - O4
      - Comments in the flow still gave the 1,170 um channel and the 1.675:1 die.
      - minor

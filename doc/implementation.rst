@@ -1,16 +1,18 @@
 Implementation notes
 ====================
 
-These notes give the floorplan of both levels, the plane's port budgets and the power and clock plans as they are built by the flow scripts under ``flow/``.
-Figures name the run in ``runs/`` that produced them.
+The compositor die holds four copies of the hardened plane, two on either side of a central column that holds all top logic and the seven top macros.
+Both levels are built by the flow scripts under ``flow/``, and every figure below names the run in ``runs/`` that produced it.
 
 Plane floorplan
 ---------------
 
 The plane is drawn as the south-west copy, with every signal pin on its east edge in the upper half.
-The core is sized from the first synthesis at 52% utilization of cells and macros, which gave a die of 1,163.4 x 967.0 um (run P3) against the 1,180 x 975 um of the plan.
+The plane has a fixed outline of 1,132.8 x 1,000.2 um at 52% utilization of cells and macros, from run P11 on.
+Up to run P10 the core was sized from the first synthesis at that utilization, which gave a die of 1,163.4 x 967.0 um (run P3) against the planned 1,180 x 975 um.
+Section Top floorplan gives the reason for the change.
 
-- The two 784.5 x 191.3 um banks form a face-to-face pair on the west edge, at the height of the pin group: the lower bank is mirrored (MX) with its pins up, the upper one is R0 with its pins down.
+- The two 784.5 x 191.3 um banks form a face-to-face pair on the west edge, at the height of the pin group. The lower bank is mirrored (MX) with its pins up, and the upper one is R0 with its pins down.
 - The channel between the banks holds the address, write-data and capture registers, so the SRAM read path goes from the macro pins to a capture register within the channel.
 - Over the banks only Metal5 and TopMetal1 are free for routing, so the buses that cross them use those layers.
 - The remaining area east and south of the banks holds the four pixel lanes and the operand queues.
@@ -21,25 +23,36 @@ Plane port budgets
 Every plane input is captured by a register at its pin and every output leaves a register.
 The top drives each input from a link register in the central column and captures each output in one, and a plane's pins lie within about 600 um of those registers.
 At the slow corner a link register's clock-to-output is about 0.5 ns, and 600 um of repeated wire on Metal3 to Metal5 takes about 2 ns, so the top needs about 3 ns of an 8.547 ns period.
-We give the outside 5.0 ns for every input and output, which leaves the plane 3.3 ns after the 0.25 ns uncertainty for its pin buffer and the register's setup, or its clock-to-output and output buffer.
+We give the outside 5.0 ns for every input and output.
+After the 0.25 ns uncertainty, this leaves the plane 3.3 ns for its pin buffer and the register's setup, or for its clock-to-output and output buffer.
 Scan ports come from the top's own pins, which have 2.0 ns outside the top, so the plane gives them 4.0 ns outside.
 
 The synchronized reset is the exception.
 It fans out over the whole plane, and with 5.0 ns outside its recovery check was 0.23 ns short at the slow corner in run P3.
-The top drives all four planes' reset pins from one synchronizer in the centre of the column, about 0.5 ns of clock-to-output and up to 1.5 ns of buffered wire, so the reset gets 3.5 ns outside the plane.
+The top drives all four planes' reset pins from one synchronizer in the centre of the column.
+That path takes about 0.5 ns of clock-to-output and up to 1.5 ns of buffered wire, so the reset gets 3.5 ns outside the plane.
 
 Top floorplan
 -------------
 
 The die is two planes and a central column of 1,000 um wide, and two planes and a channel of about 30 um high.
-The requirements give the ratio as about 1.6:1, to one decimal, so the floorplan check accepts 1.55 up to, but not including, 1.65.
-Up to run C22 the plane's outline followed from its utilization and an aspect ratio of 0.83, which made the die 3,388.3 x 2,022.3 um, 1.675:1, and missed the check.
-The plane now has a fixed outline of 1,132.8 x 1,000.2 um at the same 52% utilization, about 30 um narrower and 26 um taller, which makes the die 3,319.2 x 2,082.8 um, 1.594:1 (trial C23).
 
-- The plane's height sets the west channel, and the channel must hold the five rows of the repeater bay. A height that leaves 2.01 to 2.56 um over whole 3.78 um rows gives five. 1,000.2 um leaves 2.28 um, in the middle of that window.
-- A plane derived from utilization at an aspect ratio of 0.875 gave four bay rows, and the bay step stopped (FLW 452). At 0.876 (1,136.5 x 996.6 um) the bay had five rows, but no VDD strap crossed it and the supply step stopped (FLW 455). The bay's supply step now adds whichever strap the bay lacks, and the outline is fixed, so that the bay no longer hangs on a few hundredths of a micron.
-- Judged at global route, with the plane's views from its clock-tree stage in place of its routed views: the 0.876 plane gave the top -0.11 ns of setup on 6 endpoints and no overflow; the fixed outline (trial C23) gave -0.05 ns on 2 endpoints, no overflow, and no slew, capacitance, fanout or hold misses.
-- The plane itself, at an aspect ratio of 0.876, routed globally without overflow at +0.18 ns of setup (P10: +0.16 ns), though its placement read worse (worst slack -1.05 ns against -0.57 ns). The fixed outline has not yet been through the plane's full flow.
+- Cyan is north-west (MX), magenta south-west (R0), yellow north-east (R180) and black south-east (MY), so every plane's pin edge faces the central column and its pins cluster near the mid-height channel.
+- The central column holds the two alpha banks at its north end, face to face, with the mask store below them facing the centre, and the four transfer tables in the centre beside the luminosity lanes.
+- The stream port registers, the tile loader and the writeback unit sit at the south end of the column, next to their pins.
+- The three streams and ``seq_done`` leave the south edge in the order of ``flow/compositor/south_pins.txt``, which the pin script reads.
+- APB, clocks and resets enter on the west edge inside the span of the west channel, on Metal3 and Metal5 at one-track pitch (0.42 um), and the scan ports are on the north edge.
+
+The requirements give the ratio as about 1.6:1, to one decimal, so the floorplan check accepts 1.55 up to, but not including, 1.65.
+Up to run C22 the plane's outline followed from its utilization and an aspect ratio of 0.83.
+This made the die 3,388.3 x 2,022.3 um, 1.675:1, which missed the check.
+The plane now has a fixed outline of 1,132.8 x 1,000.2 um at the same 52% utilization, about 30 um narrower and 26 um taller.
+This makes the die 3,319.2 x 2,082.8 um, 1.594:1 (trial C23).
+
+- The plane's height sets the west channel, and the channel must hold the five rows of the repeater bay. A height that leaves 2.01 to 2.56 um over whole 3.78 um rows gives five. The fixed height of 1,000.2 um leaves 2.28 um, in the middle of that window.
+- A plane derived from utilization at an aspect ratio of 0.875 gave four bay rows, and the bay step stopped (FLW 452). At 0.876 (1,136.5 x 996.6 um) the bay had five rows, but no VDD strap crossed it and the bay step stopped (FLW 455). The bay's supply step now adds whichever strap the bay lacks, and the outline is fixed, so that the bay no longer hangs on a few hundredths of a micron.
+- At the top's global route, with the plane's views from its clock-tree stage in place of its routed views, the 0.876 plane gave the top -0.11 ns of setup on 6 endpoints and no overflow. The fixed outline (trial C23) gave -0.05 ns on 2 endpoints, no overflow, and no slew, capacitance, fanout or hold misses.
+- The plane itself, at an aspect ratio of 0.876, routed globally without overflow at +0.18 ns of setup (+0.16 ns in P10), though its placement read worse (worst slack -1.05 ns against -0.57 ns). On the fixed outline the plane was routed in runs P11 and P12 (``runs/compositor_closure.rst``).
 
 Narrower columns were tried once the Metal3 and Metal5 tracks were on the cells' grid and TopMetal1 had its real pitch (runs C12 and C13), and neither routes.
 
@@ -50,17 +63,11 @@ The channels between the two planes of a side hold repeaters only.
 Their rows are cut back to the column, except for a bay of five rows and 120 um at the midpoint of the west channel.
 
 - Every APB, clock and reset net runs the whole west channel, about 1,130 um, and a buffer at either end cannot shorten that wire (prdata[0] drove 368.5 fF against the kit's 300 fF at sign-off in run C16).
-- After global routing, every net of a west pin gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise), except paddr[1:0], which nothing reads. Up to run C21 only nets over 160 fF on the global routes were repeated, and prdata[4] reached 331.3 fF at sign-off from a load under that threshold, since sign-off read up to twice the global router's load on these wires.
+- After global routing, every net of a west pin gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise), except paddr[1:0], which nothing reads. Up to run C21 only nets over 160 fF on the global routes were repeated. prdata[4] then reached 331.3 fF at sign-off from a load under that threshold, because sign-off read up to twice the global router's load on these wires.
 - A repeated piece over 100 fF on the global routes that runs on into the column (a clock net towards its root at the column's centre) gets a second repeater where the channel meets the column's rows.
 - The repeaters are inserted on placement estimates and routed together. With parasitics from the global routes, each insertion rerouted every changed net, and with 65 repeaters at one spot a single insertion took over ten minutes (run C22's first attempt).
 - The bay's rows are made only when the repeaters go in. With rows under a blockage from the floorplan on, the placer put port buffers beside the bay, out of the legalizer's reach (DPL-0036 in run C17's first placement).
-- pdngen cannot supply rows between the planes (PDN-0179). The regular TopMetal2 straps stand every 37.8 um, VSS first, so the bay holds one of them at most, and the supply step adds a strap of the missing net over the bay, at least 9 um from the others and 2 um inside the bay. The bay's rails and TopMetal1 straps reach both nets through copies of the column's own via stacks.
-
-- Cyan is north-west (MX), magenta south-west (R0), yellow north-east (R180) and black south-east (MY), so every plane's pin edge faces the central column and its pins cluster near the mid-height channel.
-- The central column holds the two alpha banks at its north end, face to face, with the mask store below them facing the centre, and the four transfer tables in the centre beside the luminosity lanes.
-- The stream port registers, the tile loader and the writeback unit sit at the south end of the column, next to their pins.
-- The three streams and ``seq_done`` leave the south edge in the order of ``flow/compositor/south_pins.txt``, which the pin script reads.
-- APB, clocks and resets enter on the west edge inside the span of the west channel, on Metal3 and Metal5 at one-track pitch (0.42 um), and the scan ports are on the north edge.
+- pdngen cannot supply rows between the planes (PDN-0179). The regular TopMetal2 straps stand every 37.8 um, VSS first, so the bay holds one of them at most. The supply step adds a strap of the missing net over the bay, at least 9 um from the others and 2 um inside the bay. The bay's rails and TopMetal1 straps reach both nets through copies of the column's own via stacks.
 
 Top routing
 -----------
@@ -75,8 +82,23 @@ Power
 The plane's supply pins are TopMetal1 straps, and Metal5 straps cross the banks to pick up their Metal4 supply pins (VDD!, VDDARRAY! and VSS!) and the logic's Metal1 rails.
 The top runs TopMetal2 straps across the whole die, joined to each plane's TopMetal1 pins by a macro grid that only connects, and TopMetal1 and Metal5 straps in the central column.
 The static IR-drop share is 1.5% in the plane and 1.0% at the top.
-The plane's sign-off of run P10 gave 0.051% on VDD and 0.040% on VSS.
-The top's sign-off of run C14 gave 0.08% on each rail.
+The sign-off runs gave the static IR drops below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off run
+     - VDD
+     - VSS
+   * - plane
+     - P10
+     - 0.051%
+     - 0.040%
+   * - compositor
+     - C14
+     - 0.08%
+     - 0.08%
 
 Clocks
 ------
@@ -84,42 +106,47 @@ Clocks
 Both levels build their own tree with clusters of at most 8 sinks, because the kit's Liberty limits fanout to 8.
 The top's tree is rooted at the centre of the die and balances its registers against the planes' clock pins plus the internal latency in the planes' timing views, which are written one corner to a session.
 In the plane the two banks' clock pins hang on a branch of their own, one buffer straight from the clock pin, so the banks launch read data and take write data ahead of the registers.
-At the top each SRAM's clock pin gets a buffer of its own, driven from the net eight buffers above the register leaf nearest to it, which clocks the SRAMs about 1 ns ahead of their registers at slow.
+At the top each SRAM's clock pin gets a buffer of its own, driven from the net eight buffers above the register leaf nearest to it.
+This clocks the SRAMs about 1 ns ahead of their registers at slow.
 The SRAMs want about 1.0 ns of hold at slow on their inputs, and clocked with their registers they needed 200 delay cells at their pins, which the full channels could not hold (run C10).
 After the tree is built, any clock buffer that drives more than eight sinks has its sinks split by location under buffers of their own.
 
-Repair on the routed plane
---------------------------
+Repair on the routed levels
+---------------------------
 
-The router takes many wires round the banks, so slews, loads and setup slack of the routed plane come out worse than the estimates at global routing.
-A stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
+The router takes many wires round the banks and across the channels, so slews, loads and setup slack of a routed level come out worse than the estimates at global routing.
+At both levels a stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
 The extracted capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off scales the kit's nominal rules.
-It repairs slew and capacitance with 25% margin and setup with 0.25 ns margin, because repaired nets are timed by wire load until they are routed again, then slew and capacitance once more, and it buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
-Because the repair judges nets by wire load, a net that the router took round a bank can keep a miss that only the extracted parasitics show, so every net still above 2.2 ns of slew or 0.26 pF of load then gets a buffer beside its driver (26 nets in run P10).
-A last stage gives the buffers of the clock fanout split names that differ from their nets' names.
-New and resized cells are legalized with every other cell locked, and only the nets whose pins changed are routed again.
-The top's repair stage differs, because repairs judged by wire load left new misses in every round of runs C15 and C16.
-It reads the routed database with its extracted parasitics and repeats one pass until the pass changes nothing (three passes in run C21).
 
-- Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The tree builder had hung u_alpha_store.port_data[1][7] straight on a branch net across an SRAM, and its clock pin read 187.8 ps at typical against sign-off's 150 ps (run C21).
-- A pass runs ``repair_design``, ``repair_timing`` for setup with 0.15 ns in hand, and ``repair_timing`` for hold with 0.1 ns in hand. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
-- The pass then strengthens the driver of every signal pin still over its slew limit, a buffer or inverter to the _8 cell of its kind and any other driver by a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
+Both levels then run the same repair passes, which repeat until a pass changes nothing.
+Repairs judged by wire load left new misses in every round of the top's runs C15 and C16, and in the plane's run P11 two buffers that the repair itself had made drove 476 fF and 3.1 ns slews at sign-off.
+
+- Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The top's tree builder had hung u_alpha_store.port_data[1][7] straight on a branch net across an SRAM, and its clock pin read 187.8 ps at typical against sign-off's 150 ps (run C21). In the plane, three hold_clk nets were split in run P12, where P11 had 12 clock pins over 150 ps at typical.
+- A pass runs ``repair_design`` with 25% margin on slew and capacitance, ``repair_timing`` for setup (0.25 ns in hand at the plane, 0.15 ns at the top) and for hold (0.1 ns in hand), and ``repair_design`` again. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
+- The pass then strengthens the driver of every signal pin still over its slew limit. A buffer or inverter is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
 - New and resized cells are legalized with every other cell locked, and the changed nets are routed globally at once.
 - The pass is then judged with the changed nets on those global routes and every other net on its extracted parasitics, read from a copy of the SPEF without the changed nets.
 - From the second pass on, the repair itself reads placement estimates for the changed nets, because ``repair_design`` stopped with RSZ-0074 on global routes of nets that only the detailed router had wired (run C21).
 - One detailed route of the changed nets and its antenna rounds close the stage.
 
+The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).
+It also buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
+A last plane stage gives the buffers of the clock fanout split names that differ from their nets' names.
+
 Timing exceptions
 -----------------
 
 Apart from the crossings and the reset pins, the func mode of the top has one exception.
-The luminosity weights are copied into the sequencer's pass registers when a pass starts, and those registers sit behind the pass clock gate, whose branch of the tree arrived 0.32 to 0.46 ns after the lanes' own leaves in runs C6 and C7.
-No READ_OUT word enters the lanes in the clock after a pass start, because the reads of a MASK pass begin later and the previous pass has drained, so the registers that the weights reach are given two clocks (``set_multicycle_path -setup 2`` with ``-hold 1``).
-Up to run C16 those were the lane sums, through four multiplications and their sum.
+The luminosity weights are copied into the sequencer's pass registers when a pass starts.
+Those registers sit behind the pass clock gate, whose branch of the tree arrived 0.32 to 0.46 ns after the lanes' own leaves in runs C6 and C7.
+The registers that the weights reach are given two clocks (``set_multicycle_path -setup 2`` with ``-hold 1``), because no READ_OUT word enters the lanes in the clock after a pass start.
+The reads of a MASK pass begin later, and the previous pass has drained.
+
+Up to run C16 the registers that the weights reach were the lane sums, through four multiplications and their sum.
+The lane sums themselves had missed by 0.086 ns at sign-off from the plane links' capture registers in run C16, which led to the pair register.
 From run C17 each lane registers its products in pairs, so the weights reach only the pair registers, through one multiplication and one addition.
 Even so, one clock missed by 1.12 ns at global route in run C20, so the exception stays.
 An assertion in the luminosity unit fails any simulation in which the weights change while a word is in the lanes, and every bench run executes it.
-The lane sums themselves had missed by 0.086 ns at sign-off from the plane links' capture registers in run C16, which led to the pair register.
 
 The shift mode holds ``rst_n`` and ``presetn`` at 1 by case analysis, because the tester must not reset the chains while it shifts.
 Given the 10 ns tester budget of every shift-mode input, the reset pins' paths into the other domain's reset synchronizer could not meet the 8.5 ns crossing bound otherwise (-6.03 ns in run C14).
@@ -128,7 +155,13 @@ Cell counts by unit
 -------------------
 
 The flow synthesizes the top flat, so its count of 33,733 cells (four planes and seven SRAMs among them) cannot be split by unit.
-We synthesized both levels once more with the hierarchy kept, mapped as the flow maps them: the IHP SG13G2 typical Liberty, the flow's ABC area script with the 8,547 ps period, its dont-use list, latch map and tie cells, and the SRAMs and, at the top, the plane as black boxes.
+We synthesized both levels once more with the hierarchy kept, mapped as the flow maps them, with:
+
+- the IHP SG13G2 typical Liberty
+- the flow's ABC area script with the 8,547 ps period
+- the flow's dont-use list, latch map and tie cells
+- the SRAMs and, at the top, the plane as black boxes
+
 The command is::
 
    make unit-cells
@@ -233,7 +266,8 @@ Top level
      - 32,125
      - 100%
 
-The eight alpha and luminosity lanes are 19,740 cells, 61% of the top, and they alone exceed the 15,000 cells planned for the top.
+The eight alpha and luminosity lanes are 19,740 cells, or 61% of the top.
+They alone exceed the 15,000 cells planned for the top.
 The earlier figure of 14,832 cells for the same lanes came from a plain Yosys mapping, not from this mapping.
 
 Plane
@@ -352,7 +386,7 @@ Flattened, this mapping of C16's RTL comes within 15 cells of the flow's count o
 The plane's flow keeps the same hierarchy as our run, and the two counts agree within 1%.
 
 By unit, the top has about 2,700 more cells of logic than flat (30,773 against 28,087), because flat synthesis merges identical registers across units and carries constants through their boundaries.
-It keeps 167 fewer flops, among them the copies of the pass's constant alpha and isolation flag that every alpha lane registers.
+Flat synthesis keeps 167 fewer flops, among them the copies of the pass's constant alpha and isolation flag that every alpha lane registers.
 Flat ABC, on the other hand, inserts about 4,300 more buffers on the one large netlist, so the hierarchical total comes out lower than the flat one.
 The table by unit therefore overstates the units by about 10% in sum, and its shares are the figures to use.
 Runs of one module on its own can differ from the same module in the top's run by up to 7%, because ABC maps each netlist afresh.
@@ -422,7 +456,8 @@ The divider computes the weight as (255e + r/2) / r in four radix-4 restoring st
 Each step tries the divisor once, twice and three times, with three times the divisor computed once and carried along, and keeps the largest fit.
 It has no duplicated stage.
 Each of its 84 flops holds a distinct part of the division (remainder, remaining numerator bits, quotient so far, divisor, triple divisor and the zero flag), and bit 0 of the triple divisor is already merged with the divisor's.
-Its 746 cells of logic hold 12 trial subtractions, the numerator and the triple, against 8 trial subtractions in a radix-2 array of 536 cells, so the radix-4 form costs about 210 cells a lane, 840 for the top.
+Its 746 cells of logic hold 12 trial subtractions, the numerator and the triple.
+A radix-2 array of 536 cells holds 8 trial subtractions, so the radix-4 form costs about 210 cells a lane, or 840 for the top.
 It buys a clock path of at most two radix-4 steps, where a radix-2 divider over the same three clocks would chain three subtractions.
 Recomputing the triple in each stage instead of carrying it would trade 9 flops a stage for a 10-bit adder, which saves no cells.
 

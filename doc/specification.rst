@@ -6,7 +6,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, ``compositor``, that holds 
 The raster engine loads a tile, streams source objects into it, and takes the result back, while a host queues the passes over APB.
 Inside a tile the block composites four pixels per clock, and a tile without nesting takes at most 1,200 clocks from its first load beat to its last writeback beat.
 
-The ports, stream formats and registers are in the interface document.
+Ports, stream formats and registers are given in the compositor interface, sections Top-level ports, Stream formats and Registers.
 
 Passes
 ------
@@ -172,8 +172,9 @@ It may end only in Normal, and the result is level ``d-1`` moved toward the grou
    w  = 0 if ar = 0, else min(255, (255 e + (ar >> 1)) / ar)
    Cr = mix(C0, Cn, w)
 
-With ``m = k = 255`` this gives ``ar = an`` and ``Cr = Cn`` exactly where ``an > 0``, and a pixel whose alpha is still 0 was never painted and still holds ``C0``.
-Another mode would need the group's own alpha, which the stores do not hold, so a non-isolated GROUP_END in another mode is a command error.
+With ``m = k = 255`` this gives ``ar = an`` and ``Cr = Cn`` exactly where ``an > 0``.
+A pixel whose alpha is still 0 was never painted and still holds ``C0``.
+A non-isolated GROUP_END in another mode is a command error, because another mode would need the group's own alpha, which the stores do not hold.
 
 GROUP_BEGIN
 ~~~~~~~~~~~
@@ -210,7 +211,8 @@ The alpha of level ``d`` is not read, because a mask group is begun with the mas
    L = 255 - min(255, S)
    coverage = bits 8m+7:8m of table[L]
 
-The transfer table has 256 entries of 16 bits, bits 7:0 for mask level 0 and bits 15:8 for mask level 1, and is written with TABLE_WRITE.
+The transfer table has 256 entries of 16 bits and is written with TABLE_WRITE.
+Bits 7:0 hold mask level 0, and bits 15:8 hold mask level 1.
 The top holds one copy of the table for each of its four lanes, and TABLE_WRITE writes all four.
 
 Each luminosity lane takes three clocks from the captured plane words to ``L``.
@@ -351,7 +353,7 @@ Source port and latency
 -----------------------
 
 ``src_ready`` is 1 only when the operands of the beat it would accept are already read or are certain to arrive before they are needed.
-So every accepted source pixel has the same latency, whatever the gaps in the source stream, and ``src_ready`` never drops for a bank conflict.
+As a result, every accepted source pixel has the same latency, whatever the gaps in the source stream, and ``src_ready`` never drops for a bank conflict.
 
 The bound is 18 clocks from the edge that captures a source beat (E0) to the edge that writes its color and alpha into the level stores.
 The planned latency is 13 clocks.
@@ -372,7 +374,7 @@ The planned latency is 13 clocks.
      - as x m
      - plane input register (P0), source color and beat
    * - E3
-     - x k, giving e; backdrop alpha launched
+     - x k, giving e, and backdrop alpha launched
      - operands from the queue heads
    * - E4
      - result alpha ar
@@ -381,7 +383,7 @@ The planned latency is 13 clocks.
      - alpha write register
      - blend
    * - E6
-     - alpha written; mix weight division
+     - alpha written, and mix weight division
      - blend
    * - E7
      - mix weight division
@@ -391,7 +393,7 @@ The planned latency is 13 clocks.
      - X products
    * - E9
      -
-     - X; mix weight captured
+     - X, and mix weight captured
    * - E10, E11
      -
      - mix products, sum and rounding
@@ -404,20 +406,21 @@ The planned latency is 13 clocks.
 
 ``seq_done`` of a CONTENT pass is 1 in the clock after E13 of its last beat.
 The clock of an event is the rising edge of ``clk`` at which it is sampled, so a transfer is at the edge where valid and ready are both 1, and ``seq_done`` at the edge where it is 1.
-The testbench measures the latency as the clock of ``seq_done`` minus one minus the clock of the pass's last source transfer, over passes at full rate and with gaps inside groups and just before the last beat, and prints ``FIGURE latency_cycles N``.
+The testbench measures the latency as the clock of ``seq_done`` minus one minus the clock of the pass's last source transfer.
+It measures passes at full rate and passes with gaps inside groups and just before the last beat, and prints ``FIGURE latency_cycles N``.
 Because writes are fixed, the last beat's latency is every beat's latency.
 
 Tile budget
 -----------
 
 A tile without nesting is LOAD, CONTENT at level 0 and WRITEBACK.
-The plan counted 1,185 clocks, and the sequencer as built needs 1,179.
+The planned count was 1,185 clocks, and the sequencer as built needs 1,179.
 
 .. list-table::
    :header-rows: 1
 
    * - phase
-     - plan
+     - planned
      - built
    * - LOAD, 320 beats
      - 320
@@ -445,7 +448,8 @@ The plan counted 1,185 clocks, and the sequencer as built needs 1,179.
      - 1,179 of 1,200
 
 An alpha beat of LOAD carries four words, which drain into the two alpha banks during the color beats that follow, so ``ld_ready`` stays 1 for a whole load at full rate.
-The testbench prints ``FIGURE tile_cycles N``, the worst tile without nesting whose streams run at full rate, counted from the clock of the first load transfer to the clock of the last writeback transfer, both included.
+The testbench prints ``FIGURE tile_cycles N`` for the worst tile without nesting whose streams run at full rate.
+It counts from the clock of the first load transfer to the clock of the last writeback transfer, both included.
 
 Clocks, resets and modes
 ------------------------
@@ -463,16 +467,22 @@ Clocks, resets and modes
      - 20 ns (50 MHz)
      - APB slave, write side of the command queue, interrupt status
 
-The clocks are asynchronous.
-The only crossings are the command queue (an asynchronous FIFO of 16 entries with Gray-coded pointers), the three event toggles (PASS_DONE, CMD_ERROR, STREAM_ERROR) toward pclk, the reset of each domain into the other, and the queue level toward pclk.
+The clocks are asynchronous, and these are the only crossings:
+
+- the command queue (an asynchronous FIFO of 16 entries with Gray-coded pointers)
+- the three event toggles (PASS_DONE, CMD_ERROR, STREAM_ERROR) toward pclk
+- the reset of each domain into the other
+- the queue level toward pclk
+
 Every synchronizer is a two-flop wrapper.
 
 Each reset is asserted asynchronously in its own domain and released through a reset synchronizer.
-The other domain sees it through a two-flop synchronizer, so both of its edges are synchronous there, and it clears that domain's end of the queue and of the event toggles synchronously.
+The other domain sees it through a two-flop synchronizer, so both of its edges are synchronous there.
+The synchronized reset clears that domain's end of the queue and of the event toggles synchronously.
 While the clk domain is in reset, or while the pclk domain sees it so, every stream ready is 0 and a queued APB write completes with PSLVERR and no effect.
 After either reset is released, APB accesses get wait states for three pclk cycles, until the synchronized state of the other domain is known.
 When presetn is seen in the clk domain while a pass runs, that pass finishes and pulses ``seq_done``, but its completion is not sent to pclk, so the host never counts it as the completion of a later command.
-The interface document lists what each reset alone does to every register, stream and event.
+The compositor interface, section Resets, lists what each reset alone does to every register, stream and event.
 
 Modes are ``func`` and ``shift``.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz (40 ns).
@@ -489,13 +499,14 @@ Partitions and floorplan
 
 The planes sit in two columns, two high, on either side of a central column that holds all top logic and the seven top macros.
 The plane link registers sit in one row for each plane in the central column, so the 64-bit buses into and out of each plane start and end in registers.
-The floorplan, the power grid and the derivation of the plane's port budgets are in the implementation notes.
+The floorplan, the power grid and the derivation of the plane's port budgets are given in the implementation notes, sections Plane floorplan, Top floorplan, Power and Plane port budgets.
 
 Size
 ----
 
 With the lanes at 4, the design is about twice the size that the requirements estimated for the top, and somewhat larger in the plane.
-The figures below are the standard cells of the flow's synthesis, with the buffers that synthesis adds and the floorplan removes, and the cell counts by unit are in the implementation notes.
+The figures below are the standard cells of the flow's synthesis.
+They include the buffers that synthesis adds and the floorplan removes.
 
 .. list-table::
    :header-rows: 1
@@ -517,4 +528,5 @@ The figures below are the standard cells of the flow's synthesis, with the buffe
      - 109,490
      -
 
-The lanes are as small as their function allows (see Cell counts by unit in the implementation notes), so the corrected sizes stand as the plan.
+The cell counts by unit are in the implementation notes, section Cell counts by unit.
+They show that the lanes are as small as their function allows, so the corrected sizes now stand in place of the estimates.
