@@ -373,3 +373,88 @@ The plane on the fixed outline (run P11) was judged by ``signoff`` inside this r
 - record: setup differs from P10's recorded figure by more than the record allows.
 
 These stand in ``signoff/pending`` as plane rows. P11's build was left in place, where the next session may find it.
+
+Run P12: the plane's repair on global routes
+--------------------------------------------
+
+P11's slew and load misses sat on buffers named as ``repair_design`` names its own (``wire4791``, ``fanout3216``).
+P11's build was lost with the machine, so which repair made them was not traced.
+We took the cause to be the one of the top's new misses in C15 and C16: the repair stage timed the buffers that it made by wire load, and they were only routed afterwards.
+P11's worst clock pin was ``held_half[12]`` on the ``hold_clk`` tree. On P12's clock-tree database, on placement estimates, no clock pin read over 101 ps at slow, and P12's repair found ``held_half`` clock pins at up to 289 ps at slow on the routed wires.
+
+The plane's repair now runs the top's passes, which time every change on its global routes, and splits far clock sinks before them (commit 85da484).
+Both levels source the procedures from one file.
+Two faults turned up on the way:
+
+- The copy of the SPEF without the changed nets compared names with their escapes. The SPEF escapes dots as well as brackets and odb escapes only brackets, so changed nets such as ``g_lane[2].u_lane/alpha_line[1][7]`` kept their old parasitics (STA-1651 and STA-1655 warnings on reading the copy). Names are now compared without escapes. The top's C21 and C22 repairs ran with this fault.
+- ``global_route -end_incremental -congestion_report_file`` wrote its report to a file named ``\001`` in the working folder in one pass, and in the third pass stopped with ``[ERROR ODB-0269] Unable to open clknet_1_0_0_u_store/u_queue_b/g_entry[0].entry_clk to write markers``. The passes now end the incremental route without a report.
+
+P12 was built in ``make signoff`` on commit 85da484, from the plane's routed database of this session (place, clock tree and route as in P11's scripts). The repair stage's own lines::
+
+   eco before: setup -0.610 ns, hold 0.018 ns
+   eco before: 46 slew, 5 capacitance, 9 fanout violations
+   [INFO FLW-0911] 3 clock nets split at their far sinks
+   eco pass 1: 333 nets changed so far, 134 cells added, setup 0.340 ns, hold -0.036 ns, 0 slew, 3 capacitance, 0 fanout violations
+   eco pass 2: 340 nets changed so far, 7 cells added, setup 0.340 ns, hold -0.036 ns, 0 slew, 3 capacitance, 0 fanout violations
+   eco pass 3: 340 nets changed so far, 0 cells added, setup 0.340 ns, hold -0.036 ns, 0 slew, 3 capacitance, 0 fanout violations
+
+The three loads are against the stage's own tightened limit of 0.26 pF. The hold figure of the passes is on global-route estimates, which the repair (on placement estimates from the second pass) does not see. Sign-off read hold +0.094 ns on the routed result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - P11
+     - P12
+   * - setup at slow (func)
+     - +0.697 ns
+     - +0.683 ns
+   * - hold at fast
+     - +0.038 ns
+     - +0.094 ns
+   * - worst slew against limit
+     - 3.075 ns against 2.507 ns
+     - passes
+   * - worst load
+     - 476.1 fF against 300 fF
+     - passes
+   * - clock pins over 150 ps at typical
+     - 12 of 2,529
+     - none
+   * - power
+     - 37.6 mW
+     - 37.56 mW
+
+``signoff run signoff/plane.toml`` inside ``make signoff`` failed only on the rows of ``signoff/pending`` whose items now pass, and on the old views and record.
+With those rows removed, views/plane copied from P12's hand-off and ``--record``, the plane gave::
+
+   SIGNOFF PASS plane: 30 passed; not applicable: frozen, levels, faults, record
+
+Stage wall times of P12 (14 threads, nothing beside the plane): synthesis and floorplan 22 s, placement 75 s, clock tree 41 s, routing 2,762 s, repair 953 s, names, finish and views 96 s. Its sign-off took 1,364 s on 3 threads beside the top's flow.
+
+Run C24: the top on P12
+-----------------------
+
+The same ``make signoff`` built the top on P12's views (commit 85da484, 8 threads up to global route and 12 after).
+At global route setup read -0.38 ns (TNS -2.35 ns), against -0.05 ns in trial C23 on the plane's clock-tree views.
+The worst path runs inside the alpha unit, from ``u_alpha_unit.source_alpha[2]`` to ``g_lane[0].u_lane.masked_alpha[6]``, and ends in a sg13g2_xnor2_1 with 0.78 ns of slew, which raised the register's setup time to 0.50 ns.
+There was no overflow.
+
+Detailed routing took 4,630 s, against 2,404 s for the same stage in the previous session's ``make signoff``.
+Most of the difference lay in guides-tiles iterations that ran on one thread for 3 to 9 minutes each with about 35 markers left, and in three antenna rounds (31, 10 and then 0 net violations).
+
+The repair stage's own lines::
+
+   eco before: setup -0.962 ns, hold -0.010 ns
+   eco before: 25 slew, 34 capacitance, 15 fanout violations
+   [INFO FLW-0911] 3 clock nets split at their far sinks
+   eco pass 1: 791 nets changed so far, 233 cells added, setup 0.065 ns, hold -0.021 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 2: 843 nets changed so far, 34 cells added, setup 0.152 ns, hold -0.021 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 3: 860 nets changed so far, 9 cells added, setup 0.152 ns, hold -0.021 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 4: 856 nets changed so far, 4 cells added, setup 0.152 ns, hold -0.021 ns, 0 slew, 0 capacitance, 0 fanout violations
+   [WARNING FLW-0901] The repair still changed the design in pass 4, whose changes are timed on global routes only
+
+The detailed route of the 856 changed nets reached 0 markers.
+Its antenna check then found 37 violations, and the router's antenna repair inserted 67 diodes.
+The detailed route that followed started again from its first iteration with 62,329 markers, and after it the check found 236 net violations (372 diodes), so the antenna rounds diverged where the routing stage's own rounds had converged.
+The second round started with 75,867 markers, and each of its first iterations took 10 to 15 minutes on 12 threads.

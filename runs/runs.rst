@@ -309,3 +309,23 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - DRC passes (sign-off)
      -
      - compositor_closure.rst
+   * - P12
+     - plane
+     - GDS and sign-off in make signoff (85da484, repair passes on global routes), SIGNOFF PASS with --record
+     - +0.683 (sign-off, func)
+     -
+     - +0.094 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off)
+     - 382,554 um2 of cells in a 1,133,030 um2 die
+     - compositor_closure.rst
+   * - C24
+     - compositor
+     - repair stage, in its antenna rounds at landing (top on P12's views, 85da484)
+     - +0.152 (repair passes, global-route estimates); -0.38 at global route
+     - -2.35 (global route)
+     - -0.021 (repair passes, global-route estimates)
+     - none
+     - 0 markers before the antenna rounds; antenna violations 37, then 236
+     -
+     - compositor_closure.rst

@@ -7,9 +7,9 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 ![top after routing and repair (run C21)](runs/compositor_closure.png)
 
 **The design is not signed off.**
-The plane's whole `signoff` run gives SIGNOFF PASS (run P10, run again whole on commit 080dcfc with the outline goal and the committed views).
-The top's latest database, run C21, meets setup and hold in both modes at every corner, but its `signoff` run, which left out DRC, fails on four SRAM input slews, one output load and one clock slew, and its die is 1.675:1 against about 1.6:1 (see Status).
-Since commit b3b0ca1 the plane has a fixed outline of 1,132.8 x 1,000.2 um, which gives the top 1.594:1 (trial C23, at global route). Neither level has yet been built to the end on it, so the layout figures below come from the runs named, on the earlier outline, and the committed views in `views/` are still those of P10 and C21.
+The plane gives SIGNOFF PASS on its fixed outline of 1,132.8 x 1,000.2 um (run P12, commit 85da484), and its committed views in `views/plane/` and its figures in `runs/signoff.csv` come from that run.
+The top was built on P12 in the same `make signoff` (run C24), but its repair stage was still in its antenna rounds when this work landed, so the top has no sign-off on the fixed outline yet.
+The top's latest sign-off is still that of run C21, on the earlier outline (see Status), and `views/compositor/` holds C21's views.
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
@@ -19,16 +19,16 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.466 ns at slow, hold +0.057 ns at fast, in both modes; SIGNOFF PASS | P10 | 145e7e8 |
+| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.683 ns at slow, hold +0.094 ns at fast, in both modes; SIGNOFF PASS | P12 | 85da484 |
 | core clock, top | 117 MHz | sign-off setup +0.047 ns at slow, hold +0.097 ns at fast; shift mode met at every corner | C21 | eaec267 |
 | tile without nesting | at most 1,200 clocks | 1,179 | bench run workload | 31f3426 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps | 31f3426 |
-| plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P10 | dc2cb19 |
+| plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P12 | dc2cb19 |
 | top cells | about 15,000 | 34,402 (flow synthesis, 5,742 of them buffers that the floorplan removes), see Status | C21 | eaec267 |
-| plane utilization | 52% at the start | 52.4% at the floorplan | P7 to P10 | dc2cb19 |
+| plane utilization | 52% at the start | 52% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | P11, P12 | b3b0ca1 |
 | top aspect ratio | about 1.6:1 | 1.675 (3,388.3 x 2,022.3 um) routed; 1.594 (3,319.2 x 2,082.8 um) at global route with the plane's fixed outline | C21; C23 | eaec267; b3b0ca1 |
 | channels between planes | at most 30 um | 28.9 um, the west one with a repeater bay | C21 | eaec267 |
-| static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.040% (VSS) at sign-off | P10 | 145e7e8 |
+| static IR drop, plane | 1.5% of the 2.5% per rail | 0.056% (VDD) and 0.038% (VSS) at sign-off | P12 | 85da484 |
 | static IR drop, top | 1.0% of the 2.5% per rail | 0.078% (0.935 mV) at sign-off | C21 | eaec267 |
 | coverage | 90% of lines and branches | 100% at both levels | top: 67f7aa9, plane: CI | 67f7aa9, dc2cb19 |
 | mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20 | top: 67f7aa9, plane: CI | 67f7aa9, dc2cb19 |
@@ -37,18 +37,19 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports: the links' weight registers load through clock gates, so that synthesis no longer merges them into one flop for four planes and the alpha lanes, and the luminosity unit holds an assertion that covers the one multicycle path (pass weights to the lane sums).
 - The RTL of both levels, the reference model and the top-level testbench are complete. All ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
-- The plane's own sign-off passes: `signoff run signoff/plane.toml` on run P10 gave SIGNOFF PASS (28 checks, among them slack in both modes at every corner, electrical limits, clocks, equivalence, gate simulation, DRC, LVS, power 37.5 mW and IR drop), recorded in `runs/signoff.csv`. Run P10 starts from P7's routed database and differs from it only in the repair stage, which now reads parasitics scaled as sign-off scales them and buffers nets that routing took round the banks (`runs/plane_repair.rst`).
+- The plane's own sign-off passes on its fixed outline: `signoff run signoff/plane.toml --record` on run P12 gave SIGNOFF PASS (30 checks, among them slack in both modes at every corner, electrical limits, clock slew at most 122.95 ps at typical, equivalence, gate simulation, DRC, LVS, power 37.56 mW and IR drop). Run P11, the plane's first run on that outline, had failed on three slews and three loads at buffers that repair had made, and on 12 clock pins over 150 ps. From P12 on, the plane's repair stage runs the same passes as the top's, which time every change on its global routes and split far clock sinks (`runs/compositor_closure.rst`).
 - The top's run C14 was the first routed without a marker or antenna violation, once TopMetal1 tracks were set at its width plus spacing and the clock nets took the default wiring rule (`runs/compositor_route.rst`). C16 repaired it in three rounds and gave SIGNOFF OPEN on one output load in the west channel and a setup miss of 0.086 ns in the luminosity lanes; its figures are the ones in `runs/signoff.csv`.
 - After RTL freeze the luminosity lanes gained a register after their products, added in pairs (commit 31f3426), because the four products and their sum did not fit one clock. A MASK pass now ends one clock later, and nothing else moves. The pass weights still miss one clock into the new registers (-1.12 ns at global route), so their two-clock exception stays (a90be8b). A reviewer who saw only the specification and the change found no fault.
 - The west channel has a repeater bay at its midpoint, with its own supply, and every west-pin net over 160 fF on the global routes gets a repeater there (80ff73c). The repair on the routed database runs once, times its changes on global routes, and keeps 0.1 ns of hold (`runs/compositor_closure.rst`).
 - Run C21 is the top's current database. Its `signoff` run without DRC and without the views check passes functional setup (+0.047 ns at slow) and hold (+0.097 ns at fast) and shift mode at every corner, with equivalence, crossings, routing, antennas, power, gate simulation and the bench. It also passes LVS (with the planes as black boxes), IR drop (0.078%), mutants and the outline goal. It fails on four SRAM input slews at slow (up to 0.872 ns against 0.595 ns), one load of 331.3 fF on a buffer that the flow's repair at global route put on prdata[4], a net the repeater step left out, and one clock slew of 187.8 ps at typical. DRC of C21 was not run. The top's views in `views/compositor/` are built from C21, and `signoff run --only rebuilt` passes on them.
 - The die was 1.675:1 up to C22. An 850 um column overflowed at global route (C17), and a 920 um column routed only by detours that left setup at -18.7 ns on its global routes (C20). The plane now has a fixed outline about 30 um narrower and 26 um taller at the same 52% utilization, which gives 1.594:1 with the 1,000 um column. Trial C23 reached global route with it (-0.05 ns on 2 endpoints, no overflow), on the plane's clock-tree views (implementation notes, Top floorplan).
 - Run C22 repeats every west-pin net in the bay and adds a second repeater at the channel's mouth to any piece over 100 fF (f002e48). Its repair stage split the clock nets of far register clock pins and strengthened the drivers of slow pins, and ended at +0.155 ns setup, +0.083 ns hold and no slew, capacitance or fanout miss on its own reports. Its sign-off run did not finish before the machine was replaced, and its build was lost.
+- Run C24 is the top on P12's views. It read -0.38 ns of setup at global route without overflow, and its repair stage reached +0.152 ns setup with no slew, capacitance or fanout miss on its own estimates. The detailed route of the changed nets was clean, but the router's antenna rounds that followed it diverged (37 net violations, then 236, each round a detailed route of about 30 minutes), and the stage had not ended when this work landed. C24 has no sign-off yet.
 - The shift-mode constraints hold both reset pins released, since the tester must not reset the chains while it shifts.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - The project's own checks on C21: the scan shift simulation passes through all 11 chains (plane chains of 1,264 and 1,265 flops, the top's own of 2,230, 2,273 and 637 flops, 4,555 shifts), flat timing passes in both modes (func setup +0.336 ns at slow, hold +0.057 ns at fast), the four-state reset simulation passes, and the target check fails only on the aspect ratio.
-- `make signoff` has not yet finished in one go from an empty build folder. Its first attempt (b3b0ca1) stopped in its first minute, because the outer `-j 3` reached the flow's own make; each call of the flow's make now takes `-j 1` (93f34f9). From earlier stage times the whole run would take about 6 hours (`runs/compositor_closure.rst`, Stage wall times); the plane's stages now take 14 threads, since nothing runs beside them.
+- `make signoff` has not yet finished in one go from an empty build folder. In the run that built P12 and C24 the plane's flow took 66 minutes, its sign-off 23 minutes beside the top, and the top reached its repair stage in 86 minutes, with a detailed route of 77 minutes (`runs/compositor_closure.rst`).
 - Open items stand in `signoff/pending`, each with its figure and cause.
 
 ## Layout of the repository
