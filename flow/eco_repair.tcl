@@ -215,8 +215,9 @@ proc repair_passes {block before masters input setup_margin hold_margin} {
         strengthen_drivers
         set moved [expr {[net_signatures $block] ne $signature_before}]
         legalize_changes $block $masters
-        # With a congestion report named, the third pass of the plane's run P12 stopped here with ODB-0269,
-        # a marker file named after a clock net
+        # With a congestion report named, an earlier pass wrote it to a file named \001 and the third pass
+        # of the plane's run P12 stopped here with ODB-0269, a marker file named after a clock net. No
+        # incremental global route names a report.
         global_route -end_incremental
         set changed [mixed_parasitics $block $before $input global_routing]
         report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -248,7 +249,7 @@ proc route_changes {block before label what} {
         incr changed
     }
     puts "eco: $changed nets routed again"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+    global_route -end_incremental
 
     set route_arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$label.log \
         -droute_end_iter 64 -verbose 1]

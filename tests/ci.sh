@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs every check of continuous integration and prints one line for each, then the totals.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci

@@ -1,7 +1,9 @@
-# Parasitics of the routed plane for the repair that follows. Extraction rewrites the router's wires,
-# which the router then cannot read back (DRT-1010), so it runs in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
+
+# EXTRACTION
+# Extraction rewrites the router's wires into jogs that the router cannot read back (DRT-1010), so it
+# runs in a session of its own ahead of the repair.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 

@@ -1,10 +1,11 @@
-# Names of the repaired plane for its netlist. The clock fanout split of run P7 gave each new buffer the
-# name of the net that it drives, which a Verilog netlist cannot hold, and a '/' that the parasitic
-# readers take for a hierarchy divider. Those buffers and nets get plain names of their own here.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
 set block [ord::get_db_block]
 
+# CLOCK SPLIT NAMES
+# The clock fanout split of run P7 gave each new buffer the name of the net that it drives, which a
+# Verilog netlist cannot hold, and a '/' that the parasitic readers take for a hierarchy divider. Those
+# buffers and nets get plain names of their own.
 set renamed 0
 foreach inst [$block getInsts] {
     if {![regexp {^clkbuf_(.*)_split_([0-9]+)$} [$inst getName] -> driver group]} {
