@@ -430,6 +430,10 @@ With those rows removed, views/plane copied from P12's hand-off and ``--record``
 
    SIGNOFF PASS plane: 30 passed; not applicable: frozen, levels, faults, record
 
+.. figure:: plane_fixed_outline.png
+
+   P12's final database on the 1,132.8 x 1,000.2 um outline (``make plane-picture`` on 6_final.odb)
+
 Stage wall times of P12 (14 threads, nothing beside the plane): synthesis and floorplan 22 s, placement 75 s, clock tree 41 s, routing 2,762 s, repair 953 s, names, finish and views 96 s. Its sign-off took 1,364 s on 3 threads beside the top's flow.
 
 Run C24: the top on P12
@@ -458,3 +462,11 @@ The detailed route of the 856 changed nets reached 0 markers.
 Its antenna check then found 37 violations, and the router's antenna repair inserted 67 diodes.
 The detailed route that followed started again from its first iteration with 62,329 markers, and after it the check found 236 net violations (372 diodes), so the antenna rounds diverged where the routing stage's own rounds had converged.
 The second round started with 75,867 markers, and each of its first iterations took 10 to 15 minutes on 12 threads.
+It ended at 0 markers, and the check then found 161 net violations (230 diodes).
+We stopped the run in its third round at 22:21, since the rounds did not converge and no top sign-off could finish in the session.
+
+In the routing stage the same antenna loop converged (596, 42, 16, 3 and 1 diodes), and its rounds began with 10,959, 1,556, 731 and 70 markers.
+In the repair stage a round began with 62,329 markers after 67 diodes, so the router there took up far more than the nets of the new diodes.
+We have not traced why. The repair session's global router holds routes only for the nets that it rerouted itself, and the antenna repair's own incremental global route may then give new guides to many more nets.
+The next step is to keep the antenna repair out of the detailed route of the repair stage: diodes for the changed nets placed on their global routes before the detailed route, or a diode beside each gate that the check names, legalized with every other cell locked and routed as a changed net.
+C22's repair stage, stopped at the end of its session with 28,249 markers at 60% of an iteration, probably met the same.

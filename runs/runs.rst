@@ -321,11 +321,11 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - compositor_closure.rst
    * - C24
      - compositor
-     - repair stage, in its antenna rounds at landing (top on P12's views, 85da484)
+     - repair stage, stopped in its third antenna round (top on P12's views, 85da484)
      - +0.152 (repair passes, global-route estimates); -0.38 at global route
      - -2.35 (global route)
      - -0.021 (repair passes, global-route estimates)
      - none
-     - 0 markers before the antenna rounds; antenna violations 37, then 236
+     - 0 markers before the antenna rounds; antenna violations 37, 236, then 161
      -
      - compositor_closure.rst

@@ -8,7 +8,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 
 **The design is not signed off.**
 The plane gives SIGNOFF PASS on its fixed outline of 1,132.8 x 1,000.2 um (run P12, commit 85da484), and its committed views in `views/plane/` and its figures in `runs/signoff.csv` come from that run.
-The top was built on P12 in the same `make signoff` (run C24), but its repair stage was still in its antenna rounds when this work landed, so the top has no sign-off on the fixed outline yet.
+The top was built on P12 in the same `make signoff` (run C24), but the antenna rounds of its repair stage did not converge and the run was stopped, so the top has no sign-off on the fixed outline yet.
 The top's latest sign-off is still that of run C21, on the earlier outline (see Status), and `views/compositor/` holds C21's views.
 Only SIGNOFF PASS signs the design off.
 
@@ -44,7 +44,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - Run C21 is the top's current database. Its `signoff` run without DRC and without the views check passes functional setup (+0.047 ns at slow) and hold (+0.097 ns at fast) and shift mode at every corner, with equivalence, crossings, routing, antennas, power, gate simulation and the bench. It also passes LVS (with the planes as black boxes), IR drop (0.078%), mutants and the outline goal. It fails on four SRAM input slews at slow (up to 0.872 ns against 0.595 ns), one load of 331.3 fF on a buffer that the flow's repair at global route put on prdata[4], a net the repeater step left out, and one clock slew of 187.8 ps at typical. DRC of C21 was not run. The top's views in `views/compositor/` are built from C21, and `signoff run --only rebuilt` passes on them.
 - The die was 1.675:1 up to C22. An 850 um column overflowed at global route (C17), and a 920 um column routed only by detours that left setup at -18.7 ns on its global routes (C20). The plane now has a fixed outline about 30 um narrower and 26 um taller at the same 52% utilization, which gives 1.594:1 with the 1,000 um column. Trial C23 reached global route with it (-0.05 ns on 2 endpoints, no overflow), on the plane's clock-tree views (implementation notes, Top floorplan).
 - Run C22 repeats every west-pin net in the bay and adds a second repeater at the channel's mouth to any piece over 100 fF (f002e48). Its repair stage split the clock nets of far register clock pins and strengthened the drivers of slow pins, and ended at +0.155 ns setup, +0.083 ns hold and no slew, capacitance or fanout miss on its own reports. Its sign-off run did not finish before the machine was replaced, and its build was lost.
-- Run C24 is the top on P12's views. It read -0.38 ns of setup at global route without overflow, and its repair stage reached +0.152 ns setup with no slew, capacitance or fanout miss on its own estimates. The detailed route of the changed nets was clean, but the router's antenna rounds that followed it diverged (37 net violations, then 236, each round a detailed route of about 30 minutes), and the stage had not ended when this work landed. C24 has no sign-off yet.
+- Run C24 is the top on P12's views. It read -0.38 ns of setup at global route without overflow, and its repair stage reached +0.152 ns setup with no slew, capacitance or fanout miss on its own estimates. The detailed route of the changed nets was clean, but the router's antenna rounds that followed it did not converge (37, 236 and then 161 net violations, each round a detailed route of about 30 minutes), and the run was stopped in its third round. C24 has no sign-off.
 - The shift-mode constraints hold both reset pins released, since the tester must not reset the chains while it shifts.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
