@@ -235,9 +235,66 @@ proc repair_passes {block before masters input setup_margin hold_margin} {
     }
 }
 
+# ANTENNA DIODES
+# After the repair of the top's run C24, every round of the router's own antenna repair routed the whole
+# top again from its guides (62,329 and 75,867 markers at the start of the second and third rounds), and
+# the violations grew from 37 nets to 236. A diode goes beside each gate of a violating net instead, the
+# diodes are legalized with every other cell locked, and only those nets are routed again.
+proc add_antenna_diodes {block label} {
+    set violations [check_antennas]
+    if {$violations == 0} {
+        return 0
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [ant::check_net_violation [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    if {[llength $nets] == 0} {
+        error "eco: the antenna check found $violations violations, and no net reads as violating"
+    }
+
+    set before [net_signatures $block]
+    set masters [cell_masters $block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    global_route -start_incremental
+    foreach net $nets {
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            set gate [$sink getInst]
+            if {[[$gate getMaster] isBlock]} {
+                lassign [$sink getAvgXY] found x y
+            } else {
+                lassign [$gate getLocation] x y
+                set x [expr {$x + [[$gate getMaster] getWidth]}]
+            }
+            set diode [odb::dbInst_create $block $diode_master antenna_${label}_$diodes]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+    global_connect
+    legalize_changes $block $masters
+    foreach name [changed_nets $block $before] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    utl::info FLW 913 "$diodes antenna diodes placed on [llength $nets] nets ($violations violations)"
+    return $diodes
+}
+
 # ROUTING OF THE CHANGED NETS
 # The wires of every changed net are removed, the changes are global-routed and the whole design is
-# detail-routed, with the flow's antenna repair.
+# detail-routed. Antenna violations then get diodes, each round routing only the nets that took them.
 proc route_changes {block before label what} {
     global_route -start_incremental
     set changed 0
@@ -254,8 +311,10 @@ proc route_changes {block before label what} {
     set route_arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$label.log \
         -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_arguments
-    for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-        repair_antennas
+    for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+        if {[add_antenna_diodes $block ${label}_$round] == 0} {
+            break
+        }
         detailed_route {*}$route_arguments
     }
     check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log
