@@ -41,8 +41,8 @@ COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,global_route.tcl channel_repeaters.tcl)
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
-COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS)
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
+COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
 COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
@@ -119,7 +119,11 @@ $(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_ST
 
 # The repair on the routed database reads the router's 5_2_route.odb, so the stage can run again. It
 # ran in three rounds up to run C16, and in one from run C17, whose changes are timed on global routes.
+# Its antenna rounds each run in a session of their own, because a second detailed route in one session
+# started over the whole top (63,716 markers after 68 diodes on 33 nets in run C25, against 6,318 for
+# the repair's 790 nets in the first). A round that places no diode ends them.
 COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco
+COMPOSITOR_ANTENNA_ROUNDS = 1 2 3 4 5
 $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
 	@$(stage_start)
 	for round in $(COMPOSITOR_ECO_ROUNDS); do \
@@ -127,8 +131,14 @@ $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/extract.tcl \
 	        RUN_LOG_NAME_STEM=$${output}_extract run || exit 1; \
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb \
-	        RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/eco.tcl \
+	        MAX_REPAIR_ANTENNAS_ITER_DRT=0 RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/eco.tcl \
 	        RUN_LOG_NAME_STEM=$$output run || exit 1; \
+	done
+	output=$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))); \
+	for round in $(COMPOSITOR_ANTENNA_ROUNDS); do \
+	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_OUTPUT=$$output.odb ANTENNA_ROUND=$$round \
+	        RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/antenna.tcl RUN_LOG_NAME_STEM=$${output}_antenna_$$round run || exit 1; \
+	    if [ "$$(cat $(COMPOSITOR_RESULTS)/$${output}_antenna_$$round.txt)" = 0 ]; then break; fi; \
 	done
 	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))).odb $(COMPOSITOR_RESULTS)/5_route.odb
 	touch $@

@@ -192,6 +192,38 @@ proc legalize_changes {block masters} {
     check_placement -verbose
 }
 
+# BUFFER CHAINS
+# The setup repair strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path of the top's run C25,
+# which then read -1.28 ns at sign-off. Every rebuffer cell whose only load is another buffer is removed
+# after each setup repair, and the design repair that follows rebuffers any wire that then needs it.
+proc remove_buffer_chains {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names] == 0} {
+        return 0
+    }
+    set cells [get_cells $names]
+    if {[llength $cells] != [llength $names]} {
+        error "eco: [llength $names] chained buffers named, [llength $cells] found"
+    }
+    remove_buffers {*}$cells
+    utl::info FLW 914 "[llength $names] chained rebuffer cells removed"
+    return [llength $names]
+}
+
 # REPAIR PASSES
 # Slew, capacitance, setup and hold, on extracted parasitics first and then on the mix above. Sign-off
 # extracts with maximum resistance and capacitance, which read slews and loads up to a fifth above the
@@ -210,6 +242,7 @@ proc repair_passes {block before masters input setup_margin hold_margin} {
         set signature_before [net_signatures $block]
         repair_design -slew_margin 25 -cap_margin 25
         repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+        remove_buffer_chains $block
         repair_timing -hold -hold_margin $hold_margin
         repair_design -slew_margin 25 -cap_margin 25
         strengthen_drivers
