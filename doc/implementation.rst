@@ -127,7 +127,9 @@ Repairs judged by wire load left new misses in every round of the top's runs C15
 - New and resized cells are legalized with every other cell locked, and the changed nets are routed globally at once.
 - The pass is then judged with the changed nets on those global routes and every other net on its extracted parasitics, read from a copy of the SPEF without the changed nets.
 - From the second pass on, the repair itself reads placement estimates for the changed nets, because ``repair_design`` stopped with RSZ-0074 on global routes of nets that only the detailed router had wired (run C21).
+- After each setup repair, every rebuffer cell whose only load is another buffer is removed. The setup repair had strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path, which read -1.28 ns at sign-off (run C25).
 - One detailed route of the changed nets closes the stage. Each antenna violation left after it gets a sg13g2_antennanp beside every gate of the violating net, the diodes are legalized with every other cell locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
+- At the top each antenna round runs in an openroad session of its own, because a second detailed route in one session started over the whole design (63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first). The plane's rounds run in its repair session, where they converged (28 nets, then 2, then none in run P13).
 
 The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).
 It also buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.

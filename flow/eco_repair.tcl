@@ -196,32 +196,38 @@ proc legalize_changes {block masters} {
 # The setup repair strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path of the top's run C25,
 # which then read -1.28 ns at sign-off. Every rebuffer cell whose only load is another buffer is removed
 # after each setup repair, and the design repair that follows rebuffers any wire that then needs it.
+# The cells are taken out by odb, because remove_buffers stops with GRT-0703 while the global route is
+# incremental.
 proc remove_buffer_chains {block} {
-    set names {}
+    set removed 0
     foreach inst [$block getInsts] {
         if {![string match rebuffer* [$inst getName]]} {
             continue
         }
+        set output [[$inst findITerm X] getNet]
         set loads {}
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        foreach iterm [$output getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            lappend names [$inst getName]
+        if {[llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
         }
+        set load [lindex $loads 0]
+        set input [[$inst findITerm A] getNet]
+        $load disconnect
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        $load connect $input
+        incr removed
     }
-    if {[llength $names] == 0} {
-        return 0
+    if {$removed > 0} {
+        utl::info FLW 914 "$removed chained rebuffer cells removed"
     }
-    set cells [get_cells $names]
-    if {[llength $cells] != [llength $names]} {
-        error "eco: [llength $names] chained buffers named, [llength $cells] found"
-    }
-    remove_buffers {*}$cells
-    utl::info FLW 914 "[llength $names] chained rebuffer cells removed"
-    return [llength $names]
+    return $removed
 }
 
 # REPAIR PASSES
