@@ -5,11 +5,10 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P10, whose views the top reads.
-Figures for the top are from run C16 and are marked (C16), because C16 is the last complete sign-off run of the top.
-The current top database, run C21, has the same outline, pins and clock entry and adds a repeater bay in the west channel.
-Its partial sign-off figures are given in the document Top closure: runs C17 to C23.
-From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1, trial C23 at global route), and no run on that outline has yet reached GDS, so the figures below are those of the earlier outline.
+Figures for the plane are from run P10, whose views the top read up to run C21.
+Figures for the top are from run C16 and are marked (C16), because C16 was the last complete sign-off run of the top on the earlier outline.
+From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
+The current databases on that outline are P13 and C26, whose sign-off results are given under Sign-off status below and in the document Top closure. The other figures of this document have not yet been measured again on them.
 
 Outlines and pins
 -----------------
@@ -397,31 +396,28 @@ The plane signs off and the top does not.
      - hold at fast
      - open items
    * - plane
-     - P10
-     - SIGNOFF PASS, 28 checks passed
-     - +0.466 ns (func), +26.0 ns (shift)
-     - +0.057 ns
+     - P13
+     - SIGNOFF PASS, 31 checks passed
+     - +0.693 ns (func)
+     - +0.092 ns
      - none
    * - compositor
-     - C16
-     - SIGNOFF OPEN, 28 checks passed (C16)
-     - -0.086 ns on 3 endpoints (func), met (shift) (C16)
-     - +0.025 ns (C16)
-     - one output load, functional setup
+     - C26
+     - not signed off
+     - -0.399 ns on 4 endpoints (func), met (shift)
+     - +0.097 ns
+     - functional setup, one SRAM input slew
 
-The two open items of C16 are these:
+The open items of C26 are these:
 
-- The output buffer of ``prdata[0]`` drives 368.5 fF against the 300 fF limit at slow, because its net runs about 1,200 um through the west channel to the pin.
-- Three luminosity lane sums, fed from the plane data captured by the links, miss functional setup at slow by 0.086 ns (TNS -0.21 ns).
+- Four registers of alpha lane 0 miss functional setup at slow by up to 0.399 ns (TNS -1.077 ns), on paths through the lane's divider with long wires on weak drivers.
+- The data input ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` reads 0.6069 ns of slew at slow against the pin's limit of 0.5952 ns.
 
-On C16 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, gate simulation, mutants, power and IR drop.
-The project checks passed on both final databases: scan shift through all chains, the four-state reset simulation, flat timing across the hierarchy and the target checks.
-Flat timing on C16 gave +0.163 ns setup at slow and +0.007 ns hold at fast in the functional mode, with the nominal extracted parasitics of both levels.
-Sign-off reads the top with scaled parasitics and finds -0.086 ns.
+On C26 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, gate simulation, mutants, power and IR drop, and the outline goal.
+The project's scan shift, four-state reset and target checks passed on both final databases.
+Flat timing across the hierarchy failed on C26, with -0.001 ns setup at slow and -0.074 ns hold at fast in the functional mode, the hold misses on the top's stream input registers where sign-off reads hold met.
 
 These were not measured, or not judged:
 
-- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in P10.
+- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in P13.
 - A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.
-- The aspect ratio of the top is 1.675 in C16 against the 1.6:1 of the specification. The plane's fixed outline gives 1.594:1, so far only at global route (trial C23).
-- The RTL changes that C17 is built from have been through none of the layout checks above.

@@ -470,3 +470,118 @@ In the repair stage a round began with 62,329 markers after 67 diodes, so the ro
 We have not traced why. The repair session's global router holds routes only for the nets that it rerouted itself, and the antenna repair's own incremental global route may then give new guides to many more nets.
 The next step is to keep the antenna repair out of the detailed route of the repair stage: diodes for the changed nets placed on their global routes before the detailed route, or a diode beside each gate that the check names, legalized with every other cell locked and routed as a changed net.
 C22's repair stage, stopped at the end of its session with 28,249 markers at 60% of an iteration, probably met the same.
+
+Runs P13 and C25: diodes placed by the repair
+---------------------------------------------
+
+The repair stage of both levels now places its own antenna diodes (commit 5b34ce8).
+Each net that the antenna check flags after the detailed route of the changed nets gets a sg13g2_antennanp beside each of its gates, the diodes are legalized with every other cell locked, and only those nets lose their wires and are routed again.
+The first build wrote diode names that began with a digit (``5_4_eco_1_antenna_0``), which the netlist cannot hold, and the plane's sign-off stopped in gate simulation, equivalence and power with a Yosys syntax error at the first of them. The names now begin with ``antenna_``.
+
+P13 is the plane's repair with the diodes, in ``make signoff`` on commit 5b34ce8 (14 threads). Its repair passes are those of P12 to the figure. Two rounds placed diodes, and the third check found none::
+
+   [INFO ANT-0002] Found 28 net violations.
+   [INFO FLW-0913] 61 antenna diodes placed on 28 nets (28 violations)
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO FLW-0913] 11 antenna diodes placed on 2 nets (2 violations)
+   [INFO ANT-0002] Found 0 net violations.
+
+P13's sign-off, with its views copied into ``views/plane/``, gave ``SIGNOFF PASS plane: 31 passed`` (setup +0.693 ns, hold +0.092 ns, power 37.56 mW, all within the P12 record).
+The plane's flow gave the same LEF and timing views in two builds from its routed database, so its repair is repeatable at 14 threads.
+
+C25 is the top on P13's views. Its detailed route took 1,686 s and ended with no antenna violation, against 4,630 s for C24.
+The repair stage's own lines::
+
+   eco before: setup -0.669 ns, hold -0.146 ns
+   eco before: 25 slew, 38 capacitance, 14 fanout violations
+   [INFO FLW-0911] 1 clock nets split at their far sinks
+   eco pass 1: 626 nets changed so far, 168 cells added, setup -0.070 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 2: 674 nets changed so far, 48 cells added, setup 0.098 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 3: 765 nets changed so far, 68 cells added, setup -0.253 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 4: 790 nets changed so far, 17 cells added, setup -0.116 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   [WARNING FLW-0901] The repair still changed the design in pass 4, whose changes are timed on global routes only
+
+The detailed route of the 790 changed nets began with 6,318 markers and ended with none.
+The antenna check then found 33 nets, and 68 diodes were placed.
+The detailed route that followed in the same session began again with 63,716 markers, as C24's had after the router's own antenna repair, so the fault lay not in that repair but in a second detailed route within one session.
+We stopped it, and the top's antenna rounds now run each in an openroad session of its own that loads the repaired database (commit 912c84d).
+Rerun so, the round placed the same 68 diodes, its detailed route began with 679 markers and ended with none, and the next round found no violation.
+
+C25's sign-off (``make signoff``, 12 threads) gave ``SIGNOFF FAIL compositor: 27 passed; failed: slack, clocks, rebuilt, record; open: electrical``.
+DRC passed (1,826 s), the first DRC run on a top database, as did LVS, antennas, routing, IR drop, power (202.85 mW) and the outline goal.
+The clocks check passed every item, and failed only because a pending row stood under it.
+The target check passed at both levels, so the aspect ratio of 1.594:1 is met on a routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - C25
+   * - setup at slow (func)
+     - -1.282 ns, 8 endpoints (``u_alpha_unit.g_lane[0].u_lane.masked_alpha[0]`` to ``[7]``), TNS -8.676 ns
+   * - hold at fast
+     - +0.096 ns
+   * - SRAM input slew at slow
+     - 0.6049 ns against 0.5952 ns on ``u_alpha_store.g_bank[0].u_bank.u_macro/A_DIN[18]``
+   * - clock slew at typical
+     - met
+   * - DRC, LVS, antennas
+     - pass
+
+The setup misses are all in alpha lane 0. On the routed database before the repair the worst of them read -0.669 ns, with an xnor2_1 driving 78 fF at the end of the path.
+After the repair the path ran through two chains of rebuffer cells, 21 and 5 sg13g2_buf_1 in series, each driving only the next, which the setup repair had strung on it. On placement estimates the repaired path read -0.476 ns, and at sign-off -1.282 ns.
+The repair now removes every rebuffer cell whose only load is another buffer after each setup repair (commit 912c84d).
+Its first build called ``remove_buffers``, which stopped the repair in its first pass with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.``, since the global route was incremental.
+A probe on C25's routed database met the same error with ``remove_buffers`` and none when each chained cell's load was reconnected to the cell's input net and the cell and its output net were destroyed by odb, so the repair now does that (commit 00eb989).
+
+The project's flat timing on C25 read func setup -0.978 ns at slow on the same path and hold -0.073 ns at fast (TNS -13.1 ns) on the top's stream input registers (``u_source_port.beat_data``, ``u_tile_loader.beat_data``), where sign-off read hold +0.096 ns.
+Sign-off times the top on the planes' views, and its port budgets take the top register nearest the mean clock arrival (``u_alpha_store.port_data[0][28]``, in its effective SDC). The flat session reads the same SDC over the flat layout, where the planes' registers join that mean, so its budgets probably count from another register. This was read from the scripts and not yet confirmed by a run. The flat check fails on it.
+The scan shift simulation passed through all 11 chains (4,697 shifts), and the four-state reset simulation passed at both levels.
+
+Run C26: the repair without buffer chains
+-----------------------------------------
+
+C26 is C25's routed top repaired again with the chain removal, in ``make signoff`` on commit 00eb989 (P13's views, unchanged, and 12 threads after global route).
+The repair stage's own lines::
+
+   [INFO FLW-0914] 13 chained rebuffer cells removed
+   eco pass 1: 631 nets changed so far, 155 cells added, setup -0.070 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   [INFO FLW-0914] 42 chained rebuffer cells removed
+   eco pass 2: 639 nets changed so far, 12 cells added, setup 0.061 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   [INFO FLW-0914] 40 chained rebuffer cells removed
+   eco pass 3: 654 nets changed so far, 3 cells added, setup -0.045 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   [INFO FLW-0914] 44 chained rebuffer cells removed
+   eco pass 4: 650 nets changed so far, 0 cells added, setup -0.039 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   [WARNING FLW-0901] The repair still changed the design in pass 4, whose changes are timed on global routes only
+
+Every pass strung about 40 new chained cells, which the removal then took out, so the passes did not settle.
+The detailed route of the 650 changed nets went from 6,217 markers to none.
+One antenna round placed 58 diodes on 27 nets in a session of its own (598 markers at its start, none at its end), and the next found no violation.
+The stage took 726 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - C25
+     - C26
+   * - setup at slow (func)
+     - -1.282 ns, 8 endpoints, TNS -8.676 ns
+     - -0.399 ns, 4 endpoints, TNS -1.077 ns
+   * - hold at fast
+     - +0.096 ns
+     - +0.097 ns
+   * - SRAM input slew at slow
+     - 0.6049 ns on A_DIN[18]
+     - 0.6069 ns on A_DIN[18] (limit 0.5952 ns)
+   * - flat timing, func setup at slow
+     - -0.978 ns
+     - -0.001 ns
+   * - flat timing, hold at fast
+     - -0.073 ns
+     - -0.074 ns, TNS -13.6 ns
+
+The worst path now runs from ``u_alpha_unit.source_alpha[0]`` to ``g_lane[0].u_lane.masked_alpha[1]`` through about 30 cells of the lane's divider, without chained cells.
+An xor2_1 on it drives 63.8 fF with 0.84 ns of slew (0.75 ns of delay), so the lane's cells lie far apart, and the setup repair keeps building chains in place of a buffer at that driver.
+C26's sign-off in ``make signoff`` gave ``SIGNOFF FAIL compositor (not signed off): 28 passed; failed: slack, rebuilt, record; open: electrical``, with DRC (1,803 s), LVS, antennas, clocks, power (202.82 mW) and IR drop (0.074% on VDD, 0.067% on VSS) passing. The views check failed only because ``views/compositor/`` still held C21's views, and the record because ``runs/signoff.csv`` still held C16's figures; both were renewed from C26 after the run.
+The setup miss stands in ``signoff/pending`` with this figure. The next attempt should place alpha lane 0 closer together or give such weak drivers of long setup-critical wires a buffer, and judge either at global route.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-22.
+Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-23.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from our flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -328,4 +328,34 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - none
      - 0 markers before the antenna rounds; antenna violations 37, 236, then 161
      -
+     - compositor_closure.rst
+   * - P13
+     - plane
+     - GDS and sign-off in make signoff (5b34ce8, diodes placed by the repair), SIGNOFF PASS once its views were renewed
+     - +0.693 (sign-off, func)
+     -
+     - +0.092 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off)
+     - 382,680 um2 of cells in a 1,133,030 um2 die
+     - compositor_closure.rst
+   * - C25
+     - compositor
+     - GDS and sign-off in make signoff (912c84d, antenna rounds in sessions of their own), SIGNOFF FAIL
+     - -1.282 (sign-off, func, 8 endpoints in alpha lane 0)
+     - -8.676 (sign-off)
+     - +0.096 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
+     - 750,500 um2 of cells in a 6,913,200 um2 die
+     - compositor_closure.rst
+   * - C26
+     - compositor
+     - GDS and sign-off in make signoff (00eb989, chained rebuffer cells removed by the repair), SIGNOFF FAIL on setup, the old views and the old record
+     - -0.399 (sign-off, func, 4 endpoints in alpha lane 0)
+     - -1.077 (sign-off)
+     - +0.097 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
+     - 749,470 um2 of cells in a 6,913,200 um2 die
      - compositor_closure.rst
