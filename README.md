@@ -8,7 +8,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 
 **The design is not signed off.**
 The plane gives SIGNOFF PASS on its fixed outline of 1,132.8 x 1,000.2 um (run P13, in `make signoff` on commits 5b34ce8 to 00eb989), and its committed views in `views/plane/` come from that run.
-The top (run C26, `make signoff` on commit 00eb989) is routed and repaired on that outline at 1.594:1 and passes DRC, LVS, antennas, hold, clock slew and IR drop at sign-off. It misses setup by 0.399 ns on four endpoints in alpha lane 0 and one SRAM input slew by 12 ps, and the project's flat timing fails on hold at the top's stream inputs. These stand in `signoff/pending`, and `views/compositor/` holds C26's views.
+The top (run C26, `make signoff` on commit 00eb989) is routed and repaired on that outline at 1.594:1 and passes DRC, LVS, antennas, hold, clock slew and IR drop at sign-off. It misses setup by 0.399 ns on four endpoints in alpha lane 0 and one SRAM input slew by 12 ps, and the project's flat timing fails on hold at the top's stream inputs. These stand in `signoff/pending`, and `views/compositor/` holds C26's views. With those views and rows, `signoff run signoff/compositor.toml --record` on C26 gave SIGNOFF OPEN (29 passed; open: slack, electrical), and the top's figures in `runs/signoff.csv` come from that run.
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
@@ -37,7 +37,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports: the links' weight registers load through clock gates, so that synthesis no longer merges them into one flop for four planes and the alpha lanes, and the luminosity unit holds an assertion that covers the one multicycle path (pass weights to the lane sums).
 - The RTL of both levels, the reference model and the top-level testbench are complete. All ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
 - The plane's own sign-off passes on its fixed outline: `signoff run signoff/plane.toml --record` on run P12 gave SIGNOFF PASS (30 checks, among them slack in both modes at every corner, electrical limits, clock slew at most 122.95 ps at typical, equivalence, gate simulation, DRC, LVS, power 37.56 mW and IR drop). Run P11, the plane's first run on that outline, had failed on three slews and three loads at buffers that repair had made, and on 12 clock pins over 150 ps. From P12 on, the plane's repair stage runs the same passes as the top's, which time every change on its global routes and split far clock sinks (`runs/compositor_closure.rst`). Run P13, whose repair places its own antenna diodes, gave SIGNOFF PASS with 31 checks in `make signoff`, within 2% of P12's recorded figures.
-- The top's run C14 was the first routed without a marker or antenna violation, once TopMetal1 tracks were set at its width plus spacing and the clock nets took the default wiring rule (`runs/compositor_route.rst`). C16 repaired it in three rounds and gave SIGNOFF OPEN on one output load in the west channel and a setup miss of 0.086 ns in the luminosity lanes; its figures are the ones in `runs/signoff.csv`.
+- The top's run C14 was the first routed without a marker or antenna violation, once TopMetal1 tracks were set at its width plus spacing and the clock nets took the default wiring rule (`runs/compositor_route.rst`). C16 repaired it in three rounds and gave SIGNOFF OPEN on one output load in the west channel and a setup miss of 0.086 ns in the luminosity lanes.
 - After RTL freeze the luminosity lanes gained a register after their products, added in pairs (commit 31f3426), because the four products and their sum did not fit one clock. A MASK pass now ends one clock later, and nothing else moves. The pass weights still miss one clock into the new registers (-1.12 ns at global route), so their two-clock exception stays (a90be8b). A reviewer who saw only the specification and the change found no fault.
 - The west channel has a repeater bay at its midpoint, with its own supply, and every west-pin net over 160 fF on the global routes gets a repeater there (80ff73c). The repair on the routed database runs once, times its changes on global routes, and keeps 0.1 ns of hold (`runs/compositor_closure.rst`).
 - Run C26 is the top's current database. Its sign-off in `make signoff` passes hold (+0.097 ns at fast), shift mode, clock slew, DRC, LVS (with the planes as black boxes), antennas, routing, equivalence, crossings, gate simulation, power, IR drop (0.074% (VDD) and 0.067% (VSS)), mutants and the outline goal. It misses setup by 0.399 ns on four endpoints in alpha lane 0 (TNS -1.077 ns) and one SRAM input slew (0.6069 ns against 0.5952 ns at u_alpha_store.g_bank[0] A_DIN[18]). The top's views in `views/compositor/` are built from C26.
