@@ -41,7 +41,7 @@ COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,global_route.tcl channel_repeaters.tcl)
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl weak_drivers.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
 COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
 COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \

@@ -25,6 +25,21 @@ remove_fillers
 # CLOCK PINS AT THE FAR END OF A TREE NET
 split_far_clock_sinks $block
 
+# WEAK DRIVERS AND MACRO INPUTS
+# Both act on the extracted parasitics of the routed database, and the repair then times their nets
+# on global routes. Sign-off read macro input slews up to 11% above the flow's extraction (run C26).
+source [file join [file dirname [info script]] weak_drivers.tcl]
+buffer_weak_drivers $block 0.15 0.3
+strengthen_macro_inputs $block 0.85
+legalize_changes $block $masters
+global_route -end_incremental
+set changed [mixed_parasitics $block $before $input global_routing]
+puts "eco drivers: $changed nets changed, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+global_route -start_incremental
+# The repair's first pass then works on placement estimates for these nets, as its later passes do for
+# theirs, since repair_design stops with RSZ-0074 on the global routes of nets that were not changed.
+mixed_parasitics $block $before $input placement
+
 # REPAIR
 # Hold came within 25 ps of its limit at sign-off with a margin of 0.03 ns (run C16). Setup keeps 0.15 ns,
 # because the global router's estimates read setup 0.6 ns better than the extracted parasitics on run

@@ -1,0 +1,114 @@
+# WEAK DRIVERS OF LONG WIRES ON SETUP-CRITICAL PATHS
+# The setup miss of the top's run C26 (-0.399 ns at sign-off, alpha lane 0) ran through an xor2_1 that
+# drove 63.8 fF with 0.77 ns of slew and an xnor2_1 that drove 40 fF with 0.59 ns. The library has no
+# larger size of either, so no resize helps, and the setup repair put its buffers at the far ends of
+# those wires, where they still took the slow edge. Each logic cell that drives a net on a path within
+# the margin, with more than the given slew at its output, gets a sg13g2_buf_4 beside it, which then
+# drives the whole net. Buffers and inverters are left to the repair's own resizing, and macro and port
+# drivers stay as they are.
+proc buffer_weak_drivers {block margin max_slew} {
+    set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set done {}
+    set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+    foreach path_end $paths {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst eq ""} {
+                continue
+            }
+            set master [get_property $inst ref_name]
+            if {![string match sg13g2_* $master] || [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getSigType] eq "CLOCK" || [$db_net getName] in $done} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew <= $max_slew} {
+                continue
+            }
+            lappend done [$db_net getName]
+            set box [[sta::sta_to_db_inst $inst] getBBox]
+            utl::info FLW 915 "[get_full_name $pin] ($master): [format %.3f $slew] ns on [get_full_name $net],\
+                path slack [format %.3f [get_property $path_end slack]] ns"
+            insert_buffer -net $net -buffer_cell $buffer \
+                -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name weak_driver_buffer -net_name weak_driver_net
+        }
+    }
+    utl::info FLW 916 "[llength $done] weak drivers buffered on [llength $paths] paths within [format %.3f $margin] ns"
+    return [llength $done]
+}
+
+# MACRO INPUTS NEAR THEIR SLEW LIMIT
+# A_DIN[18] of alpha bank 0 read 0.545 ns on the flow's extraction of run C26 and 0.607 ns at sign-off,
+# against the SRAM's limit of 0.595 ns: sign-off extracts with maximum resistance and capacitance and
+# read a tenth more. The pin's sg13g2_buf_4 drove 228 fF around the mask bank and passed the repair's
+# checks. Each input pin of an SRAM or plane whose slew is over the given share of its limit therefore
+# has its driver strengthened as strengthen_drivers does: a buffer or inverter is resized to its _8
+# cell, and any other driver gets a sg13g2_buf_8 beside it.
+proc strengthen_macro_inputs {block share} {
+    set dbu [$block getDbUnitsPerMicron]
+    set done {}
+    set checked 0
+    foreach inst [get_cells *] {
+        if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set name [get_full_name $pin]
+            sta::redirect_string_begin
+            report_check_types -max_slew -net $net
+            set report [sta::redirect_string_end]
+            set found 0
+            foreach line [split $report "\n"] {
+                if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> reported limit slew]} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                utl::error FLW 917 "No slew check read for the net of $name:\n$report"
+            }
+            incr checked
+            if {$slew <= $share * $limit || [get_full_name $net] in $done} {
+                continue
+            }
+            lappend done [get_full_name $net]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            set master ""
+            if {[llength $driver] == 1} {
+                set driver_inst [get_cells -of_objects $driver]
+                set master [get_property $driver_inst ref_name]
+            }
+            if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind size] && $size >= 8} {
+                utl::info FLW 920 "$name: slew [format %.3f $slew] ns of [format %.3f $limit] ns at $reported,\
+                    driver $master left as it is"
+                continue
+            } elseif {[info exists kind] && $master ne "" && [regexp {^sg13g2_(buf|inv)_} $master]} {
+                replace_cell $driver_inst [lindex [get_lib_cells */sg13g2_${kind}_8] 0]
+            } else {
+                set db_net [sta::sta_to_db_net $net]
+                set db_driver [$db_net getFirstOutput]
+                set box [expr {$db_driver eq "NULL" ? [[lindex [$db_net getBTerms] 0] getBBox] : [[$db_driver getInst] getBBox]}]
+                insert_buffer -net $net -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] \
+                    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                    -buffer_name slew_buffer -net_name slew_net
+            }
+            utl::info FLW 918 "$name: slew [format %.3f $slew] ns of [format %.3f $limit] ns at $reported, driver $master strengthened"
+        }
+    }
+    utl::info FLW 919 "[llength $done] of $checked macro input nets over [format %.0f [expr {$share * 100}]]% of their slew limit strengthened"
+    return [llength $done]
+}
