@@ -94,8 +94,9 @@ signoff-compositor: compositor-finish
 	    status=$$?; tail -n 3 build/signoff/compositor.log; \
 	    $(call stage_end,compositor,signoff); exit $$status
 
-# The project's own checks run beside the top's sign-off, once both levels are built.
-own-checks: plane-abstract compositor-finish
+# The project's own checks run beside the top's sign-off, once both levels and their hand-off views are
+# built: flat timing reads the hand-off SDC.
+own-checks: plane-abstract compositor-finish handoff-compositor
 	@status=0; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \

@@ -24,10 +24,8 @@ reset-check:
 	exit $$status
 
 # FLAT TIMING
-# One sta session for each mode and corner. The SPEF still names the antenna diodes that the final
-# netlist leaves out (the flow's ANTENNA_N and the top's plane_antenna_N), so those warnings are counted rather than shown.
+# One sta session for each mode and corner, on the hand-off views of both levels.
 FLAT_DESIGN ?= compositor
-FLAT_ANTENNA_WARNING = ^Warning 16(48|50): .* (instance (plane_antenna|ANTENNA)_[0-9]+:[A-Z]+|net (plane_antenna|ANTENNA)_[0-9]+) not found\.$$
 
 flat-timing:
 	@mkdir -p $(CHECKS_WORK)/flat_timing
@@ -38,8 +36,7 @@ flat-timing:
 	        FLAT_DESIGN=$(FLAT_DESIGN) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -no_splash \
 	            -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/flow/flat_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -q '^flat_timing: PASS' $$log || status=1; \
-	        grep -v -E '$(FLAT_ANTENNA_WARNING)' $$log; \
-	        echo "flat_timing: $$(grep -c -E '$(FLAT_ANTENNA_WARNING)' $$log) warnings on antenna diodes in $$log"; \
+	        cat $$log; \
 	    done; \
 	done; \
 	exit $$status

@@ -17,12 +17,13 @@ set design [setting FLAT_DESIGN compositor]
 set corner [setting FLAT_CORNER slow]
 set mode [setting FLAT_MODE func]
 set platform [setting PLATFORM_DIR $root/build/platform/ihp-sg13g2]
-set plane_results $root/build/flow/results/ihp-sg13g2/plane/base
-set top_results $root/build/compositor/flow/results/ihp-sg13g2/compositor/base
-set plane_netlist [setting FLAT_PLANE_NETLIST $plane_results/6_final.v]
-set plane_spef [setting FLAT_PLANE_SPEF $plane_results/6_final.spef]
-set top_netlist [setting FLAT_TOP_NETLIST $top_results/6_final.v]
-set top_spef [setting FLAT_TOP_SPEF $top_results/6_final.spef]
+# The hand-off views of both levels, as chip integration receives them: netlists with the antenna
+# diodes, through whose pins the extracted nets run, and the SPEF of the corner.
+set handoff $root/build/handoff
+set plane_netlist [setting FLAT_PLANE_NETLIST $handoff/plane/plane.v]
+set plane_spef [setting FLAT_PLANE_SPEF $handoff/plane/plane_$corner.spef]
+set top_netlist [setting FLAT_TOP_NETLIST $handoff/compositor/compositor.v]
+set top_spef [setting FLAT_TOP_SPEF $handoff/compositor/compositor_$corner.spef]
 set planes {u_plane_c u_plane_m u_plane_y u_plane_k}
 
 if {$design ni {compositor plane}} {
@@ -46,7 +47,7 @@ switch $corner {
         stop "FLAT_CORNER is $corner, not slow or fast"
     }
 }
-set sdc $root/constraints/${design}_$mode.sdc
+set sdc [setting FLAT_SDC $handoff/$design/${design}_$mode.sdc]
 set files [list $plane_netlist $plane_spef $sdc]
 if {$design eq "compositor"} {
     lappend files $top_netlist $top_spef
@@ -70,7 +71,7 @@ foreach library $libraries {
 }
 
 # NETLISTS AND PARASITICS
-# The plane's final netlist stands for every plane instance, so no timing view of the plane is read.
+# The plane's netlist stands for every plane instance, so no timing view of the plane is read.
 read_verilog $plane_netlist
 if {$design eq "compositor"} {
     read_verilog $top_netlist
@@ -97,7 +98,9 @@ if {$design eq "compositor"} {
 }
 
 # A driver with a load and no parasitics stops the check, so that a SPEF read on the wrong path cannot pass.
-# The tree's dummy loads drive nothing and are left unannotated.
+# The tree's dummy loads drive nothing and are left unannotated. A driver with some loads outside its
+# parasitics stops it too: with the flow's netlists, which leave the antenna diodes out, 158 of the top's
+# nets lost the loads beyond a diode (run C26).
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -129,14 +132,17 @@ puts "flat_timing: [llength $bare] loaded drivers without parasitics, $partial d
 if {[llength $bare]} {
     stop "$design $mode $corner: no parasitics on the nets of [llength $bare] drivers, the first [lindex $bare 0]"
 }
+if {$partial} {
+    stop "$design $mode $corner: $partial drivers with loads outside their parasitics"
+}
 
 # CONSTRAINTS
-# The mode's SDC counts the port budgets from the propagated tree. In the functional mode it holds the scan
-# controls low, as sign-off does.
-set ::clock_tree_built 1
-if {$mode eq "func"} {
-    set ::env(SIGNOFF_MODE) func
-}
+# The mode's hand-off SDC, in which every port budget counts from the register that the timer chose at
+# the mean clock arrival of the level's own registers, as sign-off chooses it. The project's SDC read
+# here would take the mean over the planes' registers as well: in run C26 it counted from a register
+# 0.4 ns earlier at the fast corner than the stream input registers, and hold at those inputs read
+# -0.074 ns where sign-off passed. The hand-off SDC holds the functional mode's scan controls low, as
+# sign-off does.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 check_setup -verbose

@@ -25,12 +25,17 @@ dict for {corner views} $corners {
     foreach macro $macros {
         read_liberty -corner $corner $platform/lib/${macro}_$macro_view.lib
     }
+    if {$level ne "plane"} {
+        read_liberty -corner $corner $::env(HANDOFF_PLANE_DIR)/plane_$corner.lib
+    }
 }
 
 # LAYOUT
-# Sign-off reads the layout flat, so the top is linked with the plane's own netlist and each plane
-# instance gets the plane's parasitics.
-set planes {u_plane_c u_plane_m u_plane_y u_plane_k}
+# Sign-off times the top's own layout with the planes and SRAMs as macros by their Liberty, so that the
+# port budgets count from the mean clock arrival at the top's own registers. The top is read the same
+# way here. Read flat, with the planes' netlists, the mean took in the planes' registers as well, and
+# the written SDC named a plane register as the reference (u_plane_y/u_store/g_bank[0].port_enable,
+# run C26) where sign-off named a register of the top.
 if {$level eq "plane"} {
     read_db $::env(HANDOFF_RESULTS)/6_final.odb
 } else {
@@ -39,22 +44,15 @@ if {$level eq "plane"} {
     foreach macro $macros {
         read_lef $platform/lef/$macro.lef
     }
-    read_verilog $::env(HANDOFF_PLANE_DIR)/plane.v
+    read_lef $::env(HANDOFF_PLANE_DIR)/plane.lef
     read_verilog $out/compositor.v
-    link_design -hier compositor
+    link_design compositor
 }
 
-# A read without -name gives the corner a new set of parasitics named after it, and a read with -name
-# adds to that set. The planes' files are therefore read by name after the top's.
 proc read_parasitics {} {
-    global corners level out planes
+    global corners level out
     foreach corner [dict keys $corners] {
         read_spef -corner $corner $out/${level}_$corner.spef
-        if {$level eq "compositor"} {
-            foreach plane $planes {
-                read_spef -name $corner -corner $corner -path $plane $::env(HANDOFF_PLANE_DIR)/plane_$corner.spef
-            }
-        }
     }
 }
 read_parasitics

@@ -11,14 +11,16 @@ read_db $results/6_final.odb
 file mkdir $out
 
 # NETLISTS
-# Fill, taps and antenna diodes stay out of both netlists, as in the flow's 6_final.v.
+# Fill and taps stay out of both netlists. The antenna diodes stay in, since LVS counts them and the
+# extracted nets run through their pins: without them a reader of the SPEF loses every load beyond a
+# diode (158 nets of the top's run C26, among them the clock pin of u_plane_k).
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
         if {[$master isBlock]} {
             continue
         }
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
             || ![llength [get_lib_cells -quiet [$master getName]]]} {
             lappend physical [$master getName]
         }
