@@ -86,7 +86,10 @@ signoff-plane: plane-abstract
 	    status=$$?; tail -n 3 build/signoff/plane.log; \
 	    $(call stage_end,plane,signoff); exit $$status
 
-signoff-compositor: compositor-finish
+# The top's LVS takes the plane as clean only from the plane's own sign-off report, which a plane run
+# empties while it works: a top run started beside it failed LVS on the plane (run C27). In a run from
+# an empty build the plane's sign-off ends during the top's flow, so the order costs nothing there.
+signoff-compositor: compositor-finish | signoff-plane
 	@$(stage_start)
 	@mkdir -p build/signoff
 	signoff run signoff/compositor.toml --out build/signoff/compositor -j $(COMPOSITOR_SIGNOFF_CORES) \
