@@ -158,7 +158,7 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - The top's timing at the new outline was judged at global route with the plane's clock-tree views, not its routed views, so a routed plane may read differently at the top.
      - serious
      - The next full run builds the top on the routed plane's views and is judged by sign-off.
-     - trial C23 global route (-0.05 ns on 2 endpoints). Run C24, on the routed plane P12, read -0.38 ns at global route without overflow. Run C26, on the routed plane P13, was judged by sign-off: hold +0.097 ns and a setup miss of 0.399 ns on four registers of alpha lane 0, which stays open.
+     - trial C23 global route (-0.05 ns on 2 endpoints). Run C24, on the routed plane P12, read -0.38 ns at global route without overflow. Run C26, on the routed plane P13, was judged by sign-off: hold +0.097 ns and a setup miss of 0.399 ns on four registers of alpha lane 0. Run C27, the same route with weak drivers buffered by the repair, gave SIGNOFF PASS (setup +0.147 ns, hold +0.093 ns).
    * - O4
      - Comments in the flow still gave the 1,170 um channel and the 1.675:1 die.
      - minor

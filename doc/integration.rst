@@ -5,10 +5,9 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P10, whose views the top read up to run C21.
-Figures for the top are from run C16 and are marked (C16), because C16 was the last complete sign-off run of the top on the earlier outline.
+Figures for the plane are from run P13, and figures for the top are from run C27, the top built on the views of P13.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
-The current databases on that outline are P13 and C26, whose sign-off results are given under Sign-off status below and in the document Top closure. The other figures of this document have not yet been measured again on them.
+The outlines, pins and supply straps were read from the final databases of P13 and C27, the clock arrivals from the corner report on the final database of C27, and the other figures from the sign-off reports of P13 and C27 and from the project's scan shift simulation and flat timing check on the final netlists and views of both.
 
 Outlines and pins
 -----------------
@@ -22,15 +21,15 @@ Outlines and pins
      - pin layers
      - run
    * - plane
-     - 1,167.3 x 970.2
-     - 243, all on one edge (east as drawn), between y = 590 and 895 um
+     - 1,132.8 x 1,000.2
+     - 243, all on one edge (east as drawn), between y = 620 and 925 um at 1.26 um
      - Metal3
-     - P10
+     - P13
    * - compositor
-     - 3,388.3 x 2,022.3 (C16)
+     - 3,319.2 x 2,082.8
      - 792 (west 86, south 682, north 24)
-     - west on Metal3 and Metal5 (43 each) at 0.42 um, south and north on Metal2
-     - C16
+     - west on Metal3 and Metal5 (43 each) at 0.42 um, south and north on Metal2 at 0.96 um
+     - C27
 
 The four planes are placed north-west (MX), south-west (R0), north-east (R180) and south-east (MY).
 In these orientations the pin edge of each plane faces the central column.
@@ -43,9 +42,11 @@ All top outputs are driven from registers.
 Power
 -----
 
-The supply pins of the plane are TopMetal1 straps, 3.0 um wide at a pitch of 37.8 um over the whole height of the plane (30 VDD, 31 VSS).
+The supply pins of the plane are TopMetal1 straps, 3.0 um wide at a pitch of 37.8 um for each net over the whole height of the plane (29 VDD, 30 VSS, P13).
 The top joins them to its power grid through a macro grid that only connects.
-The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 26 straps of each net at a pitch of 75.6 um (C16).
+The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 27 straps of each net (C27).
+The 27 VSS straps stand at a pitch of 75.6 um.
+Of the VDD straps, 26 stand at the same pitch, and one more lies over the repeater bay of the west channel (y = 1,031.94 um), 24.7 um above the nearest regular VDD strap.
 The integrator connects VDD and VSS to these straps.
 
 The static IR-drop budget is 2.5% per rail, of which the plane takes 1.5% and the top 1.0%.
@@ -61,16 +62,16 @@ The drops below come from the static analysis of the sign-off, with the activity
      - run
    * - plane
      - 1.5%
-     - 0.051% (0.615 mV)
-     - 0.040% (0.474 mV)
-     - P10
+     - 0.0556% (0.667 mV)
+     - 0.0375% (0.450 mV)
+     - P13
    * - compositor
      - 1.0%
-     - 0.076% (0.907 mV) (C16)
-     - 0.076% (0.917 mV) (C16)
-     - C16
+     - 0.0736% (0.883 mV)
+     - 0.0666% (0.799 mV)
+     - C27
 
-Power on the workload run is 37.5 mW at typical for one plane (P10), and sign-off gives 201.0 mW for the top (C16).
+Power on the workload run at typical is 37.56 mW for one plane (P13), and sign-off gives 202.9 mW for the top (C27), in which each plane counts with the 37.56 mW of its own run.
 
 Clocks
 ------
@@ -80,64 +81,66 @@ The clock trees are built inside each level.
 The integrator drives the two pins and accounts for the insertion delay of the block given below.
 No clock latency outside the pins is assumed by the constraints.
 
-The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of C16 with extracted parasitics.
-For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane (``max_clock_tree_path``, 1.467 ns at slow and 0.703 ns at fast from run P10).
+The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of C27 with extracted parasitics.
+For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.980 ns at slow and 0.967 ns at fast, run P13).
+That view is timed on the flow's own extraction of P13 at every corner.
+The hand-off timing view of P13, timed on the extraction scaled for each corner, states 2.108 ns at slow and 0.834 ns at fast, so through it the plane registers would read 0.128 ns later at slow and 0.133 ns earlier at fast than in the table.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks (C16)
+   * - sinks (C27)
      - count
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - top registers on clk
-     - 4,636
-     - 3.00 / 3.25 / 3.64
-     - 1.40 / 1.51 / 1.71
+     - 4,774
+     - 3.638 / 3.970 / 4.278
+     - 1.660 / 1.824 / 2.022
    * - plane clock pins
      - 4
-     - 1.58 / 1.59 / 1.62
-     - 0.77 / 0.78 / 0.81
+     - 1.599 / 1.656 / 1.726
+     - 0.770 / 0.796 / 0.812
    * - plane registers through the view
      - 4
-     - 3.04 / 3.06 / 3.09
-     - 1.47 / 1.48 / 1.51
+     - 3.579 / 3.635 / 3.705
+     - 1.737 / 1.762 / 1.779
    * - SRAM clock pins
      - 7
-     - 2.20 / 2.22 / 2.24
-     - 1.02 / 1.03 / 1.06
+     - 2.916 / 2.950 / 2.996
+     - 1.311 / 1.350 / 1.399
    * - top registers on pclk
      - 647
-     - 1.74 / 1.82 / 1.90
-     - 0.82 / 0.85 / 0.89
+     - 1.659 / 1.766 / 1.839
+     - 0.774 / 0.823 / 0.856
 
-The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow.
+The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (1.02 ns between the means at slow, C27).
 The sign-off clock check reports the following figures for the same tree.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plane (P10)
-     - compositor (C16)
+     - plane (P13)
+     - compositor (C27)
    * - mean clock latency at slow
-     - 1.613 ns
-     - 3.195 ns (C16)
+     - 1.653 ns
+     - 3.873 ns
    * - clock skew at slow
-     - 0.296 ns
-     - 0.647 ns (C16)
+     - 0.888 ns
+     - 0.650 ns
    * - skew of the port registers on clk at slow, limit 0.5 ns
-     - 0.149 ns
-     - 0.211 ns (C16)
+     - 0.152 ns
+     - 0.239 ns
    * - skew of the port registers on pclk at slow, limit 0.6 ns
      -
-     - 0.083 ns (C16)
+     - 0.102 ns
    * - worst clock slew at typical, limit 150 ps
-     - 55.9 ps
-     - 111.6 ps (C16)
+     - 120.7 ps
+     - 97.6 ps
 
-The figures above come from the corner report of the top-level flow (slow and fast, written for the final database of C16) and from the sign-off reports of P10 and C16.
-The finishing report of the flow gives a setup skew of 2.08 ns on clk.
+The figures above come from the corner report of the top-level flow (slow and fast, written for the final database of C27) and from the sign-off reports of P13 and C27.
+The finishing report of the flow gives a setup skew of 2.83 ns on clk (C27).
 That report counts the planes at their clock pins without their internal latency, and its figure is therefore not a skew between registers.
 
 Resets
@@ -200,25 +203,26 @@ The lengths below were measured by the scan shift simulation of the project on t
      - clk
      - the plane's own flops
      - 1,264 and 1,265
-     - P10
+     - P13
    * - top 0 to 7
      - clk
      - one plane chain each, two for each plane
      - 1,264 or 1,265
-     - C16
+     - C27
    * - top 8, 9
      - clk
      - the top's clk flops
-     - 2,225 and 2,240 (C16)
-     - C16
+     - 2,330 and 2,344
+     - C27
    * - top 10
      - pclk
      - the top's pclk flops
-     - 637 (C16)
-     - C16
+     - 637
+     - C27
 
-The top floorplan check traces the same chains through the database and counts 2,314 and 2,315 scan flops on chains 8 and 9 (C16), against the 2,225 and 2,240 shifts of the simulation.
-We have not yet found the cause of that difference.
+The top floorplan check traces the same chains through the final database of C27 and counts 2,383 and 2,384 scan flops on chains 8 and 9, against the 2,330 and 2,344 shifts of the simulation, 53 and 40 more.
+On chain 10 both give 637.
+The two still disagree on chains 8 and 9, as they did on C16 (2,314 and 2,315 against 2,225 and 2,240), and the cause of that difference is not known.
 A tester program must therefore take its lengths from the simulation and be checked against the next run.
 
 The shift mode is timed with the case values below and with both clocks at 25 MHz (40 ns).
@@ -245,8 +249,8 @@ The shift mode is timed with the case values below and with both clocks at 25 MH
 
 The functional values of ``scan_en`` and ``test_mode`` are applied at sign-off only, and the flow leaves them free so that the shift paths get hold repair.
 All shift-mode inputs and outputs have 10 ns outside the block.
-Shift mode passed setup and hold at all corners in the sign-off of C16.
-Flat timing across the hierarchy gave +2.748 ns setup at slow and +0.007 ns hold at fast in shift mode (C16).
+Shift mode passed setup and hold at all corners in the sign-off of C27, with +2.767 ns setup at slow and +0.094 ns hold at fast.
+Flat timing across the hierarchy, on the hand-off views of P13 and C27, gave +2.764 ns setup at slow and +0.064 ns hold at fast in shift mode, and +0.153 ns setup at slow and +0.064 ns hold at fast in the functional mode.
 
 Port budgets
 ------------
@@ -349,9 +353,43 @@ The budgets of the top are those of the chip, and the logic that the integrator 
      - top func and shift SDC, top sign-off limits (max_delay_ns)
 
 In the constraints of both levels, each input is driven by ``sg13g2_buf_4`` and each output has a load of 15 fF.
-Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 840 of its 24,728 endpoints are excepted (C16).
-The exceptions of C16, which are the crossings and the pass-weight multicycle, are described in Implementation notes, section Timing exceptions.
-The constraints that C17 is built with no longer hold the pass-weight multicycle.
+Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,032 of its 25,282 timed endpoints are excepted, as the sign-off of C27 counts them.
+The exceptions are the crossings, the bound on the reset pins and the pass-weight multicycle, and they are described in Implementation notes, section Timing exceptions.
+The functional constraints of C27 hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level from its final database under ``build/handoff/LEVEL/``, and fails when one is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - how it is made
+   * - layout
+     - ``LEVEL.gds``
+     - the flow's final GDS, with the SRAMs and, at the top, the planes merged in
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` on the final database
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model``, each corner in a session of its own
+   * - netlists
+     - ``LEVEL.v``, ``LEVEL_supply.v`` (with supply pins)
+     - ``write_verilog`` without fill and tap cells; the antenna diodes stay in, since LVS counts them and the extracted nets run through their pins
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - extraction with the kit's nominal rules (at typical the flow's own), scaled by 1.12 at slow and 0.88 at fast on resistance and capacitance
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``write_sdc`` after the project's SDC is read, read back in a fresh session, which must give the same worst setup and hold slack at every corner
+
+In the top's hand-off SDC each port budget counts from the clock pin of one named register of the top: the register nearest the mean clock arrival of the top's own registers, with the planes and SRAMs read as macros by their Liberty, as sign-off reads the top.
+Timed flat with the planes' netlists, the project's SDC would take the mean over the planes' registers as well and name a register inside a plane.
+The project's flat timing check reads these views of both levels together.
 
 SRAMs
 -----
@@ -378,13 +416,12 @@ SRAMs
 The BIST pins of all macros are tied off and ``A_DLY`` is tied to 1.
 No RM_IHPSG13_1P_1024x64 is instantiated.
 The platform set-up leaves out the views of that macro, and the view check of ``make target-check`` fails on any netlist, LEF, DEF, database or GDS that names it.
-That check and the top floorplan check (``no 1024x64 macro``) passed on the final results of P10 and C16.
+That check and the top floorplan check (``no 1024x64 macro``) passed on the final results of P13 and C27.
 
 Sign-off status
 ---------------
 
-The design is not signed off.
-The plane signs off and the top does not.
+Both levels give SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -402,20 +439,16 @@ The plane signs off and the top does not.
      - +0.092 ns
      - none
    * - compositor
-     - C26
-     - not signed off
-     - -0.399 ns on 4 endpoints (func), met (shift)
-     - +0.097 ns
-     - functional setup, one SRAM input slew
+     - C27
+     - SIGNOFF PASS, 31 checks passed
+     - +0.147 ns (func), +2.767 ns (shift)
+     - +0.093 ns
+     - none
 
-The open items of C26 are these:
-
-- Four registers of alpha lane 0 miss functional setup at slow by up to 0.399 ns (TNS -1.077 ns), on paths through the lane's divider with long wires on weak drivers.
-- The data input ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` reads 0.6069 ns of slew at slow against the pin's limit of 0.5952 ns.
-
-On C26 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, gate simulation, mutants, power and IR drop, and the outline goal.
-The project's scan shift, four-state reset and target checks passed on both final databases.
-Flat timing across the hierarchy failed on C26, with -0.001 ns setup at slow and -0.074 ns hold at fast in the functional mode, the hold misses on the top's stream input registers where sign-off reads hold met.
+On C27 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power and IR drop, and the outline goal.
+The project's scan shift, four-state reset, flat timing and target checks passed on both levels.
+The plane's verdict comes from a ``make signoff`` on an existing build, whose plane stages were those of P13, and the top's from a sign-off run of its own after it, on C27, whose stages up to the detailed route were those of C25 (Top closure, section Run C27).
+``make signoff`` has not yet run in one go from an empty build folder.
 
 These were not measured, or not judged:
 

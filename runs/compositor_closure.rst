@@ -1,4 +1,4 @@
-Top closure: runs C17 to C23
+Top closure: runs C17 to C27
 ============================
 
 These runs follow C16 (Top routing: runs C9 to C16), which gave SIGNOFF OPEN on one output load of 368.5 fF and a setup miss of 0.086 ns in the luminosity lanes.
@@ -585,3 +585,66 @@ The worst path now runs from ``u_alpha_unit.source_alpha[0]`` to ``g_lane[0].u_l
 An xor2_1 on it drives 63.8 fF with 0.84 ns of slew (0.75 ns of delay), so the lane's cells lie far apart, and the setup repair keeps building chains in place of a buffer at that driver.
 C26's sign-off in ``make signoff`` gave ``SIGNOFF FAIL compositor (not signed off): 28 passed; failed: slack, rebuilt, record; open: electrical``, with DRC (1,803 s), LVS, antennas, clocks, power (202.82 mW) and IR drop (0.074% on VDD, 0.067% on VSS) passing. The views check failed only because ``views/compositor/`` still held C21's views, and the record because ``runs/signoff.csv`` still held C16's figures; both were renewed from C26 after the run.
 The setup miss stands in ``signoff/pending`` with this figure. The next attempt should place alpha lane 0 closer together or give such weak drivers of long setup-critical wires a buffer, and judge either at global route.
+
+Run C27: weak drivers buffered, and flat timing on the hand-off views
+-----------------------------------------------------------------------
+
+C27 is C25's routed top repaired again (commits c095703 to a403fe4, 12 threads after global route), on P13's views, which did not change.
+Before its passes the repair now buffers the weak drivers of setup-critical wires and strengthens the drivers of macro inputs near their slew limit, both on the extracted parasitics of the routed database (Implementation notes, section Repair on the routed levels).
+A probe on C25's routed database with the first step alone took the worst setup on the repair's estimates from -0.686 ns to -0.048 ns.
+The stage's own lines::
+
+   eco before: setup -0.669 ns, hold -0.146 ns
+   [INFO FLW-0911] 1 clock nets split at their far sinks
+   [INFO FLW-0916] 18 weak drivers buffered on 12 paths within 0.150 ns
+   [INFO FLW-0919] 25 of 1905 macro input nets over 85% of their slew limit strengthened
+   eco drivers: 87 nets changed, setup -0.048 ns, hold -0.146 ns
+   [INFO FLW-0914] 13 chained rebuffer cells removed
+   eco pass 1: 606 nets changed so far, 151 cells added, setup 0.200 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 2: 609 nets changed so far, 1 cells added, setup 0.200 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+   eco pass 3: 609 nets changed so far, 0 cells added, setup 0.200 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
+
+The passes settled in the third, the first run of the top's repair to do so.
+Nine of the 18 buffered drivers lie on lane 0's paths: a source_alpha register, seven xor2_1 and xnor2_1 cells of the divider (0.32 to 1.02 ns of slew) and an o21ai_1. The other nine are logic cells on other paths within the margin.
+The first build of the stage stopped in its first pass with RSZ-0074, since the new step had left the repair on global routes; the step now hands the first pass placement estimates for the changed nets, as the later passes have.
+The detailed route of the 609 changed nets went from 5,953 markers to none. One antenna round placed 55 diodes on 26 nets (561 markers at its start, none at its end), and the next found no violation. The stage took 936 s.
+
+The hand-off SDC of the top is now written and read back with the planes and SRAMs as macros by their Liberty, as sign-off reads the top. C26's flat session had named a plane register as the reference of the port budgets (``u_plane_y/u_store/g_bank[0].port_enable``); C27's names a register of the top. The read-back gave the same slack as the project's SDC at every corner in both modes (func: setup +0.153 ns at slow, hold +0.038 ns at fast, on the hand-off parasitics), and the two sessions take about a minute each, against 6 to 9 before.
+The hand-off netlists now keep the antenna diodes. With the flow's netlist of C26, which leaves them out, 122 to 158 drivers had loads outside their parasitics, among them the clock pin of ``u_plane_k``, because the extracted wires run through the diodes' pins.
+The project's flat timing now reads the hand-off netlists, SPEF and SDC of both levels, and fails on any such driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C26
+     - C27
+   * - sign-off setup at slow (func)
+     - -0.399 ns, 4 endpoints
+     - +0.147 ns (alpha lane 0: +0.180 ns)
+   * - sign-off hold at fast (func)
+     - +0.097 ns
+     - +0.093 ns
+   * - worst SRAM input slew at slow (limit 0.5952 ns)
+     - 0.6069 ns
+     - 0.5650 ns
+   * - sign-off shift mode, setup at slow and hold at fast
+     - met
+     - +2.767 ns and +0.094 ns
+   * - flat timing, func setup at slow and hold at fast
+     - -0.001 ns and -0.074 ns
+     - +0.153 ns and +0.064 ns
+   * - flat timing, shift setup at slow and hold at fast
+     - +3.053 ns and -0.074 ns
+     - +2.764 ns and +0.064 ns
+
+C27's views were copied into ``views/compositor/``, the pending rows of the setup miss, the SRAM slew and flat timing were removed, and ``signoff run signoff/compositor.toml --record`` on C27 gave ``SIGNOFF PASS compositor: 31 passed; not applicable: frozen, faults, record``.
+Every check passed, among them slack in both modes at every corner, electrical limits, clocks (worst clock slew 97.6 ps at typical, port-register skew 0.239 ns on clk), DRC (1,932 s), LVS with the plane taken as clean from its own report, antennas, equivalence, gate simulation, mutants, power (202.92 mW) and IR drop (0.074% on VDD, 0.067% on VSS).
+Its figures are recorded in ``runs/signoff.csv``.
+The plane's sign-off in the same ``make signoff`` had given ``SIGNOFF PASS plane: 31 passed``, within the P13 record.
+
+A first top run beside that plane run failed LVS with ``error inside/plane: nothing shows that this macro is clean``, because the plane's run had emptied its folder, report included, while it worked. Run alone afterwards, the same LVS passed with the plane's report. The top's sign-off now waits for the plane's in ``make signoff`` (commit a403fe4).
+That first run's DRC also took over 110 minutes, with a determinism probe of the plane's flow at 14 threads beside it, and was stopped. Run alone it took 1,932 s.
+
+The project's own checks in the same ``make signoff`` passed: the scan shift simulation (11 chains of the top in 4,697 shifts, 2 of the plane in 2,537), the four-state reset simulation and the target check at both levels, and flat timing in both modes.
+This is not yet one ``make signoff`` from a fresh clone: the plane's stages were those of P13, the top's up to its detailed route those of C25, and the top's sign-off ran on its own after the plane's.

@@ -359,3 +359,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
      - 749,470 um2 of cells in a 6,913,200 um2 die
      - compositor_closure.rst
+   * - C27
+     - compositor
+     - GDS and sign-off (c095703 to a403fe4, weak drivers buffered before the repair's passes), SIGNOFF PASS
+     - +0.147 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.093 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
+     - 751,360 um2 of cells in a 6,913,200 um2 die
+     - compositor_closure.rst
