@@ -207,7 +207,7 @@ The pin script reads the order from ``flow/compositor/south_pins.txt``, which ho
    * - writeback
      - wb_valid, wb_ready, wb_last, wb_data[0] to wb_data[255]
 
-The pin order check writes the table below from the final top database, with one row for each bus and one for each handshake pin.
+The pin order check writes the table below from the final top database (run C27), with one row for each bus and one for each handshake pin.
 A position is the x coordinate of the pin centre on the south edge, in um from the west edge of the die.
 The check fails when the pin list, the database and this table do not agree on the order and the layer.
 
@@ -226,79 +226,79 @@ The check fails when the pin list, the database and this table do not agree on t
      - south
      - 1
      - Metal2
-     - 1367.040
+     - 1332.480
      -
    * - ld_ready
      - south
      - 2
      - Metal2
-     - 1368.000
+     - 1333.440
      -
    * - ld_last
      - south
      - 3
      - Metal2
-     - 1368.960
+     - 1334.400
      -
    * - ld_data[0] to ld_data[255]
      - south
      - 4 to 259
      - Metal2
-     - 1369.920 to 1614.720
+     - 1335.360 to 1580.160
      - 0.96
    * - src_valid
      - south
      - 260
      - Metal2
-     - 1615.680
+     - 1581.120
      -
    * - src_ready
      - south
      - 261
      - Metal2
-     - 1616.640
+     - 1582.080
      -
    * - src_last
      - south
      - 262
      - Metal2
-     - 1617.600
+     - 1583.040
      -
    * - src_data[0] to src_data[159]
      - south
      - 263 to 422
      - Metal2
-     - 1618.560 to 1771.200
+     - 1584.000 to 1736.640
      - 0.96
    * - seq_done
      - south
      - 423
      - Metal2
-     - 1772.160
+     - 1737.600
      -
    * - wb_valid
      - south
      - 424
      - Metal2
-     - 1773.120
+     - 1738.560
      -
    * - wb_ready
      - south
      - 425
      - Metal2
-     - 1774.080
+     - 1739.520
      -
    * - wb_last
      - south
      - 426
      - Metal2
-     - 1775.040
+     - 1740.480
      -
    * - wb_data[0] to wb_data[255]
      - south
      - 427 to 682
      - Metal2
-     - 1776.000 to 2020.800
+     - 1741.440 to 1986.240
      - 0.96
 
 .. south pin table end
