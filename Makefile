@@ -98,13 +98,14 @@ signoff-compositor: compositor-finish | signoff-plane
 	    $(call stage_end,compositor,signoff); exit $$status
 
 # The project's own checks run beside the top's sign-off, once both levels and their hand-off views are
-# built: flat timing reads the hand-off SDC.
+# built: flat timing reads the hand-off views. The south pin order check joins them.
 own-checks: plane-abstract compositor-finish handoff-compositor
 	@status=0; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory target-check || status=1; \
+	$(MAKE) --no-print-directory pin-order-check || status=1; \
 	exit $$status
 
 signoff:
