@@ -38,7 +38,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - The RTL of both levels, the reference model and the top-level testbench are complete. All ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
 - The top's repair on the routed database (`runs/compositor_closure.rst`) times every change on its global routes, splits far clock sinks, removes chained rebuffer cells, places its own antenna diodes, and, before its passes, buffers weak drivers of setup-critical wires and strengthens the drivers of SRAM and plane inputs near their slew limit. On C27 its passes settled in the third. The lane 0 alpha path that missed setup by 0.399 ns in C26 meets it by 0.180 ns.
 - The hand-off views of both levels are built by `make handoff`. The top's hand-off SDC counts its port budgets from a register of the top, as sign-off does, and the hand-off netlists keep the antenna diodes, through whose pins the extracted nets run. The project's flat timing reads these views of both levels and passes on C27: func setup +0.153 ns at slow and hold +0.064 ns at fast, shift +2.764 ns and +0.064 ns, with every driver's loads in its parasitics.
-- The project's own checks on the same build pass: the scan shift simulation through all 11 chains of the top (4,697 shifts) and both of the plane, the four-state reset simulation at both levels, flat timing, and the target check (aspect 1.594, channels 29.46 um, no 1024x64 SRAM, layers).
+- The project's own checks on the same build pass: the scan shift simulation through all 11 chains of the top (4,697 shifts) and both of the plane, the four-state reset simulation at both levels, flat timing, and the target check (aspect 1.594, channels 29.46 um, no 1024x64 SRAM, layers). The south pin order check failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; the table was written anew from C27 and the check passes, and `make signoff` now runs it with the other own checks.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
