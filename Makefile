@@ -88,7 +88,8 @@ signoff-plane: plane-abstract
 
 # The top's LVS takes the plane as clean only from the plane's own sign-off report, which a plane run
 # empties while it works: a top run started beside it failed LVS on the plane (run C27). In a run from
-# an empty build the plane's sign-off ends during the top's flow, so the order costs nothing there.
+# an empty build the plane's sign-off (22 to 26 minutes) should end during the top's flow (about 80
+# minutes), so the order should cost nothing there; no such run has yet been made.
 signoff-compositor: compositor-finish | signoff-plane
 	@$(stage_start)
 	@mkdir -p build/signoff

@@ -23,7 +23,7 @@ Plane port budgets
 Every plane input is captured by a register at its pin and every output leaves a register.
 The top drives each input from a link register in the central column and captures each output in one, and a plane's pins lie within about 600 um of those registers.
 At the slow corner a link register's clock-to-output is about 0.5 ns, and 600 um of repeated wire on Metal3 to Metal5 takes about 2 ns, so the top needs about 3 ns of an 8.547 ns period.
-We give the outside 5.0 ns for every input and output.
+The outside gets 5.0 ns for every input and output.
 After the 0.25 ns uncertainty, this leaves the plane 3.3 ns for its pin buffer and the register's setup, or for its clock-to-output and output buffer.
 Scan ports come from the top's own pins, which have 2.0 ns outside the top, so the plane gives them 4.0 ns outside.
 
@@ -50,7 +50,7 @@ The plane now has a fixed outline of 1,132.8 x 1,000.2 um at the same 52% utiliz
 This makes the die 3,319.2 x 2,082.8 um, 1.594:1 (trial C23).
 
 - The plane's height sets the west channel, and the channel must hold the five rows of the repeater bay. A height that leaves 2.01 to 2.56 um over whole 3.78 um rows gives five. The fixed height of 1,000.2 um leaves 2.28 um, in the middle of that window.
-- A plane derived from utilization at an aspect ratio of 0.875 gave four bay rows, and the bay step stopped (FLW 452). At 0.876 (1,136.5 x 996.6 um) the bay had five rows, but no VDD strap crossed it and the bay step stopped (FLW 455). The bay's supply step now adds whichever strap the bay lacks, and the outline is fixed, so that the bay no longer hangs on a few hundredths of a micron.
+- A plane derived from utilization at an aspect ratio of 0.875 gave four bay rows, and the bay step stopped (FLW 452). At 0.876 (1,136.5 x 996.6 um) the bay had five rows, but no VDD strap crossed it and the bay step stopped (FLW 455). The bay's supply step now adds whichever strap the bay lacks, and the outline is fixed, so that the bay no longer depends on a few hundredths of a micron of outline.
 - At the top's global route, with the plane's views from its clock-tree stage in place of its routed views, the 0.876 plane gave the top -0.11 ns of setup on 6 endpoints and no overflow. The fixed outline (trial C23) gave -0.05 ns on 2 endpoints, no overflow, and no slew, capacitance, fanout or hold misses.
 - The plane itself, at an aspect ratio of 0.876, routed globally without overflow at +0.18 ns of setup (+0.16 ns in P10), though its placement read worse (worst slack -1.05 ns against -0.57 ns). On the fixed outline the plane was routed in runs P11 and P12 (``runs/compositor_closure.rst``).
 
@@ -116,12 +116,12 @@ Repair on the routed levels
 
 The router takes many wires round the banks and across the channels, so slews, loads and setup slack of a routed level come out worse than the estimates at global routing.
 At both levels a stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
-The extracted capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, as sign-off scales the kit's nominal rules.
+The extracted capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, the flow's own corner factors for the kit's nominal rules.
 
 Both levels then run the same repair passes, which repeat until a pass changes nothing.
 Repairs judged by wire load left new misses in every round of the top's runs C15 and C16, and in the plane's run P11 two buffers that the repair itself had made drove 476 fF and 3.1 ns slews at sign-off.
 
-- Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The top's tree builder had hung u_alpha_store.port_data[1][7] straight on a branch net across an SRAM, and its clock pin read 187.8 ps at typical against sign-off's 150 ps (run C21). In the plane, three hold_clk nets were split in run P12, where P11 had 12 clock pins over 150 ps at typical.
+- Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The top's tree builder had connected u_alpha_store.port_data[1][7] directly to a branch net across an SRAM, and its clock pin read 187.8 ps at typical against the specification's 150 ps (run C21). In the plane, three hold_clk nets were split in run P12, where P11 had 12 clock pins over 150 ps at typical.
 - Also before the first pass, and at the top only, two steps act on the extracted parasitics. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF; the library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of every SRAM or plane input over 85% of its slew limit is strengthened as below, because sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26). The changed nets are then routed globally and timed as a pass would time them.
 - A pass runs ``repair_design`` with 25% margin on slew and capacitance, ``repair_timing`` for setup (0.25 ns in hand at the plane, 0.15 ns at the top) and for hold (0.1 ns in hand), and ``repair_design`` again. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
 - The pass then strengthens the driver of every signal pin still over its slew limit. A buffer or inverter is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
@@ -158,7 +158,7 @@ Cell counts by unit
 -------------------
 
 The flow synthesizes the top flat, so its count of 33,733 cells (four planes and seven SRAMs among them) cannot be split by unit.
-We synthesized both levels once more with the hierarchy kept, mapped as the flow maps them, with:
+Both levels were synthesized once more with the hierarchy kept, mapped as the flow maps them, with:
 
 - the IHP SG13G2 typical Liberty
 - the flow's ABC area script with the 8,547 ps period
@@ -386,7 +386,7 @@ Against the flow's synthesis
      - 16,618
 
 Flattened, this mapping of C16's RTL comes within 15 cells of the flow's count once buffers and ties are left out, so the two mappings agree.
-The plane's flow keeps the same hierarchy as our run, and the two counts agree within 1%.
+The plane's flow keeps the same hierarchy as that synthesis, and the two counts agree within 1%.
 
 By unit, the top has about 2,700 more cells of logic than flat (30,773 against 28,087), because flat synthesis merges identical registers across units and carries constants through their boundaries.
 Flat synthesis keeps 167 fewer flops, among them the copies of the pass's constant alpha and isolation flag that every alpha lane registers.
@@ -403,7 +403,7 @@ None of these counts is the count of the placed design:
 Divider and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We read the alpha lane and the luminosity lane and mapped each one alone with the same script.
+The alpha lane and the luminosity lane were read and each was mapped alone with the same script.
 The divider's share was measured by mapping the alpha lane again with its ``weight`` output cut after the coarse synthesis, so that only the divider and its registers drop out::
 
    UNIT_TOP=alpha_lane UNIT_NAME=alpha_lane_without_weight UNIT_CUT=alpha_lane/weight \
@@ -461,13 +461,13 @@ It has no duplicated stage.
 Each of its 84 flops holds a distinct part of the division (remainder, remaining numerator bits, quotient so far, divisor, triple divisor and the zero flag), and bit 0 of the triple divisor is already merged with the divisor's.
 Its 746 cells of logic hold 12 trial subtractions, the numerator and the triple.
 A radix-2 array of 536 cells holds 8 trial subtractions, so the radix-4 form costs about 210 cells a lane, or 840 for the top.
-It buys a clock path of at most two radix-4 steps, where a radix-2 divider over the same three clocks would chain three subtractions.
+It gives a clock path of at most two radix-4 steps, where a radix-2 divider over the same three clocks would chain three subtractions.
 Recomputing the triple in each stage instead of carrying it would trade 9 flops a stage for a 10-bit adder, which saves no cells.
 
 Each luminosity lane holds four 8 x 8 products, and its 1,821 cells of logic are what four bare products and their adders take (1,824 for the products alone).
 Synthesis folds each pair of products and its sum into one multiply-accumulate, so no partial-product tree is duplicated.
 All four lanes use the same pass weights, but each multiplies them by its own pixel, so there is no product to share between lanes.
-The pipeline stage of C17's RTL adds 34 flops a lane and still maps to 357 fewer cells alone (167 fewer in the top's run). We take the difference to come from ABC's delay target on the one-clock sum of four products, and have not checked it further.
+The pipeline stage of C17's RTL adds 34 flops a lane and still maps to 357 fewer cells alone (167 fewer in the top's run). The difference probably comes from ABC's delay target on the one-clock sum of four products; this was not checked further.
 
 Only registers are left unshared.
 Every alpha lane registers its own copy of the pass's constant alpha and isolation flag, 27 flops in all beyond the first lane's.

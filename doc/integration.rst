@@ -223,7 +223,7 @@ The lengths below were measured by the scan shift simulation of the project on t
 The top floorplan check traces the same chains through the final database of C27 and counts 2,383 and 2,384 scan flops on chains 8 and 9, against the 2,330 and 2,344 shifts of the simulation, 53 and 40 more.
 On chain 10 both give 637.
 The two still disagree on chains 8 and 9, as they did on C16 (2,314 and 2,315 against 2,225 and 2,240), and the cause of that difference is not known.
-A tester program must therefore take its lengths from the simulation and be checked against the next run.
+The database count equals the top's scan flops (4,774 on clk and 647 on pclk, less the 17 synchronizer first stages, give 5,404 = 2,383 + 2,384 + 637), while the simulation counts 93 fewer shifts. Until the cause is found, a tester program cannot rely on either length for chains 8 and 9.
 
 The shift mode is timed with the case values below and with both clocks at 25 MHz (40 ns).
 
@@ -421,7 +421,7 @@ That check and the top floorplan check (``no 1024x64 macro``) passed on the fina
 Sign-off status
 ---------------
 
-Both levels give SIGNOFF PASS.
+Both levels give SIGNOFF PASS. One item stays open at the top, and the run from an empty build folder has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +443,13 @@ Both levels give SIGNOFF PASS.
      - SIGNOFF PASS, 31 checks passed
      - +0.147 ns (func), +2.767 ns (shift)
      - +0.093 ns
-     - none
+     - lengths of scan chains 8 and 9 (section Scan)
 
 On C27 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power and IR drop, and the outline goal.
 The project's scan shift, four-state reset, flat timing and target checks passed on both levels.
 The plane's verdict comes from a ``make signoff`` on an existing build, whose plane stages were those of P13, and the top's from a sign-off run of its own after it, on C27, whose stages up to the detailed route were those of C25 (Top closure, section Run C27).
 ``make signoff`` has not yet run in one go from an empty build folder.
+Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` at the top, whose run wrote its figures into ``runs/signoff.csv`` instead of comparing them.
 
 These were not measured, or not judged:
 

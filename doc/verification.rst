@@ -74,7 +74,7 @@ Each was seen to fail on a bad input:
 - a copy of the RTL with the reset of one valid register removed
 - a plane netlist with one chain link cut, and another with an inverter in a chain
 - the negative slack that the plane had in an earlier run
-- the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, on the data of run C26)
+- the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26; the flat timing of C26, on the flow's netlists and SPEF, had read 158)
 
 Timing exception check
 ----------------------

@@ -379,7 +379,7 @@ Run P12: the plane's repair on global routes
 
 P11's slew and load misses sat on buffers named as ``repair_design`` names its own (``wire4791``, ``fanout3216``).
 P11's build was lost with the machine, so which repair made them was not traced.
-We took the cause to be the one of the top's new misses in C15 and C16: the repair stage timed the buffers that it made by wire load, and they were only routed afterwards.
+The cause was taken to be the one of the top's new misses in C15 and C16: the repair stage timed the buffers that it made by wire load, and they were only routed afterwards.
 P11's worst clock pin was ``held_half[12]`` on the ``hold_clk`` tree. On P12's clock-tree database, on placement estimates, no clock pin read over 101 ps at slow, and P12's repair found ``held_half`` clock pins at up to 289 ps at slow on the routed wires.
 
 The plane's repair now runs the top's passes, which time every change on its global routes, and splits far clock sinks before them (commit 85da484).
@@ -463,11 +463,11 @@ Its antenna check then found 37 violations, and the router's antenna repair inse
 The detailed route that followed started again from its first iteration with 62,329 markers, and after it the check found 236 net violations (372 diodes), so the antenna rounds diverged where the routing stage's own rounds had converged.
 The second round started with 75,867 markers, and each of its first iterations took 10 to 15 minutes on 12 threads.
 It ended at 0 markers, and the check then found 161 net violations (230 diodes).
-We stopped the run in its third round at 22:21, since the rounds did not converge and no top sign-off could finish in the session.
+The run was stopped in its third round at 22:21, since the rounds did not converge and no top sign-off could finish in the session.
 
 In the routing stage the same antenna loop converged (596, 42, 16, 3 and 1 diodes), and its rounds began with 10,959, 1,556, 731 and 70 markers.
 In the repair stage a round began with 62,329 markers after 67 diodes, so the router there took up far more than the nets of the new diodes.
-We have not traced why. The repair session's global router holds routes only for the nets that it rerouted itself, and the antenna repair's own incremental global route may then give new guides to many more nets.
+Why was not traced. The repair session's global router holds routes only for the nets that it rerouted itself, and the antenna repair's own incremental global route may then give new guides to many more nets.
 The next step is to keep the antenna repair out of the detailed route of the repair stage: diodes for the changed nets placed on their global routes before the detailed route, or a diode beside each gate that the check names, legalized with every other cell locked and routed as a changed net.
 C22's repair stage, stopped at the end of its session with 28,249 markers at 60% of an iteration, probably met the same.
 
@@ -504,11 +504,11 @@ The repair stage's own lines::
 The detailed route of the 790 changed nets began with 6,318 markers and ended with none.
 The antenna check then found 33 nets, and 68 diodes were placed.
 The detailed route that followed in the same session began again with 63,716 markers, as C24's had after the router's own antenna repair, so the fault lay not in that repair but in a second detailed route within one session.
-We stopped it, and the top's antenna rounds now run each in an openroad session of its own that loads the repaired database (commit 912c84d).
+It was stopped, and the top's antenna rounds now run each in an openroad session of its own that loads the repaired database (commit 912c84d).
 Rerun so, the round placed the same 68 diodes, its detailed route began with 679 markers and ended with none, and the next round found no violation.
 
 C25's sign-off (``make signoff``, 12 threads) gave ``SIGNOFF FAIL compositor: 27 passed; failed: slack, clocks, rebuilt, record; open: electrical``.
-DRC passed (1,826 s), the first DRC run on a top database, as did LVS, antennas, routing, IR drop, power (202.85 mW) and the outline goal.
+DRC passed (1,826 s), the first DRC run on a top database at the 1.594:1 outline, as did LVS, antennas, routing, IR drop, power (202.85 mW) and the outline goal.
 The clocks check passed every item, and failed only because a pending row stood under it.
 The target check passed at both levels, so the aspect ratio of 1.594:1 is met on a routed top.
 
@@ -591,7 +591,7 @@ Run C27: weak drivers buffered, and flat timing on the hand-off views
 
 C27 is C25's routed top repaired again (commits c095703 to a403fe4, 12 threads after global route), on P13's views, which did not change.
 Before its passes the repair now buffers the weak drivers of setup-critical wires and strengthens the drivers of macro inputs near their slew limit, both on the extracted parasitics of the routed database (Implementation notes, section Repair on the routed levels).
-A probe on C25's routed database with the first step alone took the worst setup on the repair's estimates from -0.686 ns to -0.048 ns.
+A probe on C25's routed database, with the far clock sink split and the first step alone, read -0.048 ns of setup on the repair's estimates after the step; the worst path had read -0.686 ns before it.
 The stage's own lines::
 
    eco before: setup -0.669 ns, hold -0.146 ns
@@ -609,7 +609,7 @@ Nine of the 18 buffered drivers lie on lane 0's paths: a source_alpha register, 
 The first build of the stage stopped in its first pass with RSZ-0074, since the new step had left the repair on global routes; the step now hands the first pass placement estimates for the changed nets, as the later passes have.
 The detailed route of the 609 changed nets went from 5,953 markers to none. One antenna round placed 55 diodes on 26 nets (561 markers at its start, none at its end), and the next found no violation. The stage took 936 s.
 
-The hand-off SDC of the top is now written and read back with the planes and SRAMs as macros by their Liberty, as sign-off reads the top. C26's flat session had named a plane register as the reference of the port budgets (``u_plane_y/u_store/g_bank[0].port_enable``); C27's names a register of the top. The read-back gave the same slack as the project's SDC at every corner in both modes (func: setup +0.153 ns at slow, hold +0.038 ns at fast, on the hand-off parasitics), and the two sessions take about a minute each, against 6 to 9 before.
+The hand-off SDC of the top is now written and read back with the planes and SRAMs as macros by their Liberty, as sign-off reads the top. C26's flat session had named a plane register as the reference of the port budgets (``u_plane_y/u_store/g_bank[0].port_enable``); C27's names a register of the top. The read-back gave the same slack as the project's SDC at every corner in both modes (func: setup +0.153 ns at slow, hold +0.038 ns at fast), and the two sessions take about a minute each, against 6 to 9 before. Those sessions time the hand-off parasitics, scaled from the nominal extraction, with one reference register for all three corners, so their hold at fast differs from sign-off's (+0.093 ns), which extracts afresh and chooses the reference at each corner.
 The hand-off netlists now keep the antenna diodes. With the flow's netlist of C26, which leaves them out, 122 to 158 drivers had loads outside their parasitics, among them the clock pin of ``u_plane_k``, because the extracted wires run through the diodes' pins.
 The project's flat timing now reads the hand-off netlists, SPEF and SDC of both levels, and fails on any such driver.
 
@@ -641,10 +641,11 @@ The project's flat timing now reads the hand-off netlists, SPEF and SDC of both 
 C27's views were copied into ``views/compositor/``, the pending rows of the setup miss, the SRAM slew and flat timing were removed, and ``signoff run signoff/compositor.toml --record`` on C27 gave ``SIGNOFF PASS compositor: 31 passed; not applicable: frozen, faults, record``.
 Every check passed, among them slack in both modes at every corner, electrical limits, clocks (worst clock slew 97.6 ps at typical, port-register skew 0.239 ns on clk), DRC (1,932 s), LVS with the plane taken as clean from its own report, antennas, equivalence, gate simulation, mutants, power (202.92 mW) and IR drop (0.074% on VDD, 0.067% on VSS).
 Its figures are recorded in ``runs/signoff.csv``.
-The plane's sign-off in the same ``make signoff`` had given ``SIGNOFF PASS plane: 31 passed``, within the P13 record.
+The plane's sign-off on P13's database, in the same ``make signoff`` (on the tree of commit bdd35fa), had given ``SIGNOFF PASS plane: 31 passed``, within 2% of the recorded figures.
 
 A first top run beside that plane run failed LVS with ``error inside/plane: nothing shows that this macro is clean``, because the plane's run had emptied its folder, report included, while it worked. Run alone afterwards, the same LVS passed with the plane's report. The top's sign-off now waits for the plane's in ``make signoff`` (commit a403fe4).
 That first run's DRC also took over 110 minutes, with a determinism probe of the plane's flow at 14 threads beside it, and was stopped. Run alone it took 1,932 s.
 
 The project's own checks in the same ``make signoff`` passed: the scan shift simulation (11 chains of the top in 4,697 shifts, 2 of the plane in 2,537), the four-state reset simulation and the target check at both levels, and flat timing in both modes.
+The south pin order check, which ``make signoff`` did not yet run, failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; ``make pin-table`` wrote it anew from C27, the check then passed, and ``make signoff`` now runs it with the other own checks (commit ce49ca4).
 This is not yet one ``make signoff`` from a fresh clone: the plane's stages were those of P13, the top's up to its detailed route those of C25, and the top's sign-off ran on its own after the plane's.

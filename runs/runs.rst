@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-23.
-Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from our flat timing script or from ``signoff``.
+Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from the project's flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
 

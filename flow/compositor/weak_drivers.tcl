@@ -1,6 +1,6 @@
 # WEAK DRIVERS OF LONG WIRES ON SETUP-CRITICAL PATHS
 # The setup miss of the top's run C26 (-0.399 ns at sign-off, alpha lane 0) ran through an xor2_1 that
-# drove 63.8 fF with 0.77 ns of slew and an xnor2_1 that drove 40 fF with 0.59 ns. The library has no
+# drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells that drove up to 78 fF. The library has no
 # larger size of either, so no resize helps, and the setup repair put its buffers at the far ends of
 # those wires, where they still took the slow edge. Each logic cell that drives a net on a path within
 # the margin, with more than the given slew at its output, gets a sg13g2_buf_4 beside it, which then

@@ -13,7 +13,7 @@ file mkdir $out
 # NETLISTS
 # Fill and taps stay out of both netlists. The antenna diodes stay in, since LVS counts them and the
 # extracted nets run through their pins: without them a reader of the SPEF loses every load beyond a
-# diode (158 nets of the top's run C26, among them the clock pin of u_plane_k).
+# diode (158 drivers in the flat timing of the top's run C26, among them that of the clock pin of u_plane_k).
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

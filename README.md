@@ -7,42 +7,43 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 ![top after routing and repair (run C27)](runs/compositor_closure.png)
 
 **Both levels give SIGNOFF PASS, and `make signoff` has not yet run in one go from an empty build folder.**
-The plane gives SIGNOFF PASS on its fixed outline of 1,132.8 x 1,000.2 um (run P13, `make signoff` on commit a403fe4 with P13's stages, 31 checks), and the top gives SIGNOFF PASS on its 1.594:1 outline (run C27, `signoff run signoff/compositor.toml --record` on the tree of commit 3389a0c, 31 checks), with every own check passing on the same build. Commit 3389a0c holds C27's views in `views/compositor/`, the run's figures in `runs/signoff.csv` and an empty `signoff/pending`.
+The plane gives SIGNOFF PASS on its fixed outline of 1,132.8 x 1,000.2 um (run P13's database, signed off again in `make signoff` on the tree of commit bdd35fa, 31 checks), and the top gives SIGNOFF PASS on its 1.594:1 outline (run C27, `signoff run signoff/compositor.toml --record` on the tree of commit 3389a0c, 31 checks). The own checks of that `make signoff` passed on the same build. Commit 3389a0c holds C27's views in `views/compositor/`, C27's figures for the top in `runs/signoff.csv` (the plane's rows are P12's, within 2% of P13's) and an empty `signoff/pending`.
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
 
-Figures from the testbench are from `signoff run --only bench,coverage,mutants` on the commit named.
+Figures from the testbench are from the bench, coverage and mutant checks of the sign-off run named.
 Figures from layout name their run in `runs/runs.rst`, and the commit named holds the settings of that run.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.693 ns at slow, hold +0.092 ns at fast, in both modes; SIGNOFF PASS | P13 | 5b34ce8 |
+| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.693 ns at slow, hold +0.092 ns at fast, in both modes; SIGNOFF PASS | P13 | 5b34ce8, signed off again on bdd35fa |
 | core clock, top | 117 MHz | sign-off setup +0.147 ns at slow, hold +0.093 ns at fast; shift mode +2.767 ns and +0.094 ns; SIGNOFF PASS | C27 | 3389a0c |
-| tile without nesting | at most 1,200 clocks | 1,179 | bench run workload | 31f3426 |
-| content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps | 31f3426 |
+| tile without nesting | at most 1,200 clocks | 1,179 | bench run workload in the sign-off of C27 and of P13 | 3389a0c, bdd35fa |
+| content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps in the sign-off of C27 and of P13 | 3389a0c, bdd35fa |
 | plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P13 | dc2cb19 |
 | top cells | about 15,000 | 34,402 (flow synthesis, 5,742 of them buffers that the floorplan removes), see Status | C21 to C27 | eaec267 |
 | plane utilization | 52% at the start | 52% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | P11 to P13 | b3b0ca1 |
-| top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um) routed, target check passes | C27 | a403fe4 |
-| channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | C27 | a403fe4 |
+| top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um) routed, target check passes | C27 | 3389a0c |
+| channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | C27 | 3389a0c |
 | static IR drop, plane | 1.5% of the 2.5% per rail | 0.056% (VDD) and 0.038% (VSS) at sign-off | P13 | 5b34ce8 |
-| static IR drop, top | 1.0% of the 2.5% per rail | 0.074% (VDD) and 0.067% (VSS) at sign-off | C27 | a403fe4 |
-| coverage | 90% of lines and branches | 100% at both levels | top: 67f7aa9, plane: CI | 67f7aa9, dc2cb19 |
-| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20 | top: 67f7aa9, plane: CI | 67f7aa9, dc2cb19 |
+| static IR drop, top | 1.0% of the 2.5% per rail | 0.074% (VDD) and 0.067% (VSS) at sign-off | C27 | 3389a0c |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off of C27 and of P13 | 3389a0c, bdd35fa |
+| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20 | sign-off of C27 and of P13 | 3389a0c, bdd35fa |
 
 ## Status
 
 - Closed: the top's setup miss of C26 in alpha lane 0 (-0.399 ns, now +0.180 ns), its SRAM input slew (0.6069 ns against 0.5952 ns, now at most 0.5650 ns) and the flat-timing hold miss at the stream inputs (-0.074 ns, now +0.064 ns), each at its cause (`runs/compositor_closure.rst`, run C27).
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports (the links' weight registers load through clock gates, and the luminosity unit holds an assertion for its one multicycle path), and commit 31f3426 gave the luminosity lanes a register after their products, because the four products and their sum did not fit one clock. A reviewer who saw only the specification and that change found no fault.
-- The RTL of both levels, the reference model and the top-level testbench are complete. All ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
+- The RTL of both levels, the reference model and the top-level testbench are complete. In the sign-off of C27 and of P13 all ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
 - The top's repair on the routed database (`runs/compositor_closure.rst`) times every change on its global routes, splits far clock sinks, removes chained rebuffer cells, places its own antenna diodes, and, before its passes, buffers weak drivers of setup-critical wires and strengthens the drivers of SRAM and plane inputs near their slew limit. On C27 its passes settled in the third. The lane 0 alpha path that missed setup by 0.399 ns in C26 meets it by 0.180 ns.
 - The hand-off views of both levels are built by `make handoff`. The top's hand-off SDC counts its port budgets from a register of the top, as sign-off does, and the hand-off netlists keep the antenna diodes, through whose pins the extracted nets run. The project's flat timing reads these views of both levels and passes on C27: func setup +0.153 ns at slow and hold +0.064 ns at fast, shift +2.764 ns and +0.064 ns, with every driver's loads in its parasitics.
 - The project's own checks on the same build pass: the scan shift simulation through all 11 chains of the top (4,697 shifts) and both of the plane, the four-state reset simulation at both levels, flat timing, and the target check (aspect 1.594, channels 29.46 um, no 1024x64 SRAM, layers). The south pin order check failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; the table was written anew from C27 and the check passes, and `make signoff` now runs it with the other own checks.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
+- Open: the scan shift simulation counts 2,330 and 2,344 shifts on the top's chains 8 and 9, and the top floorplan check traces 2,383 and 2,384 scan flops on them (C27); chain 10 and the plane chains agree. The cause is not known (integration notes, section Scan).
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
-- Open: `make signoff` has not run in one go from a fresh clone with an empty build folder. P13's plane stages and C25's top stages up to the detailed route were built by earlier commits whose stage inputs are unchanged. The stages took, in this and the previous sessions' runs: the plane's flow 66 minutes (detailed route 46, repair 16), the plane's sign-off 22 to 26 minutes, the top up to global route 10 minutes, its detailed route 28 minutes (C25), its repair 16 minutes (C27), its hand-off views about 3 minutes and its sign-off 32 minutes alone (`build/stage_times.tsv`, `runs/compositor_closure.rst`). The release note and the tag wait for that run.
+- Open: `make signoff` has not run in one go from a fresh clone with an empty build folder. P13's plane stages and C25's top stages up to the detailed route were built by earlier commits whose stage inputs are unchanged. The stages took: the plane's flow 66 minutes (P12 and P13: detailed route 46, repair 16), the plane's sign-off 22 to 26 minutes (P13), the top up to global route 10 minutes, its detailed route 28 minutes (C25), its repair 16 minutes (C27), its hand-off views about 3 minutes and its sign-off 32 minutes alone (`build/stage_times.tsv`, `runs/compositor_closure.rst`). The release note and the tag wait for that run.
 
 ## Layout of the repository
 
