@@ -43,7 +43,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - Open: the scan shift simulation counts 2,330 and 2,344 shifts on the top's chains 8 and 9, and the top floorplan check traces 2,383 and 2,384 scan flops on them (C27); chain 10 and the plane chains agree. The cause is not known (integration notes, section Scan).
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
-- Open: `make signoff` has not run in one go from a fresh clone with an empty build folder. P13's plane stages and C25's top stages up to the detailed route were built by earlier commits whose stage inputs are unchanged. The stages took: the plane's flow 66 minutes (P12 and P13: detailed route 46, repair 16), the plane's sign-off 22 to 26 minutes (P13), the top up to global route 10 minutes, its detailed route 28 minutes (C25), its repair 16 minutes (C27), its hand-off views about 3 minutes and its sign-off 32 minutes alone (`build/stage_times.tsv`, `runs/compositor_closure.rst`). The release note and the tag wait for that run.
+- Open: `make signoff` has not run in one go from a fresh clone with an empty build folder. P13's plane stages and C25's top stages up to the detailed route were built by earlier commits whose stage inputs are unchanged. The stages took: the plane's flow 66 minutes (P12 and P13: detailed route 46, repair 16), the plane's sign-off 22 to 26 minutes (P13), the top up to global route 10 minutes, its detailed route 28 minutes (C25), its repair 16 minutes (C27), its hand-off views about 3 minutes and its sign-off 32 minutes alone (`build/stage_times.tsv`, `runs/compositor_closure.rst`). A fresh clone of a403fe4 rebuilt the plane with LEF and Liberty views byte for byte equal to P13's (`runs/compositor_closure.rst`); the top was not rebuilt from it. The release note and the tag wait for that run.
 
 ## Layout of the repository
 
