@@ -650,6 +650,6 @@ The project's own checks in the same ``make signoff`` passed: the scan shift sim
 The south pin order check, which ``make signoff`` did not yet run, failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; ``make pin-table`` wrote it anew from C27, the check then passed, and ``make signoff`` now runs it with the other own checks (commit ce49ca4).
 This is not yet one ``make signoff`` from a fresh clone: the plane's stages were those of P13, the top's up to its detailed route those of C25, and the top's sign-off ran on its own after the plane's.
 
-A determinism probe built the plane from a fresh clone of commit a403fe4 with an empty build folder (``make plane-abstract``, 14 threads; stages 1 to 46 seconds before the route, detailed route 2,928 s, repair 852 s).
+A determinism probe built the plane from a fresh clone of commit a403fe4 with an empty build folder (``make plane-abstract``, 14 threads; 146 s from synthesis to the clock tree, detailed route 2,928 s, repair 852 s).
 Its metrics from global placement to detailed route equal P13's in every field, and its LEF and its Liberty views at the three corners are byte for byte those of P13's build.
 The top was not built in the probe.
