@@ -212,7 +212,7 @@ The lengths below were measured by the scan shift simulation of the project on t
    * - top 8, 9
      - clk
      - the top's clk flops
-     - 2,330 and 2,344
+     - 2,383 and 2,384
      - C27
    * - top 10
      - pclk
@@ -220,10 +220,9 @@ The lengths below were measured by the scan shift simulation of the project on t
      - 637
      - C27
 
-The top floorplan check traces the same chains through the final database of C27 and counts 2,383 and 2,384 scan flops on chains 8 and 9, against the 2,330 and 2,344 shifts of the simulation, 53 and 40 more.
-On chain 10 both give 637.
-The two still disagree on chains 8 and 9, as they did on C16 (2,314 and 2,315 against 2,225 and 2,240), and the cause of that difference is not known.
-The database count equals the top's scan flops (4,774 on clk and 647 on pclk, less the 17 synchronizer first stages, give 5,404 = 2,383 + 2,384 + 637), while the simulation counts 93 fewer shifts. Until the cause is found, a tester program cannot rely on either length for chains 8 and 9.
+The top floorplan check traces the same chains through the final database of C27 and finds the same lengths, and the chains' lengths add up to the scan flops of the netlists (5,404 at the top and 2,529 in each plane).
+The simulation gives each flop a clock-to-output delay of 0.1 ns.
+With the kit's zero-delay flop models, a flop behind a deeper branch of the top's clock tree took its chain neighbour's new value on the same edge, and chains 8 and 9 read 2,330 and 2,344 shifts.
 
 The shift mode is timed with the case values below and with both clocks at 25 MHz (40 ns).
 

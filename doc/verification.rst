@@ -66,13 +66,14 @@ Project checks
 Three short project checks cover what the sign-off command does not trace.
 
 - ``make reset-check`` simulates the RTL of each level in Icarus with four-state values, from asserted resets and known inputs, and fails if a control output (``ld_ready``, ``src_ready``, ``wb_valid``, ``wb_last``, ``seq_done``, ``pready``, ``pslverr``, ``irq`` and ``scan_out`` at the top, ``rd_valid`` and ``scan_out`` in the plane) is unknown from the fifth pclk cycle of the reset until 400 clk cycles after its release. It runs in CI.
-- ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain. It prints the length of each chain.
+- ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain, and when the chains' lengths do not add up to the scan flops of the netlists (each plane instance counted at the top). It prints the length of each chain. The kit's flop models switch in zero time, so the check simulates a run-time copy of the kit's cell models in which each flop has a clock-to-output delay of 0.1 ns. Without it, a flop behind a deeper branch of the clock tree takes its neighbour's new value on the same edge.
 - ``make flat-timing`` times the hand-off views of both levels flat, in one ``sta`` session for each mode and corner: the top's netlist with the plane's netlist in each of the four plane instances, the SPEF of the corner at both levels and the hand-off SDC of the mode. It fails on negative slack and on any driver whose loads are not all in its parasitics.
 
 Each was seen to fail on a bad input:
 
 - a copy of the RTL with the reset of one valid register removed
 - a plane netlist with one chain link cut, and another with an inverter in a chain
+- the kit's own zero-delay cell models with the top netlist of run C27 (chains 8 and 9 read 2,330 and 2,344, and the chains held 15,427 stages against 15,520 scan flops)
 - the negative slack that the plane had in an earlier run
 - the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26; the flat timing of C26, on the flow's netlists and SPEF, had read 158)
 

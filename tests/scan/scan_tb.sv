@@ -89,6 +89,8 @@ module scan_tb;
     // length L shows the bit shifted in at shift t on its output at shift t + L - 1. The run ends when
     // every flop of the longest chain has carried the whole pattern, or at the limit.
     int limit;
+    int flops;
+    int total;
     int length[CHAINS];
     bit inverted[CHAINS];
     int differ[CHAINS];
@@ -104,6 +106,10 @@ module scan_tb;
 
         if (!$value$plusargs("limit=%d", limit) || limit < 1) begin
             $display("scan: FAIL no chain length limit given (+limit=N)");
+            $finish;
+        end
+        if (!$value$plusargs("flops=%d", flops) || flops < 1) begin
+            $display("scan: FAIL no scan flop count given (+flops=N)");
             $finish;
         end
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -148,6 +154,7 @@ module scan_tb;
 
         // RESULTS
         failures = 0;
+        total = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (length[chain] == 0) begin
                 $display("scan: FAIL chain %0d is broken, scan_out[%0d] stayed unknown for %0d shifts",
@@ -156,6 +163,7 @@ module scan_tb;
                 continue;
             end
             $display("scan: chain %0d length %0d", chain, length[chain]);
+            total += length[chain];
             if (differ[chain] || unknown[chain]) begin
                 $display("scan: FAIL chain %0d does not carry the pattern, %0d bits differ and %0d are unknown, the first at shift %0d",
                          chain, differ[chain], unknown[chain], first_bad[chain]);
@@ -165,8 +173,13 @@ module scan_tb;
                 failures++;
             end
         end
+        // A flop that the pattern passes within one shift shortens its chain, so the lengths must add up
+        // to the scan flops of the netlists.
         if (failures)
             $display("scan: FAIL, %0d of %0d chains after %0d shifts", failures, CHAINS, shift);
+        else if (total != flops)
+            $display("scan: FAIL, the chains hold %0d stages and the netlists %0d scan flops, after %0d shifts",
+                     total, flops, shift);
         else
             $display("scan: PASS, %0d chains after %0d shifts", CHAINS, shift);
         $finish;

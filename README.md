@@ -40,7 +40,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 - The hand-off views of both levels are built by `make handoff`. The top's hand-off SDC counts its port budgets from a register of the top, as sign-off does, and the hand-off netlists keep the antenna diodes, through whose pins the extracted nets run. The project's flat timing reads these views of both levels and passes on C27: func setup +0.153 ns at slow and hold +0.064 ns at fast, shift +2.764 ns and +0.064 ns, with every driver's loads in its parasitics.
 - The project's own checks on the same build pass: the scan shift simulation through all 11 chains of the top (4,697 shifts) and both of the plane, the four-state reset simulation at both levels, flat timing, and the target check (aspect 1.594, channels 29.46 um, no 1024x64 SRAM, layers). The south pin order check failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; the table was written anew from C27 and the check passes, and `make signoff` now runs it with the other own checks.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
-- Open: the scan shift simulation counts 2,330 and 2,344 shifts on the top's chains 8 and 9, and the top floorplan check traces 2,383 and 2,384 scan flops on them (C27); chain 10 and the plane chains agree. The cause is not known (integration notes, section Scan).
+- Closed: the scan shift simulation had counted 2,330 and 2,344 shifts on the top's chains 8 and 9, where the top floorplan check traces 2,383 and 2,384 scan flops (C27). The kit's flop models switch in zero time, so a flop behind a deeper branch of the clock tree took its neighbour's new value on the same edge. The simulation now gives each flop a clock-to-output delay of 0.1 ns, reads 2,383 and 2,384 on C27's netlists, and fails unless the chains' lengths add up to the scan flops (integration notes, section Scan).
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
 - Open: `make signoff` has not run in one go from a fresh clone with an empty build folder. P13's plane stages and C25's top stages up to the detailed route were built by earlier commits whose stage inputs are unchanged. The stages took: the plane's flow 66 minutes (P12 and P13: detailed route 46, repair 16), the plane's sign-off 22 to 26 minutes (P13), the top up to global route 10 minutes, its detailed route 28 minutes (C25), its repair 16 minutes (C27), its hand-off views about 3 minutes and its sign-off 32 minutes alone (`build/stage_times.tsv`, `runs/compositor_closure.rst`). A fresh clone of a403fe4 rebuilt the plane with LEF and Liberty views byte for byte equal to P13's (`runs/compositor_closure.rst`); the top was not rebuilt from it. The release note and the tag wait for that run.
