@@ -25,12 +25,15 @@ remove_fillers
 # CLOCK PINS AT THE FAR END OF A TREE NET
 split_far_clock_sinks $block
 
-# WEAK DRIVERS AND MACRO INPUTS
-# Both act on the extracted parasitics of the routed database, and the repair then times their nets
-# on global routes. Sign-off read macro input slews up to 11% above the flow's extraction (run C26).
+# WEAK DRIVERS, MACRO INPUTS AND SCAN OUTPUTS
+# The first two act on the extracted parasitics of the routed database, and the repair then times their
+# nets on global routes. Sign-off read macro input slews up to 11% above the flow's extraction (run C26),
+# and the detailed route of the repair's changes lengthened an untouched SRAM input by a quarter (0.206
+# to 0.255 pF, release run R1). Inputs over 75% of their limit are therefore strengthened.
 source [file join [file dirname [info script]] weak_drivers.tcl]
 buffer_weak_drivers $block 0.15 0.3
-strengthen_macro_inputs $block 0.85
+strengthen_macro_inputs $block 0.75
+delay_scan_outputs $block sg13g2_dlygate4sd3_1
 legalize_changes $block $masters
 global_route -end_incremental
 set changed [mixed_parasitics $block $before $input global_routing]

@@ -112,3 +112,37 @@ proc strengthen_macro_inputs {block share} {
     utl::info FLW 919 "[llength $done] of $checked macro input nets over [format %.0f [expr {$share * 100}]]% of their slew limit strengthened"
     return [llength $done]
 }
+
+# SCAN OUTPUTS
+# Chains 0 to 7 end on a plane flop whose clock arrives about 0.3 ns before the top registers that the
+# port budgets count from, so hold at those ports rests on the flop's clock-to-output and two buffers.
+# Each scan output gets a delay cell ahead of the buffer that drives its port. The scan outputs keep
+# over 2 ns of setup slack in both modes.
+proc delay_scan_outputs {block cell} {
+    set delay [lindex [get_lib_cells */$cell] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            continue
+        }
+        set drivers [lmap iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set iterm } else { continue }
+        }]
+        if {[llength $drivers] != 1} {
+            utl::error FLW 921 "[$bterm getName] has [llength $drivers] driving cell pins"
+        }
+        set buffer [[lindex $drivers 0] getInst]
+        set master [[$buffer getMaster] getName]
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            utl::error FLW 921 "[$bterm getName] is driven by [$buffer getName] ($master), not a buffer"
+        }
+        set box [$buffer getBBox]
+        insert_buffer -buffer_cell $delay -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name scan_out_delay -net_name scan_out_delay_net
+        incr count
+    }
+    utl::info FLW 922 "$count scan outputs delayed by $cell"
+    return $count
+}
