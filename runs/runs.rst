@@ -369,3 +369,33 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
      - 751,360 um2 of cells in a 6,913,200 um2 die
      - compositor_closure.rst
+   * - R1
+     - plane
+     - make signoff from a fresh clone of 85fd8cc, SIGNOFF PASS (views byte for byte P13's)
+     - +0.693 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.092 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off)
+     - 382,680 um2 of cells in a 1,133,000 um2 die
+     - release.rst
+   * - R1
+     - compositor
+     - make signoff from a fresh clone of 85fd8cc, SIGNOFF FAIL on one SRAM input slew, the old views and the old record; flat timing hold -0.006 ns
+     - +0.155 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.035 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
+     - 753,450 um2 of cells in a 6,913,200 um2 die
+     - release.rst
+   * - R2
+     - compositor
+     - R1's detailed route, then the repair, finish and sign-off of 28f5bdd, SIGNOFF PASS
+     - +0.163 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.100 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
+     - 753,820 um2 of cells in a 6,913,200 um2 die
+     - release.rst
