@@ -4,10 +4,10 @@ This block composites PDF transparency groups and soft masks into one 64 x 32-pi
 The raster engine loads a tile and streams source objects into it over 256-bit and 160-bit valid/ready streams, and the result is streamed back, while a host queues the passes over APB.
 It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four copies of one hardened partition, `plane` (one for each colorant), with 15 SRAM macros.
 
-![top after routing and repair (run C27)](runs/compositor_closure.png)
+![top after routing and repair (run R2)](runs/compositor_release.png)
 
-**Both levels give SIGNOFF PASS, and `make signoff` has not yet run in one go from an empty build folder.**
-The plane gives SIGNOFF PASS on its fixed outline of 1,132.8 x 1,000.2 um (run P13's database, signed off again in `make signoff` on the tree of commit bdd35fa, 31 checks), and the top gives SIGNOFF PASS on its 1.594:1 outline (run C27, `signoff run signoff/compositor.toml --record` on the tree of commit 3389a0c, 31 checks). The own checks of that `make signoff` passed on the same build. Commit 3389a0c holds C27's views in `views/compositor/`, C27's figures for the top in `runs/signoff.csv` (the plane's rows are P12's, within 2% of P13's) and an empty `signoff/pending`.
+**Both levels give SIGNOFF PASS, but not yet in one `make signoff` from a fresh clone.**
+`make signoff` on a fresh clone of 85fd8cc with an empty build folder (run R1, 2 hours 23 minutes) gave SIGNOFF PASS for the plane, with views byte for byte equal to P13's, and SIGNOFF FAIL for the top on one SRAM input slew, its committed views and its recorded figures. Commit 28f5bdd fixed the slew and a flat-timing hold miss at a scan output in the top's repair. Run R2 ran that repair on R1's detailed route, and `signoff run signoff/compositor.toml --record` gave SIGNOFF PASS for the top (31 checks), with every own check passing on the same build. Commit 5ea0a6d holds R2's views and figures (`runs/release.rst`).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
@@ -17,33 +17,34 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.693 ns at slow, hold +0.092 ns at fast, in both modes; SIGNOFF PASS | P13 | 5b34ce8, signed off again on bdd35fa |
-| core clock, top | 117 MHz | sign-off setup +0.147 ns at slow, hold +0.093 ns at fast; shift mode +2.767 ns and +0.094 ns; SIGNOFF PASS | C27 | 3389a0c |
-| tile without nesting | at most 1,200 clocks | 1,179 | bench run workload in the sign-off of C27 and of P13 | 3389a0c, bdd35fa |
-| content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps in the sign-off of C27 and of P13 | 3389a0c, bdd35fa |
+| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | sign-off setup +0.693 ns at slow, hold +0.092 ns at fast, in both modes; SIGNOFF PASS | P13, rebuilt as R1 | 85fd8cc |
+| core clock, top | 117 MHz | sign-off setup +0.163 ns at slow, hold +0.100 ns at fast; shift mode +2.876 ns and +0.100 ns; SIGNOFF PASS | R2 | 5ea0a6d |
+| tile without nesting | at most 1,200 clocks | 1,179 | bench run workload in the sign-off of R2 and of R1 | 5ea0a6d, 85fd8cc |
+| content-pass latency | at most 18 clocks | 13, also with source gaps | bench runs workload and gaps in the sign-off of R2 and of R1 | 5ea0a6d, 85fd8cc |
 | plane cells | about 16,000 | 18,772 (flow synthesis) | P7 to P13 | dc2cb19 |
 | top cells | about 15,000 | 34,402 (flow synthesis, 5,742 of them buffers that the floorplan removes), see Status | C21 to C27 | eaec267 |
 | plane utilization | 52% at the start | 52% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | P11 to P13 | b3b0ca1 |
-| top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um) routed, target check passes | C27 | 3389a0c |
-| channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | C27 | 3389a0c |
+| top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um) routed, target check passes | R2 | 5ea0a6d |
+| channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R2 | 5ea0a6d |
 | static IR drop, plane | 1.5% of the 2.5% per rail | 0.056% (VDD) and 0.038% (VSS) at sign-off | P13 | 5b34ce8 |
-| static IR drop, top | 1.0% of the 2.5% per rail | 0.074% (VDD) and 0.067% (VSS) at sign-off | C27 | 3389a0c |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off of C27 and of P13 | 3389a0c, bdd35fa |
-| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20 | sign-off of C27 and of P13 | 3389a0c, bdd35fa |
+| static IR drop, top | 1.0% of the 2.5% per rail | 0.073% (VDD) and 0.066% (VSS) at sign-off | R2 | 5ea0a6d |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off of R2 and of R1 | 5ea0a6d, 85fd8cc |
+| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20 | sign-off of R2 and of R1 | 5ea0a6d, 85fd8cc |
 
 ## Status
 
-- Closed: the top's setup miss of C26 in alpha lane 0 (-0.399 ns, now +0.180 ns), its SRAM input slew (0.6069 ns against 0.5952 ns, now at most 0.5650 ns) and the flat-timing hold miss at the stream inputs (-0.074 ns, now +0.064 ns), each at its cause (`runs/compositor_closure.rst`, run C27).
+- Open: one `make signoff` from a fresh clone that passes at both levels. R1 ran `make signoff` on a fresh clone of 85fd8cc in 2 hours 23 minutes (plane flow 64 minutes, its sign-off 21 minutes beside the top's flow, top flow 50 minutes, top sign-off 26 minutes). The plane passed and the top failed on `A_DIN[19]` of alpha bank 0 (0.6073 ns against 0.5952 ns), on its views, which were C27's, and on its recorded figures. Flat timing read hold -0.006 ns at `scan_out[0]`. The causes and fixes are in `runs/release.rst`. The release note and the tag wait for a passing run from a fresh clone of 5ea0a6d or later.
+- The top of C27 cannot be rebuilt. The build that made it ran the top's global route stage with the same input hash as R1 and differs from it, while two more runs of that stage from R1's clock tree database repeat R1's log line for line. The top's views and figures now come from R2, whose stages up to the detailed route are R1's.
+- Closed in R2: the SRAM input slew (now at most 0.5099 ns), because the repair strengthens every macro input over 75% of its limit, and the scan-output hold (flat timing +0.066 ns), because each scan output has a delay cell ahead of its port buffer. The thinnest margin of R2 is an output load of 298 fF against 300 fF (`place13252/X`).
+- Closed: the scan shift simulation had counted 2,330 and 2,344 shifts on the top's chains 8 and 9, where the top floorplan check traces 2,383 and 2,384 scan flops. The kit's flop models switch in zero time, so a flop behind a deeper branch of the clock tree took its neighbour's new value on the same edge. The simulation now gives each flop a clock-to-output delay of 0.1 ns, reads 2,383 and 2,384 on R2, and fails unless the chains' lengths add up to the scan flops (integration notes, section Scan).
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports (the links' weight registers load through clock gates, and the luminosity unit holds an assertion for its one multicycle path), and commit 31f3426 gave the luminosity lanes a register after their products, because the four products and their sum did not fit one clock. A reviewer who saw only the specification and that change found no fault.
-- The RTL of both levels, the reference model and the top-level testbench are complete. In the sign-off of C27 and of P13 all ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
-- The top's repair on the routed database (`runs/compositor_closure.rst`) times every change on its global routes, splits far clock sinks, removes chained rebuffer cells, places its own antenna diodes, and, before its passes, buffers weak drivers of setup-critical wires and strengthens the drivers of SRAM and plane inputs near their slew limit. On C27 its passes settled in the third. The lane 0 alpha path that missed setup by 0.399 ns in C26 meets it by 0.180 ns.
-- The hand-off views of both levels are built by `make handoff`. The top's hand-off SDC counts its port budgets from a register of the top, as sign-off does, and the hand-off netlists keep the antenna diodes, through whose pins the extracted nets run. The project's flat timing reads these views of both levels and passes on C27: func setup +0.153 ns at slow and hold +0.064 ns at fast, shift +2.764 ns and +0.064 ns, with every driver's loads in its parasitics.
-- The project's own checks on the same build pass: the scan shift simulation through all 11 chains of the top (4,697 shifts) and both of the plane, the four-state reset simulation at both levels, flat timing, and the target check (aspect 1.594, channels 29.46 um, no 1024x64 SRAM, layers). The south pin order check failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; the table was written anew from C27 and the check passes, and `make signoff` now runs it with the other own checks.
+- The RTL of both levels, the reference model and the top-level testbench are complete. In the sign-off of R2 and of R1 all ten bench runs pass at both levels, every line and branch of both levels is covered, and the mutant bars are met.
+- The top's repair on the routed database (`runs/compositor_closure.rst`, `runs/release.rst`) times every change on its global routes, splits far clock sinks, removes chained rebuffer cells, places its own antenna diodes, and, before its passes, buffers weak drivers of setup-critical wires, strengthens the drivers of SRAM and plane inputs over 75% of their slew limit and delays the scan outputs.
+- The hand-off views of both levels are built by `make handoff`. The top's hand-off SDC counts its port budgets from a register of the top, as sign-off does, and the hand-off netlists keep the antenna diodes, through whose pins the extracted nets run. The project's flat timing reads these views of both levels and passes on R2: func setup +0.155 ns at slow and hold +0.066 ns at fast, shift +2.873 ns and +0.066 ns, with every driver's loads in its parasitics.
+- The project's own checks on R2's build pass: the scan shift simulation through all 11 chains of the top (4,777 shifts) and both of the plane, the four-state reset simulation at both levels, flat timing, the target check (aspect 1.594, channels 29.46 um, no 1024x64 SRAM, layers) and the south pin order check.
 - The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
-- Closed: the scan shift simulation had counted 2,330 and 2,344 shifts on the top's chains 8 and 9, where the top floorplan check traces 2,383 and 2,384 scan flops (C27). The kit's flop models switch in zero time, so a flop behind a deeper branch of the clock tree took its neighbour's new value on the same edge. The simulation now gives each flop a clock-to-output delay of 0.1 ns, reads 2,383 and 2,384 on C27's netlists, and fails unless the chains' lengths add up to the scan flops (integration notes, section Scan).
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
-- Open: `make signoff` has not run in one go from a fresh clone with an empty build folder. P13's plane stages and C25's top stages up to the detailed route were built by earlier commits whose stage inputs are unchanged. The stages took: the plane's flow 66 minutes (P12 and P13: detailed route 46, repair 16), the plane's sign-off 22 to 26 minutes (P13), the top up to global route 10 minutes, its detailed route 28 minutes (C25), its repair 16 minutes (C27), its hand-off views about 3 minutes and its sign-off 32 minutes alone (`build/stage_times.tsv`, `runs/compositor_closure.rst`). A fresh clone of a403fe4 rebuilt the plane with LEF and Liberty views byte for byte equal to P13's (`runs/compositor_closure.rst`); the top was not rebuilt from it. The release note and the tag wait for that run.
 
 ## Layout of the repository
 
