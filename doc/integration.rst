@@ -5,9 +5,11 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P13, and figures for the top are from run C27, the top built on the views of P13.
+Figures for the plane are from run P13, and figures for the top are from run R2.
+R2 is the top of R1, a build from a fresh clone of commit 85fd8cc, with the repair, finish and views of commit 28f5bdd run again from the detailed route of R1.
+R1 rebuilt the plane with views byte for byte equal to those of P13 and with the same sign-off figures.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
-The outlines, pins and supply straps were read from the final databases of P13 and C27, the clock arrivals from the corner report on the final database of C27, and the other figures from the sign-off reports of P13 and C27 and from the project's scan shift simulation and flat timing check on the final netlists and views of both.
+The outlines, pins and supply straps were read from the final databases of P13 and R2, the clock arrivals from the corner report on the final database of R2, and the other figures from the sign-off reports of P13 and R2 and from the project's own checks of R2, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
 
 Outlines and pins
 -----------------
@@ -29,7 +31,7 @@ Outlines and pins
      - 3,319.2 x 2,082.8
      - 792 (west 86, south 682, north 24)
      - west on Metal3 and Metal5 (43 each) at 0.42 um, south and north on Metal2 at 0.96 um
-     - C27
+     - R2
 
 The four planes are placed north-west (MX), south-west (R0), north-east (R180) and south-east (MY).
 In these orientations the pin edge of each plane faces the central column.
@@ -44,7 +46,7 @@ Power
 
 The supply pins of the plane are TopMetal1 straps, 3.0 um wide at a pitch of 37.8 um for each net over the whole height of the plane (29 VDD, 30 VSS, P13).
 The top joins them to its power grid through a macro grid that only connects.
-The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 27 straps of each net (C27).
+The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 27 straps of each net (R2).
 The 27 VSS straps stand at a pitch of 75.6 um.
 Of the VDD straps, 26 stand at the same pitch, and one more lies over the repeater bay of the west channel (y = 1,031.94 um), 24.7 um above the nearest regular VDD strap.
 The integrator connects VDD and VSS to these straps.
@@ -67,11 +69,11 @@ The drops below come from the static analysis of the sign-off, with the activity
      - P13
    * - compositor
      - 1.0%
-     - 0.0736% (0.883 mV)
-     - 0.0666% (0.799 mV)
-     - C27
+     - 0.0732% (0.878 mV)
+     - 0.0664% (0.797 mV)
+     - R2
 
-Power on the workload run at typical is 37.56 mW for one plane (P13), and sign-off gives 202.9 mW for the top (C27), in which each plane counts with the 37.56 mW of its own run.
+Power on the workload run at typical is 37.56 mW for one plane (P13), and sign-off gives 203.0 mW for the top (R2), in which each plane counts with the 37.56 mW of its own run.
 
 Clocks
 ------
@@ -81,7 +83,7 @@ The clock trees are built inside each level.
 The integrator drives the two pins and accounts for the insertion delay of the block given below.
 No clock latency outside the pins is assumed by the constraints.
 
-The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of C27 with extracted parasitics.
+The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R2 with extracted parasitics.
 For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.980 ns at slow and 0.967 ns at fast, run P13).
 That view is timed on the flow's own extraction of P13 at every corner.
 The hand-off timing view of P13, timed on the extraction scaled for each corner, states 2.108 ns at slow and 0.834 ns at fast, so through it the plane registers would read 0.128 ns later at slow and 0.133 ns earlier at fast than in the table.
@@ -89,32 +91,32 @@ The hand-off timing view of P13, timed on the extraction scaled for each corner,
 .. list-table::
    :header-rows: 1
 
-   * - sinks (C27)
+   * - sinks (R2)
      - count
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - top registers on clk
      - 4,774
-     - 3.638 / 3.970 / 4.278
-     - 1.660 / 1.824 / 2.022
+     - 3.576 / 3.902 / 4.181
+     - 1.650 / 1.815 / 1.984
    * - plane clock pins
      - 4
-     - 1.599 / 1.656 / 1.726
-     - 0.770 / 0.796 / 0.812
+     - 1.536 / 1.584 / 1.648
+     - 0.760 / 0.778 / 0.791
    * - plane registers through the view
      - 4
-     - 3.579 / 3.635 / 3.705
-     - 1.737 / 1.762 / 1.779
+     - 3.516 / 3.564 / 3.628
+     - 1.726 / 1.745 / 1.757
    * - SRAM clock pins
      - 7
-     - 2.916 / 2.950 / 2.996
-     - 1.311 / 1.350 / 1.399
+     - 2.851 / 2.874 / 2.906
+     - 1.304 / 1.331 / 1.365
    * - top registers on pclk
      - 647
-     - 1.659 / 1.766 / 1.839
-     - 0.774 / 0.823 / 0.856
+     - 1.463 / 1.568 / 1.652
+     - 0.684 / 0.732 / 0.774
 
-The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (1.02 ns between the means at slow, C27).
+The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (1.03 ns between the means at slow, R2).
 The sign-off clock check reports the following figures for the same tree.
 
 .. list-table::
@@ -122,25 +124,25 @@ The sign-off clock check reports the following figures for the same tree.
 
    * - figure
      - plane (P13)
-     - compositor (C27)
+     - compositor (R2)
    * - mean clock latency at slow
      - 1.653 ns
-     - 3.873 ns
+     - 3.811 ns
    * - clock skew at slow
      - 0.888 ns
-     - 0.650 ns
+     - 0.601 ns
    * - skew of the port registers on clk at slow, limit 0.5 ns
      - 0.152 ns
-     - 0.239 ns
+     - 0.222 ns
    * - skew of the port registers on pclk at slow, limit 0.6 ns
      -
      - 0.102 ns
    * - worst clock slew at typical, limit 150 ps
      - 120.7 ps
-     - 97.6 ps
+     - 107.0 ps
 
-The figures above come from the corner report of the top-level flow (slow and fast, written for the final database of C27) and from the sign-off reports of P13 and C27.
-The finishing report of the flow gives a setup skew of 2.83 ns on clk (C27).
+The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R2) and from the sign-off reports of P13 and R2.
+The finishing report of the flow gives a setup skew of 2.88 ns on clk (R2).
 That report counts the planes at their clock pins without their internal latency, and its figure is therefore not a skew between registers.
 
 Resets
@@ -208,21 +210,22 @@ The lengths below were measured by the scan shift simulation of the project on t
      - clk
      - one plane chain each, two for each plane
      - 1,264 or 1,265
-     - C27
+     - R2
    * - top 8, 9
      - clk
      - the top's clk flops
      - 2,383 and 2,384
-     - C27
+     - R2
    * - top 10
      - pclk
      - the top's pclk flops
      - 637
-     - C27
+     - R2
 
-The top floorplan check traces the same chains through the final database of C27 and finds the same lengths, and the chains' lengths add up to the scan flops of the netlists (5,404 at the top and 2,529 in each plane).
+The top floorplan check traces the same chains through the final database of R2 and finds the same lengths, and the chains' lengths add up to the scan flops of the netlists (5,404 at the top and 2,529 in each plane).
 The simulation gives each flop a clock-to-output delay of 0.1 ns.
-With the kit's zero-delay flop models, a flop behind a deeper branch of the top's clock tree took its chain neighbour's new value on the same edge, and chains 8 and 9 read 2,330 and 2,344 shifts.
+With the kit's zero-delay flop models, a flop behind a deeper branch of the top's clock tree took its chain neighbour's new value on the same edge, and chains 8 and 9 of C27 read 2,330 and 2,344 shifts.
+The check has given the flops that delay since commit 865dd03, and it now fails unless the chains' lengths add up to the scan flops.
 
 The shift mode is timed with the case values below and with both clocks at 25 MHz (40 ns).
 
@@ -248,8 +251,8 @@ The shift mode is timed with the case values below and with both clocks at 25 MH
 
 The functional values of ``scan_en`` and ``test_mode`` are applied at sign-off only, and the flow leaves them free so that the shift paths get hold repair.
 All shift-mode inputs and outputs have 10 ns outside the block.
-Shift mode passed setup and hold at all corners in the sign-off of C27, with +2.767 ns setup at slow and +0.094 ns hold at fast.
-Flat timing across the hierarchy, on the hand-off views of P13 and C27, gave +2.764 ns setup at slow and +0.064 ns hold at fast in shift mode, and +0.153 ns setup at slow and +0.064 ns hold at fast in the functional mode.
+Shift mode passed setup and hold at all corners in the sign-off of R2, with +2.876 ns setup at slow and +0.100 ns hold at fast.
+Flat timing across the hierarchy, on the hand-off views of both levels in R2, gave +2.873 ns setup at slow and +0.066 ns hold at fast in shift mode, and +0.155 ns setup at slow and +0.066 ns hold at fast in the functional mode.
 
 Port budgets
 ------------
@@ -352,9 +355,9 @@ The budgets of the top are those of the chip, and the logic that the integrator 
      - top func and shift SDC, top sign-off limits (max_delay_ns)
 
 In the constraints of both levels, each input is driven by ``sg13g2_buf_4`` and each output has a load of 15 fF.
-Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,032 of its 25,282 timed endpoints are excepted, as the sign-off of C27 counts them.
+Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,028 of its 25,280 timed endpoints are excepted, as the sign-off of R2 counts them.
 The exceptions are the crossings, the bound on the reset pins and the pass-weight multicycle, and they are described in Implementation notes, section Timing exceptions.
-The functional constraints of C27 hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
+The functional hand-off constraints of R2 hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
 
 Hand-off views
 --------------
@@ -415,12 +418,13 @@ SRAMs
 The BIST pins of all macros are tied off and ``A_DLY`` is tied to 1.
 No RM_IHPSG13_1P_1024x64 is instantiated.
 The platform set-up leaves out the views of that macro, and the view check of ``make target-check`` fails on any netlist, LEF, DEF, database or GDS that names it.
-That check and the top floorplan check (``no 1024x64 macro``) passed on the final results of P13 and C27.
+That check and the top floorplan check (``no 1024x64 macro``) passed in the own checks of R2, on the final results of both levels.
 
 Sign-off status
 ---------------
 
-Both levels give SIGNOFF PASS. One item stays open at the top, and the run from an empty build folder has not been made.
+Both levels give SIGNOFF PASS, and no sign-off item is open.
+A ``make signoff`` on a fresh clone of the commit that holds the views of R2 has not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -438,16 +442,29 @@ Both levels give SIGNOFF PASS. One item stays open at the top, and the run from 
      - +0.092 ns
      - none
    * - compositor
-     - C27
+     - R2
      - SIGNOFF PASS, 31 checks passed
-     - +0.147 ns (func), +2.767 ns (shift)
-     - +0.093 ns
-     - lengths of scan chains 8 and 9 (section Scan)
+     - +0.163 ns (func), +2.876 ns (shift)
+     - +0.100 ns
+     - none
 
-On C27 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power and IR drop, and the outline goal.
-The project's scan shift, four-state reset, flat timing and target checks passed on both levels.
-The plane's verdict comes from a ``make signoff`` on an existing build, whose plane stages were those of P13, and the top's from a sign-off run of its own after it, on C27, whose stages up to the detailed route were those of C25 (Top closure, section Run C27).
-``make signoff`` has not yet run in one go from an empty build folder.
+On R2 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power and IR drop, and the outline goal.
+The thinnest margin of the electrical limits is the load of ``place13252/X``, 298 fF against the limit of 300 fF at slow.
+The worst SRAM input slew at slow is 0.5099 ns at ``A_DIN[35]`` of alpha bank 0, against 0.5952 ns.
+The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R2.
+
+``make signoff`` from a fresh clone has run once, as R1 on a fresh clone of commit 85fd8cc, and took 2 hours 23 minutes.
+It gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top, where three checks failed.
+
+- The electrical check failed on the slew at ``A_DIN[19]`` of alpha bank 0, 0.6073 ns against 0.5952 ns at slow.
+- The rebuilt check failed because the views of the top in the repository were those of C27, and those of R1 differ.
+- The record check failed because the recorded figures of the top were those of C27.
+
+The project's flat timing check on R1 also read -0.006 ns of hold at fast at ``scan_out[0]``.
+In R2 the electrical, rebuilt and flat timing checks pass, and the record check did not apply, since its run wrote the figures of R2 into the record.
+The repair of R2 strengthens every SRAM or plane input over 75% of its slew limit and puts a sg13g2_dlygate4sd3_1 ahead of the buffer that drives each scan output port.
+The views of R2 were copied into the repository before its sign-off.
+The stages of R2 up to the detailed route are those of R1, and its repair and later stages ran in the build folder of R1, not from a fresh clone (Release runs, sections Run R1 and Run R2).
 Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` at the top, whose run wrote its figures into ``runs/signoff.csv`` instead of comparing them.
 
 These were not measured, or not judged:
