@@ -174,7 +174,10 @@ Repeatability of the top
 
 The build that made C27 and R1 ran the top's global route stage with equal input hashes and 8 threads, and their logs part at the repair after global routing.
 Two more runs of that stage from R1's clock tree database, side by side in folders of their own, gave logs equal to R1's line for line.
-The stage therefore repeats from equal inputs at 8 threads. Whether the later top stages repeat from a fresh clone was not tested.
+The stage therefore repeats from equal inputs at 8 threads.
+A copy of R2's build folder, with a clone of a40998d and the top's route, repair and finish stamps removed, ran ``make handoff-compositor`` again (detailed route on 12 threads and the rest as in R2).
+Its detailed route and repair logs equal R2's line for line, apart from times and paths, and the top's six views it wrote are byte for byte those in views/compositor.
+Synthesis to the clock tree was not run again beyond R1, whose metrics equal those of the build that made C27.
 C27's database was built stage by stage over several sessions, and no record shows what in those sessions made its global route differ.
 C27 cannot be rebuilt from a clone, so the top's views and recorded figures now come from R2, whose database is R1's through the detailed route.
 
