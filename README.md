@@ -34,7 +34,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 ## Status
 
 - Open: one `make signoff` from a fresh clone that passes at both levels. R1 ran `make signoff` on a fresh clone of 85fd8cc in 2 hours 23 minutes (plane flow 64 minutes, its sign-off 21 minutes beside the top's flow, top flow 50 minutes, top sign-off 26 minutes). The plane passed and the top failed on `A_DIN[19]` of alpha bank 0 (0.6073 ns against 0.5952 ns), on its views, which were C27's, and on its recorded figures. Flat timing read hold -0.006 ns at `scan_out[0]`. The causes and fixes are in `runs/release.rst`. The release note and the tag wait for a passing run from a fresh clone of 5ea0a6d or later.
-- The top of C27 cannot be rebuilt. The build that made it ran the top's global route stage with the same input hash as R1 and differs from it, while two more runs of that stage from R1's clock tree database repeat R1's log line for line. The top's views and figures now come from R2, whose stages up to the detailed route are R1's.
+- The top of C27 cannot be rebuilt. The build that made it ran the top's global route stage with the same input hash as R1 and differs from it, while two more runs of that stage from R1's clock tree database repeat R1's log line for line. The top's views and figures now come from R2, whose stages up to the detailed route are R1's. A rerun of the top's detailed route, repair and views from R1's global route gave views byte for byte equal to R2's (`runs/release.rst`, Repeatability of the top).
 - Closed in R2: the SRAM input slew (now at most 0.5099 ns), because the repair strengthens every macro input over 75% of its limit, and the scan-output hold (flat timing +0.066 ns), because each scan output has a delay cell ahead of its port buffer. The thinnest margin of R2 is an output load of 298 fF against 300 fF (`place13252/X`).
 - Closed: the scan shift simulation had counted 2,330 and 2,344 shifts on the top's chains 8 and 9, where the top floorplan check traces 2,383 and 2,384 scan flops. The kit's flop models switch in zero time, so a flop behind a deeper branch of the clock tree took its neighbour's new value on the same edge. The simulation now gives each flop a clock-to-output delay of 0.1 ns, reads 2,383 and 2,384 on R2, and fails unless the chains' lengths add up to the scan flops (integration notes, section Scan).
 - RTL freeze is declared at commit dc2cb19. A later RTL change needs a reason from a report, a review finding or a failing test. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports (the links' weight registers load through clock gates, and the luminosity unit holds an assertion for its one multicycle path), and commit 31f3426 gave the luminosity lanes a register after their products, because the four products and their sum did not fit one clock. A reviewer who saw only the specification and that change found no fault.
