@@ -11,7 +11,9 @@ COMPOSITOR_REPORTS = $(COMPOSITOR_WORK)/reports
 COMPOSITOR_PLANE_DIR ?= $(COMPOSITOR_ROOT)/build/flow/abstract/plane
 COMPOSITOR_PLATFORM ?= $(COMPOSITOR_ROOT)/build/platform/ihp-sg13g2
 COMPOSITOR_PLANE_GDS = $(COMPOSITOR_ROOT)/build/flow/results/ihp-sg13g2/plane/base/6_final.gds
-COMPOSITOR_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+# Every tool of the top's flow runs with address randomization off, since some of OpenROAD's choices
+# follow the order of pointers. Timing-driven global placement also runs on one thread (see place.done).
+COMPOSITOR_ORFS = setarch $(shell uname -m) -R $(MAKE) --no-print-directory -C $(COMPOSITOR_ROOT) -j 1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(COMPOSITOR_CONFIG) WORK_HOME=$(COMPOSITOR_WORK)/flow NUM_CORES=$(COMPOSITOR_CORES) \
     PLANE_ABSTRACT_DIR=$(abspath $(COMPOSITOR_PLANE_DIR)) PLATFORM_DIR=$(abspath $(COMPOSITOR_PLATFORM))
 
@@ -42,6 +44,9 @@ COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl weak_drivers.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
+# The run settings go into the first stage's hash, so that every stage after it follows them
+COMPOSITOR_SETTINGS.synth = no address randomization, global placement on 1 thread, $(COMPOSITOR_CORES) threads, \
+    $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
 COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
 COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \
@@ -91,9 +96,14 @@ $(COMPOSITOR_STAMPS)/floorplan.done: $(COMPOSITOR_STAMPS)/floorplan.hash $(COMPO
 	touch $@
 	@$(call stage_end,compositor,floorplan)
 
+# Timing-driven global placement runs on one thread. On eight, each run wrote a database that differed
+# from the last in content that its DEF does not show, even with address randomization off, and the
+# repair after it then buffered high-fanout nets differently (release run R3).
 $(COMPOSITOR_STAMPS)/place.done: $(COMPOSITOR_STAMPS)/place.hash $(COMPOSITOR_STAMPS)/floorplan.done
 	@$(stage_start)
-	$(COMPOSITOR_ORFS) do-place
+	$(COMPOSITOR_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(COMPOSITOR_ORFS) NUM_CORES=1 do-3_3_place_gp
+	$(COMPOSITOR_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 	@$(call stage_end,compositor,place)
 

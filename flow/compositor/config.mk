@@ -40,7 +40,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # SYNTHESIS
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+# Yosys names the result wires of RTL functions after the source file's path, so the files are read by
+# paths relative to the checkout's root, where the flow runs. The netlist is then the same in any folder.
+export VERILOG_FILES ?= $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/compositor_func.sdc
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
