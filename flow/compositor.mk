@@ -48,14 +48,12 @@ COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
 COMPOSITOR_SETTINGS.synth = no address randomization, global placement on 1 thread, $(COMPOSITOR_CORES) threads, \
     $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
 COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
-COMPOSITOR_INPUTS.loads = $(COMPOSITOR_STAMPS)/eco.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,loads_extract.tcl loads.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
-COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/loads.hash \
+COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
 
 .PHONY: compositor-synth compositor-floorplan compositor-place compositor-cts compositor-route compositor-finish \
-    compositor-grt compositor-eco compositor-loads compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
+    compositor-grt compositor-eco compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
 compositor-synth: $(COMPOSITOR_STAMPS)/synth.done
 compositor-floorplan: $(COMPOSITOR_STAMPS)/floorplan.done
 compositor-place: $(COMPOSITOR_STAMPS)/place.done
@@ -63,7 +61,6 @@ compositor-cts: $(COMPOSITOR_STAMPS)/cts.done
 compositor-grt: $(COMPOSITOR_STAMPS)/grt.done
 compositor-route: $(COMPOSITOR_STAMPS)/route.done
 compositor-eco: $(COMPOSITOR_STAMPS)/eco.done
-compositor-loads: $(COMPOSITOR_STAMPS)/loads.done
 compositor-finish: $(COMPOSITOR_STAMPS)/finish.done
 
 # STAGES
@@ -85,8 +82,7 @@ $(COMPOSITOR_STAMPS)/cts.hash: $(COMPOSITOR_STAMPS)/place.hash
 $(COMPOSITOR_STAMPS)/grt.hash: $(COMPOSITOR_STAMPS)/cts.hash
 $(COMPOSITOR_STAMPS)/route.hash: $(COMPOSITOR_STAMPS)/grt.hash
 $(COMPOSITOR_STAMPS)/eco.hash: $(COMPOSITOR_STAMPS)/route.hash
-$(COMPOSITOR_STAMPS)/loads.hash: $(COMPOSITOR_STAMPS)/eco.hash
-$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/loads.hash
+$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/eco.hash
 
 $(COMPOSITOR_STAMPS)/synth.done: $(COMPOSITOR_STAMPS)/synth.hash
 	@$(stage_start)
@@ -158,24 +154,7 @@ $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS
 	touch $@
 	@$(call stage_end,compositor,eco)
 
-# Drivers over 85% of a load or slew limit on the routed wires are strengthened in a stage of its own,
-# which reads the repair's final database.
-$(COMPOSITOR_STAMPS)/loads.done: $(COMPOSITOR_STAMPS)/loads.hash $(COMPOSITOR_STAMPS)/eco.done
-	@$(stage_start)
-	$(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=5_4_eco.odb RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/loads_extract.tcl \
-	    RUN_LOG_NAME_STEM=5_5_loads_extract run
-	$(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_loads.odb \
-	    RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/loads.tcl RUN_LOG_NAME_STEM=5_5_loads run
-	for round in $(COMPOSITOR_ANTENNA_ROUNDS); do \
-	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_OUTPUT=5_5_loads.odb ANTENNA_ROUND=$$round \
-	        RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/antenna.tcl RUN_LOG_NAME_STEM=5_5_loads_antenna_$$round run || exit 1; \
-	    if [ "$$(cat $(COMPOSITOR_RESULTS)/5_5_loads_antenna_$$round.txt)" = 0 ]; then break; fi; \
-	done
-	cp $(COMPOSITOR_RESULTS)/5_5_loads.odb $(COMPOSITOR_RESULTS)/5_route.odb
-	touch $@
-	@$(call stage_end,compositor,loads)
-
-$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/loads.done
+$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/eco.done
 	@$(stage_start)
 	$(COMPOSITOR_ORFS) do-finish do-gds
 	touch $@
