@@ -111,6 +111,18 @@ This clocks the SRAMs about 1 ns ahead of their registers at slow.
 The SRAMs want about 1.0 ns of hold at slow on their inputs, and clocked with their registers they needed 200 delay cells at their pins, which the full channels could not hold (run C10).
 After the tree is built, any clock buffer that drives more than eight sinks has its sinks split by location under buffers of their own.
 
+Repeatable runs
+---------------
+
+Each stage of a level runs again only when the content of its inputs changes, and a fresh clone must rebuild the committed views byte for byte.
+The top's timing-driven global placement wrote a different database on every run on several threads, even with address randomization off, and the repair after it then buffered high-fanout nets differently (run R3).
+The DEFs of those databases are equal, and the difference lies in parts of the database that DEF does not show.
+The top's flow therefore runs every tool with address randomization off (``setarch -R``), and its global placement on one thread, which took 88 s against 63 s on eight.
+Yosys also names the result wires of RTL functions after the path of the source file, so the top's RTL is read by paths relative to the checkout's root.
+The thread counts and these settings go into the hash of the top's first stage.
+With them, two checkouts in different folders wrote the same databases from synthesis to the clock tree (run R4).
+The plane keeps its settings, and its views were byte for byte equal in runs P13, R1 and R3.
+
 Repair on the routed levels
 ---------------------------
 

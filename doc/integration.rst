@@ -5,9 +5,11 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P13, and figures for the top are from run R2.
+Figures for the plane are from run P13, and figures for the top are from run R2, except in the section Sign-off status.
 R2 is the top of R1, a build from a fresh clone of commit 85fd8cc, with the repair, finish and views of commit 28f5bdd run again from the detailed route of R1.
-R1 rebuilt the plane with views byte for byte equal to those of P13 and with the same sign-off figures.
+R1 and R3 rebuilt the plane with views byte for byte equal to those of P13 and with the same sign-off figures.
+The top's committed views are now those of run R4, the top of commit 48b5563, whose flow repeats from one checkout to the next and whose placement and routing differ from R2's.
+Its outline, pins, supply straps and scan chains are R2's, and the other figures of the top below were measured on R2 and not again on R4, apart from those in the section Sign-off status.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
 The outlines, pins and supply straps were read from the final databases of P13 and R2, the clock arrivals from the corner report on the final database of R2, and the other figures from the sign-off reports of P13 and R2 and from the project's own checks of R2, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
 
@@ -423,8 +425,9 @@ That check and the top floorplan check (``no 1024x64 macro``) passed in the own 
 Sign-off status
 ---------------
 
-Both levels give SIGNOFF PASS, and no sign-off item is open.
-A ``make signoff`` on a fresh clone of the commit that holds the views of R2 has not yet been made.
+The plane gives SIGNOFF PASS.
+The top is not signed off, because one output load of R4 is over its limit, and that item is open in ``signoff/pending``.
+A ``make signoff`` on a fresh clone of commit 4eb708f, which holds the views of R4, has not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -436,35 +439,27 @@ A ``make signoff`` on a fresh clone of the commit that holds the views of R2 has
      - hold at fast
      - open items
    * - plane
-     - P13
+     - P13, rebuilt as R1 and R3
      - SIGNOFF PASS, 31 checks passed
      - +0.693 ns (func)
      - +0.092 ns
      - none
    * - compositor
-     - R2
-     - SIGNOFF PASS, 31 checks passed
-     - +0.163 ns (func), +2.876 ns (shift)
-     - +0.100 ns
-     - none
+     - R4
+     - SIGNOFF FAIL, 30 checks passed, electrical failed (now open)
+     - +0.049 ns (func), +2.684 ns (shift)
+     - +0.059 ns
+     - ``fanout17281/X`` drives 340.5 fF against 300 fF at slow (307 fF at typical)
 
-On R2 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power and IR drop, and the outline goal.
-The thinnest margin of the electrical limits is the load of ``place13252/X``, 298 fF against the limit of 300 fF at slow.
-The worst SRAM input slew at slow is 0.5099 ns at ``A_DIN[35]`` of alpha bank 0, against 0.5952 ns.
-The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R2.
+On R4 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, gate simulation, mutants, power (202.87 mW) and IR drop (0.070% on VDD, 0.067% on VSS), the outline goal and the committed views.
+The worst SRAM input slew at slow is 0.4675 ns at ``A_DIN[25]`` of alpha bank 0, against 0.5952 ns.
+Its clock latency is 3.879 ns at slow with a skew of 0.615 ns, and the port skew is 0.229 ns.
+The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R4, with flat timing at +0.023 ns setup and +0.061 ns hold.
 
-``make signoff`` from a fresh clone has run once, as R1 on a fresh clone of commit 85fd8cc, and took 2 hours 23 minutes.
-It gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top, where three checks failed.
-
-- The electrical check failed on the slew at ``A_DIN[19]`` of alpha bank 0, 0.6073 ns against 0.5952 ns at slow.
-- The rebuilt check failed because the views of the top in the repository were those of C27, and those of R1 differ.
-- The record check failed because the recorded figures of the top were those of C27.
-
-The project's flat timing check on R1 also read -0.006 ns of hold at fast at ``scan_out[0]``.
-In R2 the electrical, rebuilt and flat timing checks pass, and the record check did not apply, since its run wrote the figures of R2 into the record.
-The repair of R2 strengthens every SRAM or plane input over 75% of its slew limit and puts a sg13g2_dlygate4sd3_1 ahead of the buffer that drives each scan output port.
-The views of R2 were copied into the repository before its sign-off.
-The stages of R2 up to the detailed route are those of R1, and its repair and later stages ran in the build folder of R1, not from a fresh clone (Release runs, sections Run R1 and Run R2).
+``make signoff`` from a fresh clone has run twice.
+R1, on commit 85fd8cc, gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top on an SRAM input slew, its views and its record, and R2 passed the top after a repair that ran in R1's build folder.
+R3, on commit 6f98f7a, gave SIGNOFF PASS for the plane and stopped in the top's global route with congestion.
+The top of R3 differed from R1's because its timing-driven global placement did not repeat, and commit 48b5563 made the top's flow repeat (Release runs, sections Run R3 and Run R4).
 Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` at the top, whose run wrote its figures into ``runs/signoff.csv`` instead of comparing them.
 
 These were not measured, or not judged:

@@ -169,6 +169,137 @@ R2 is not a run from a fresh clone.
 Its top stages up to the detailed route are R1's, which come from a fresh clone of 85fd8cc, and its repair and later stages are those of 28f5bdd.
 The next release run is ``make signoff`` on a fresh clone of the commit that holds R2's views and figures.
 
+Run R3: fresh clone of 6f98f7a
+------------------------------
+
+R3 started at 14:15 on 2026-12-23 and stopped at 15:42 with an error in the top's global route stage.
+The plane's stages took 3,745 s (route 2,560 s, repair 960 s), and its sign-off, beside the top's flow, 1,431 s::
+
+   SIGNOFF PASS plane: 31 passed; not applicable: frozen, levels, faults
+
+The plane's views were byte for byte those in views/plane again, and its figures P13's.
+The top's synthesis, floorplan, placement and clock tree took 21, 26, 183 and 129 s, and the global route stage failed::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its repair after global routing ended at setup -0.048 ns and hold -0.245 ns (``u_link_m.capture_high[13]``), where R1 ended at -0.173 ns and +0.034 ns, and the incremental route of the repair's changes then overflowed.
+No top sign-off ran, and the own checks did not run.
+
+Cause
+~~~~~
+
+R3's top was not R1's, although every input of its stages was equal.
+The DEF of R3's floorplan and global placement equals R1's once the checkout's folder is taken out of the net names, and the two part at the repair after global placement, where 670 lines of DEF differ in which sinks each fanout buffer drives.
+Two causes were found by running single steps of the top's flow in folders of their own.
+
+- Yosys names the result wires of the alpha lanes' functions after the path of the source file (``divide_pair$func$/work/.../alpha_lane.v:112$1341.$result``), so the top's netlist differed between checkouts in different folders (256 wires).
+- Timing-driven global placement does not repeat. Eight runs from one placed-pins database, two each on 8 threads, on 8 threads with address randomization off, on 1 thread, and on 1 thread with address randomization off, wrote eight different database files. The DEFs of the four that were written out are equal, and so are the instances, nets and pins, with their order and ids, of the two that were listed, yet their files differ in 15,374 bytes. The repair after global placement gave a different buffering from each of the five that it was run on. Only the two runs on 1 thread with address randomization off wrote the same file.
+
+The repair after global placement repeats from one input file: 14 runs from one database, on 1 and 8 threads, with and without address randomization, gave one result.
+The earlier finding that the global route stage repeats from one clock tree database still stands; the variation enters before it.
+The plane's global placement was not probed, and its views were byte for byte equal in P13, R1 and R3, which were built in three different folders.
+
+The fix, in commit 48b5563:
+
+- The top's RTL is read by paths relative to the checkout's root, and the flow runs there.
+- Every step of the top's flow runs with address randomization off (``setarch -R``).
+- The top's timing-driven global placement runs on 1 thread. Its global placement command took 88 s in R4, against 63 s in R1 on 8 threads.
+- The run settings go into the hash of the top's first stage.
+
+A build in a second folder, from the same commit and the same plane, then wrote databases byte for byte equal to R4's from synthesis to the clock tree.
+Their global route databases differ in file bytes, but their DEF, their instances and nets and their routing guides, net by net and in order, are equal.
+
+Run R4: the fixed top flow
+--------------------------
+
+R4 is commit 48b5563 in a second checkout, with a copy of R3's build folder, so that the plane's stages and views stayed R3's and the top ran from synthesis.
+A third checkout ran the top's stages up to global routing beside it, and wrote the same databases from synthesis to the clock tree, as described above.
+The top's stages took 21 s (synthesis), 25 s (floorplan), 186 s (placement), 124 s (clock tree), 227 s (global route), 1,491 s (detailed route), 960 s (repair) and 126 s (finish).
+Its global route ended without overflow, and its repair after global routing at setup -0.346 ns and hold -0.186 ns (``u_link_m.capture_high[2]``), which the repair on the routed database then took up.
+That repair began at setup -0.718 ns and hold -0.150 ns, and its four passes ended at setup +0.207 ns on its own estimates, with its hold estimate at -0.036 ns.
+One antenna round placed 45 diodes on 24 nets, and the next found none.
+
+``signoff run signoff/compositor.toml --record`` on 12 threads gave::
+
+   SIGNOFF FAIL compositor (not signed off): 30 passed; failed: electrical; not applicable: frozen, faults, record
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout17281/X 340.5 fF (at most 300)
+   fail capacitance/func/typ_1p20V_25C: 1 pins over; worst fanout17281/X 307 fF (at most 300)
+
+Setup was +0.049 ns at slow and hold +0.059 ns at fast, power 202.87 mW, IR drop 0.070%, and DRC, LVS, antennas, routing, the views (rebuilt) and every other check passed.
+The own checks passed: scan shift through all chains (4,777 shifts at the top, 2,537 in the plane), four-state reset, flat timing, the target check and the south pin order check.
+
+``fanout17281`` is a sg13g2_buf_1 that the repair placed beside one of its five loads, while the other four lie about 1 mm away.
+The repair timed the new net on its global route, and the detailed route gave it 0.321 pF of wire at slow.
+In R2 the worst load, 298 fF against 300 fF, had the same kind of margin.
+
+The fix, in commit 174556e, is a stage of its own after the repair, ``loads``:
+
+- It extracts the repair's database with the slow corner's capacitance raised by a further 1 / 0.85, so that every driver over 85% of its capacitance or slew limit at sign-off reads as a violation.
+- It strengthens every such driver (a buffer or inverter to size 8, any other cell by a sg13g2_buf_8 beside it), legalizes the changes and routes the changed nets.
+- Antenna diodes for these nets are placed in rounds of their own, as after the repair.
+
+Run R4b: the loads stage on R4
+------------------------------
+
+R4b ran the loads stage of commit 174556e on R4's build.
+It flagged 17 nets, 12 of them driven by sg13g2_buf_1 (``net17273`` of ``fanout17281`` among them), and strengthened every driver, and the detailed route of the 34 changed nets went from 405 markers to none.
+The first antenna round then placed 6 diodes on 5 nets, and its detailed route did not converge::
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer      To..l1
+   Metal Spacing        1
+
+The markers read 159, 32, 22 and 3 in the first iterations, then stayed between 1 and 6 (TopMetal1 spacing first) for 37 more, and read 44 in the last one before the run was stopped in the 50th iteration.
+No finish, view or sign-off ran on R4b, and the stage was taken out again in commit d9b1137, so the top's flow is that of R4.
+The cause of the stubborn marker was not traced.
+R4's output load stays open in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2
+     - R4
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, electrical (now open in signoff/pending)
+   * - setup at slow (func)
+     - +0.163 ns
+     - +0.049 ns
+   * - hold at fast (func and shift)
+     - +0.100 ns
+     - +0.059 ns
+   * - shift mode setup at slow
+     - +2.876 ns
+     - +2.684 ns
+   * - worst output load at slow (limit 300 fF)
+     - 298 fF
+     - 340.5 fF (``fanout17281/X``)
+   * - flat timing, func setup at slow and hold at fast
+     - +0.155 ns, +0.066 ns
+     - +0.023 ns, +0.061 ns
+   * - power
+     - 203.01 mW
+     - 202.87 mW
+   * - static IR drop, VDD
+     - 0.073%
+     - 0.070%
+   * - clock latency and skew (clk, slow)
+     - 3.811 ns, 0.601 ns
+     - 3.879 ns, 0.615 ns
+   * - cell area
+     - 753,822 um2
+     - 751,423 um2
+   * - wire length
+     - 3.226 m
+     - 3.199 m
+
+R4's views, record (``runs/signoff.csv``) and layout picture are in commit 4eb708f.
+A ``make signoff`` from a fresh clone of that commit should rebuild R4 byte for byte and give SIGNOFF OPEN for the top, on the one pending output load, but it has not been run.
+
 Repeatability of the top
 ------------------------
 
@@ -179,7 +310,9 @@ A copy of R2's build folder, with a clone of a40998d and the top's route, repair
 Its detailed route and repair logs equal R2's line for line, apart from times and paths, and the top's six views it wrote are byte for byte those in views/compositor.
 Synthesis to the clock tree was not run again beyond R1, whose metrics equal those of the build that made C27.
 C27's database was built stage by stage over several sessions, and no record shows what in those sessions made its global route differ.
-C27 cannot be rebuilt from a clone, so the top's views and recorded figures now come from R2, whose database is R1's through the detailed route.
+C27 cannot be rebuilt from a clone, so the top's views and recorded figures came from R2, whose database is R1's through the detailed route.
+Run R3 then found the variation in the top's timing-driven global placement, which wrote a different database on every run (section Run R3), and R2 cannot be rebuilt either.
+The top's views and figures now come from R4.
 
 Scan chains 8 and 9
 -------------------

@@ -399,3 +399,43 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
      - 753,820 um2 of cells in a 6,913,200 um2 die
      - release.rst
+   * - R3
+     - plane
+     - make signoff from a fresh clone of 6f98f7a, SIGNOFF PASS (views byte for byte P13's)
+     - +0.693 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.092 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off)
+     - 382,680 um2 of cells in a 1,133,000 um2 die
+     - release.rst
+   * - R3
+     - compositor
+     - global route of the same run, failed (GRT-0116, congestion after the repair's incremental route)
+     - -0.048 (after the repair at global route)
+     - 
+     - -0.245 (after the repair at global route)
+     - overflow after the repair
+     - 
+     - 
+     - release.rst
+   * - R4
+     - compositor
+     - GDS and sign-off (48b5563, second checkout on R3's plane), SIGNOFF FAIL on one output load (340.5 fF against 300 fF), own checks pass
+     - +0.049 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.059 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after one diode round
+     - 751,420 um2 of cells in a 6,913,200 um2 die
+     - release.rst
+   * - R4b
+     - compositor
+     - loads stage of 174556e on R4, stopped in its first antenna round (detailed route held 1 to 44 markers)
+     - 
+     - 
+     - 
+     - 
+     - 1 to 44 markers in the antenna round, stopped
+     - 
+     - release.rst
