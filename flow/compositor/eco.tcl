@@ -47,6 +47,9 @@ mixed_parasitics $block $before $input placement
 # Hold came within 25 ps of its limit at sign-off with a margin of 0.03 ns (run C16). Setup keeps 0.15 ns,
 # because the global router's estimates read setup 0.6 ns better than the extracted parasitics on run
 # C16's routed database (-0.19 against -0.81 ns), and the changed nets are timed on them.
+# The load limit is tightened by about an eighth, as in the plane, because a sg13g2_buf_1 that a pass
+# placed drove 340.5 fF at sign-off against 300 fF, after its net had been timed on estimates (run R4).
+set_max_capacitance 0.26 [current_design]
 repair_passes $block $before $masters $input 0.15 0.1
 route_changes $block $before $output "the top"
 
