@@ -8,8 +8,8 @@ Each figure below names the run that produced it, as listed in the document Runs
 Figures for the plane are from run P13, and figures for the top are from run R2, except in the section Sign-off status.
 R2 is the top of R1, a build from a fresh clone of commit 85fd8cc, with the repair, finish and views of commit 28f5bdd run again from the detailed route of R1.
 R1 and R3 rebuilt the plane with views byte for byte equal to those of P13 and with the same sign-off figures.
-The top's committed views are now those of run R4, the top of commit 48b5563, whose flow repeats from one checkout to the next and whose placement and routing differ from R2's.
-Its outline, pins, supply straps and scan chains are R2's, and the other figures of the top below were measured on R2 and not again on R4, apart from those in the section Sign-off status.
+The top's committed views are now those of run R5, the repair of commit 76bda9a on the detailed route of run R4, whose flow repeats from one checkout to the next and whose placement and routing differ from R2's.
+Its outline, pins, supply straps and scan chains are R2's, and the other figures of the top below were measured on R2 and not again on R5, apart from those in the section Sign-off status.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
 The outlines, pins and supply straps were read from the final databases of P13 and R2, the clock arrivals from the corner report on the final database of R2, and the other figures from the sign-off reports of P13 and R2 and from the project's own checks of R2, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
 
@@ -425,9 +425,8 @@ That check and the top floorplan check (``no 1024x64 macro``) passed in the own 
 Sign-off status
 ---------------
 
-The plane gives SIGNOFF PASS.
-The top is not signed off, because one output load of R4 is over its limit, and that item is open in ``signoff/pending``.
-A ``make signoff`` on a fresh clone of commit 4eb708f, which holds the views of R4, has not yet been made.
+Both levels give SIGNOFF PASS, and no sign-off item is open.
+A ``make signoff`` on a fresh clone of the commit that holds the views of R5 has not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -445,21 +444,22 @@ A ``make signoff`` on a fresh clone of commit 4eb708f, which holds the views of 
      - +0.092 ns
      - none
    * - compositor
-     - R4
-     - SIGNOFF FAIL, 30 checks passed, electrical failed (now open)
-     - +0.049 ns (func), +2.684 ns (shift)
-     - +0.059 ns
-     - ``fanout17281/X`` drives 340.5 fF against 300 fF at slow (307 fF at typical)
+     - R5
+     - SIGNOFF PASS, 31 checks passed
+     - +0.064 ns (func), +2.629 ns (shift)
+     - +0.048 ns
+     - none
 
-On R4 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, gate simulation, mutants, power (202.87 mW) and IR drop (0.070% on VDD, 0.067% on VSS), the outline goal and the committed views.
-The worst SRAM input slew at slow is 0.4675 ns at ``A_DIN[25]`` of alpha bank 0, against 0.5952 ns.
-Its clock latency is 3.879 ns at slow with a skew of 0.615 ns, and the port skew is 0.229 ns.
-The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R4, with flat timing at +0.023 ns setup and +0.061 ns hold.
+On R5 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.14 mW) and IR drop (0.073% on VDD, 0.067% on VSS), the outline goal and the committed views.
+The thinnest margin of the electrical limits is the load of ``place11989/X``, 299.9 fF against 300 fF at slow.
+The worst SRAM input slew at slow is 0.503 ns at ``A_DIN[24]`` of alpha bank 0, against 0.5952 ns.
+Its clock latency is 3.872 ns at slow with a skew of 0.606 ns, and the port skew is 0.239 ns.
+The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R5, with flat timing at +0.039 ns setup and +0.056 ns hold in the functional mode.
 
 ``make signoff`` from a fresh clone has run twice.
 R1, on commit 85fd8cc, gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top on an SRAM input slew, its views and its record, and R2 passed the top after a repair that ran in R1's build folder.
 R3, on commit 6f98f7a, gave SIGNOFF PASS for the plane and stopped in the top's global route with congestion.
-The top of R3 differed from R1's because its timing-driven global placement did not repeat, and commit 48b5563 made the top's flow repeat (Release runs, sections Run R3 and Run R4).
+The top of R3 differed from R1's because its timing-driven global placement did not repeat, and commit 48b5563 made the top's flow repeat. Its top, R4, failed on one output load, and R5 passed after the repair's load limit was tightened (Release runs, sections Run R3 to Run R5).
 Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` at the top, whose run wrote its figures into ``runs/signoff.csv`` instead of comparing them.
 
 These were not measured, or not judged:

@@ -300,6 +300,65 @@ R4's output load stays open in signoff/pending.
 R4's views, record (``runs/signoff.csv``) and layout picture are in commit 4eb708f.
 A ``make signoff`` from a fresh clone of that commit should rebuild R4 byte for byte and give SIGNOFF OPEN for the top, on the one pending output load, but it has not been run.
 
+Run R5: the tightened load limit on R4
+--------------------------------------
+
+R5 is R4's build with commit 76bda9a, whose repair on the routed database keeps the load limit at 0.26 pF, as the plane's repair has since run P9.
+``make handoff-compositor`` ran the top's repair (1,140 s), finish (141 s) and views again from R4's detailed route.
+The repair's four passes changed 1,243 nets and added 539 cells, and ended at setup +0.157 ns on its own estimates, hold -0.057 ns, and 28 pins still over 0.26 pF.
+The antenna rounds placed 145 diodes on 71 nets, then 3 on 2 nets, and the third round found none.
+``make handoff-views`` copied the views, and ``signoff run signoff/compositor.toml --record`` ran on 12 threads with the own checks beside it.
+A first sign-off run, started with R4's pending row still listed, read every electrical limit met and failed only that row, so it was stopped, the row was removed, and sign-off ran again::
+
+   SIGNOFF PASS compositor: 31 passed; not applicable: frozen, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4
+     - R5
+   * - setup at slow (func)
+     - +0.049 ns
+     - +0.064 ns
+   * - hold at fast (func and shift)
+     - +0.059 ns
+     - +0.048 ns
+   * - shift mode setup at slow
+     - +2.684 ns
+     - +2.629 ns
+   * - worst output load at slow (limit 300 fF)
+     - 340.5 fF (``fanout17281/X``)
+     - 299.9 fF (``place11989/X``)
+   * - worst SRAM input slew at slow (limit 0.5952 ns)
+     - 0.4675 ns
+     - 0.503 ns (``A_DIN[24]`` of alpha bank 0)
+   * - power
+     - 202.87 mW
+     - 203.14 mW
+   * - static IR drop, VDD and VSS
+     - 0.070%, 0.067%
+     - 0.073%, 0.067%
+   * - clock latency and skew (clk, slow)
+     - 3.879 ns, 0.615 ns
+     - 3.872 ns, 0.606 ns
+   * - cell area
+     - 751,423 um2
+     - 759,742 um2
+   * - wire length
+     - 3.199 m
+     - 3.206 m
+   * - DRC
+     - passes (2,051 s)
+     - passes (2,112 s)
+
+The own checks passed on R5: scan shift through all chains (4,777 shifts at the top), four-state reset, flat timing (func +0.039 ns setup at slow and +0.056 ns hold at fast, shift +2.627 ns and +0.056 ns), the target check (aspect 1.594) and the south pin order check.
+The worst output load now passes by 0.1 fF.
+``place11989`` is a buffer from placement whose net the repair did not change, and it is probably among the 28 pins that the repair left over 0.26 pF, which was not traced.
+That margin is the thinnest of R5 and is listed as a weakness.
+R5 is not a run from a fresh clone: its stages up to the detailed route are R4's, which ran in a second checkout on R3's plane.
+The next release run is ``make signoff`` on a fresh clone of the commit that holds R5's views and figures.
+
 Repeatability of the top
 ------------------------
 
@@ -312,7 +371,7 @@ Synthesis to the clock tree was not run again beyond R1, whose metrics equal tho
 C27's database was built stage by stage over several sessions, and no record shows what in those sessions made its global route differ.
 C27 cannot be rebuilt from a clone, so the top's views and recorded figures came from R2, whose database is R1's through the detailed route.
 Run R3 then found the variation in the top's timing-driven global placement, which wrote a different database on every run (section Run R3), and R2 cannot be rebuilt either.
-The top's views and figures now come from R4.
+The top's views and figures now come from R5, whose stages up to the detailed route are R4's.
 
 Scan chains 8 and 9
 -------------------

@@ -439,3 +439,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 1 to 44 markers in the antenna round, stopped
      - 
      - release.rst
+   * - R5
+     - compositor
+     - R4's detailed route, then the repair, finish and sign-off of 76bda9a (load limit 0.26 pF), SIGNOFF PASS
+     - +0.064 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.048 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers, no antenna violation after two diode rounds
+     - 759,740 um2 of cells in a 6,913,200 um2 die
+     - release.rst
