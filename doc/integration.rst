@@ -426,7 +426,7 @@ Sign-off status
 ---------------
 
 Both levels give SIGNOFF PASS, and no sign-off item is open.
-A ``make signoff`` on a fresh clone of the commit that holds the views of R5 has not yet been made.
+A ``make signoff`` on a fresh clone of commit 09c3476, which holds the views of R5, or of a later commit has not yet been made.
 
 .. list-table::
    :header-rows: 1
