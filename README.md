@@ -7,7 +7,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 ![top after routing and repair (run R5)](runs/compositor_release.png)
 
 **Both levels give SIGNOFF PASS, but not yet in one `make signoff` from a fresh clone.**
-`make signoff` on a fresh clone of 6f98f7a (run R3) rebuilt the plane byte for byte, with SIGNOFF PASS, but gave a top of its own, whose global route ended in congestion. The cause was the top's timing-driven global placement, which wrote a different database on every run on several threads. Commit 48b5563 runs it on one thread, with address randomization off for the whole top flow and the RTL read by relative paths, and a second checkout then repeated the top's databases byte for byte through the clock tree. That flow's top, run R4, failed sign-off on one output load (340.5 fF against 300 fF). Run R5 ran the repair of commit 76bda9a, which keeps the load limit at 0.26 pF as the plane does, on R4's detailed route, and `signoff run signoff/compositor.toml --record` gave SIGNOFF PASS for the top, with every own check passing. Its worst output load passes by 0.1 fF. Commit 09c3476 holds R5's views and figures (`runs/release.rst`). A `make signoff` from a fresh clone of it has not yet been run.
+`make signoff` on a fresh clone of 6f98f7a (run R3) rebuilt the plane byte for byte, with SIGNOFF PASS, but gave a top of its own, whose global route ended in congestion. The cause was the top's timing-driven global placement, which wrote a different database on every run unless it ran on one thread with address randomization off. Commit 48b5563 runs it on one thread, with address randomization off for the whole top flow and the RTL read by relative paths, and a second checkout then repeated the top's databases byte for byte through the clock tree. That flow's top, run R4, failed sign-off on one output load (340.5 fF against 300 fF). Run R5 ran the repair of commit 76bda9a, which keeps the load limit at 0.26 pF as the plane does, on R4's detailed route, and `signoff run signoff/compositor.toml --record` gave SIGNOFF PASS for the top, with every own check passing. Its worst output load passes by 0.1 fF. Commit 09c3476 holds R5's views and figures (`runs/release.rst`). A `make signoff` from a fresh clone of it has not yet been run.
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
