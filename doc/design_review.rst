@@ -5,7 +5,7 @@ The compositor was reviewed against the requirements at the planning stage, befo
 The review worked concrete cases through the design, covering ordinary operation, limits and mode changes, and budgets across boundaries and corners.
 A second reading found three more cases in the reset and table handling.
 
-The changes made after RTL freeze were each read the same way, by a reviewer who saw only the specification and the change.
+The changes made after RTL freeze were each read the same way, against the specification and the change alone.
 They touched these parts of the design:
 
 - the luminosity lanes (rows L)
@@ -28,7 +28,7 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - Reads at fixed clocks after each beat meet the fixed writes on one bank at full rate (alpha bank 0 at clock 10, plane bank 0 at clock 16). Dropping src_ready on each clash costs 84 clocks a pass, and the tile comes to 1,265 clocks.
      - serious
      - Reads are prefetched in pixel order into operand queues and take free slots. Writes are half words at a fixed clock after each beat. The sequencer is the only scheduler.
-     - bench runs workload and gaps (same tile and latency figures), bit-exact comparison with the model in every run
+     - bench runs workload and gaps (same tile and latency figures), bit-exact comparison with the model in each run
    * - R2
      - Whole-word writes make the first beat of a group wait for its partner, so a 3-clock src_valid gap inside a group writes beat 2g after 19 clocks.
      - serious
@@ -63,7 +63,7 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - seq_done was defined only on level-store writes, so WRITEBACK and MASK gave no event.
      - minor
      - seq_done pulses once for every pass, after its last store write or after the wb_last transfer.
-     - every bench run counts one seq_done for each queued pass
+     - each bench run counts one seq_done for each queued pass
    * - R9
      - The flow's platform carries no RM_IHPSG13_1P_256x16_c2_bm_bist, so the top cannot be synthesized or placed with its tables.
      - serious
@@ -103,12 +103,12 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - The luminosity lanes gain a register, so a MASK pass writes its last coverage word one clock later (T+13). With the old drain of 12 clocks the pass would end, and its write counter clear, one clock before that write.
      - serious
      - The sequencer's MASK drain is 13 clocks, and seq_done comes at S+524. A TABLE_WRITE queued behind the pass is taken only after the drain.
-     - every bench run with a MASK pass (bit-exact mask store), bench run apb_errors
+     - each bench run with a MASK pass (bit-exact mask store), bench run apb_errors
    * - L2
      - The weights now reach the pair registers through one multiplication and one addition, and were expected to meet one clock. They missed by 1.12 ns at global route.
      - minor
      - The two-clock exception stays, from the pass weights to the pair registers, with the assertion in the luminosity unit.
-     - run C20 global-route timing, the assertion in every bench run
+     - run C20 global-route timing, the assertion in each bench run
    * - F1
      - A clock net keeps a long wire after one repeater, because its root is at the column's centre, 1,000 um from the bay.
      - serious
@@ -152,13 +152,13 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
    * - O2
      - If no regular TopMetal2 strap crosses the bay, a strap added outside the bay's rows would carry its TopMetal1 straps into the planes' halos.
      - minor
-     - The supply step adds the missing net's strap only inside the bay, 2 um from its edges and 9 um from every other strap, and stops otherwise (FLW 402). The bay step checks that both nets cross the bay (FLW 455).
+     - The supply step adds the missing net's strap only inside the bay, 2 um from its edges and 9 um from all other straps, and stops otherwise (FLW 402). The bay step checks that both nets cross the bay (FLW 455).
      - floorplan of trial C23 (regular VSS strap and added VDD strap over the bay)
    * - O3
      - The top's timing at the new outline was judged at global route with the plane's clock-tree views, not its routed views, so a routed plane may read differently at the top.
      - serious
      - The next full run builds the top on the routed plane's views and is judged by sign-off.
-     - trial C23 global route (-0.05 ns on 2 endpoints). Run C24, on the routed plane P12, read -0.38 ns at global route without overflow. Run C26, on the routed plane P13, was judged by sign-off: hold +0.097 ns and a setup miss of 0.399 ns on four registers of alpha lane 0. Run C27, the same route with weak drivers buffered by the repair, gave SIGNOFF PASS (setup +0.147 ns, hold +0.093 ns).
+     - trial C23 global route (-0.05 ns on 2 endpoints). Run C24, on the routed plane P12, read -0.38 ns at global route without overflow. Run C26, on the routed plane P13, was judged by sign-off, with hold +0.097 ns and a setup miss of 0.399 ns on four registers of alpha lane 0. Run C27, the same route with weak drivers buffered by the repair, gave SIGNOFF PASS (setup +0.147 ns, hold +0.093 ns).
    * - O4
      - Comments in the flow still gave the 1,170 um channel and the 1.675:1 die.
      - minor

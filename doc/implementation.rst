@@ -2,12 +2,12 @@ Implementation notes
 ====================
 
 The compositor die holds four copies of the hardened plane, two on either side of a central column that holds all top logic and the seven top macros.
-Both levels are built by the flow scripts under ``flow/``, and every figure below names the run in ``runs/`` that produced it.
+Both levels are built by the flow scripts under ``flow/``, and each figure below names the run in ``runs/`` that produced it.
 
 Plane floorplan
 ---------------
 
-The plane is drawn as the south-west copy, with every signal pin on its east edge in the upper half.
+The plane is drawn as the south-west copy, with all signal pins on its east edge in the upper half.
 The plane has a fixed outline of 1,132.8 x 1,000.2 um at 52% utilization of cells and macros, from run P11 on.
 Up to run P10 the core was sized from the first synthesis at that utilization, which gave a die of 1,163.4 x 967.0 um (run P3) against the planned 1,180 x 975 um.
 Section Top floorplan gives the reason for the change.
@@ -20,12 +20,12 @@ Section Top floorplan gives the reason for the change.
 Plane port budgets
 ------------------
 
-Every plane input is captured by a register at its pin and every output leaves a register.
+Each plane input is captured by a register at its pin and each output leaves a register.
 The top drives each input from a link register in the central column and captures each output in one, and a plane's pins lie within about 600 um of those registers.
 At the slow corner a link register's clock-to-output is about 0.5 ns, and 600 um of repeated wire on Metal3 to Metal5 takes about 2 ns, so the top needs about 3 ns of an 8.547 ns period.
-The outside gets 5.0 ns for every input and output.
+The outside gets 5.0 ns for each input and output.
 After the 0.25 ns uncertainty, this leaves the plane 3.3 ns for its pin buffer and the register's setup, or for its clock-to-output and output buffer.
-Scan ports come from the top's own pins, which have 2.0 ns outside the top, so the plane gives them 4.0 ns outside.
+Scan ports come from the top's pins, which have 2.0 ns outside the top, so the plane gives them 4.0 ns outside.
 
 The synchronized reset is the exception.
 It fans out over the whole plane, and with 5.0 ns outside its recovery check was 0.23 ns short at the slow corner in run P3.
@@ -35,9 +35,9 @@ That path takes about 0.5 ns of clock-to-output and up to 1.5 ns of buffered wir
 Top floorplan
 -------------
 
-The die is two planes and a central column of 1,000 um wide, and two planes and a channel of about 30 um high.
+The die is as wide as two planes and a central column of 1,000 um, and as high as two planes and a channel of about 30 um.
 
-- Cyan is north-west (MX), magenta south-west (R0), yellow north-east (R180) and black south-east (MY), so every plane's pin edge faces the central column and its pins cluster near the mid-height channel.
+- Cyan is north-west (MX), magenta south-west (R0), yellow north-east (R180) and black south-east (MY), so each plane's pin edge faces the central column and its pins cluster near the mid-height channel.
 - The central column holds the two alpha banks at its north end, face to face, with the mask store below them facing the centre, and the four transfer tables in the centre beside the luminosity lanes.
 - The stream port registers, the tile loader and the writeback unit sit at the south end of the column, next to their pins.
 - The three streams and ``seq_done`` leave the south edge in the order of ``flow/compositor/south_pins.txt``, which the pin script reads.
@@ -52,7 +52,7 @@ This makes the die 3,319.2 x 2,082.8 um, 1.594:1 (trial C23).
 - The plane's height sets the west channel, and the channel must hold the five rows of the repeater bay. A height that leaves 2.01 to 2.56 um over whole 3.78 um rows gives five. The fixed height of 1,000.2 um leaves 2.28 um, in the middle of that window.
 - A plane derived from utilization at an aspect ratio of 0.875 gave four bay rows, and the bay step stopped (FLW 452). At 0.876 (1,136.5 x 996.6 um) the bay had five rows, but no VDD strap crossed it and the bay step stopped (FLW 455). The bay's supply step now adds whichever strap the bay lacks, and the outline is fixed, so that the bay no longer depends on a few hundredths of a micron of outline.
 - At the top's global route, with the plane's views from its clock-tree stage in place of its routed views, the 0.876 plane gave the top -0.11 ns of setup on 6 endpoints and no overflow. The fixed outline (trial C23) gave -0.05 ns on 2 endpoints, no overflow, and no slew, capacitance, fanout or hold misses.
-- The plane itself, at an aspect ratio of 0.876, routed globally without overflow at +0.18 ns of setup (+0.16 ns in P10), though its placement read worse (worst slack -1.05 ns against -0.57 ns). On the fixed outline the plane was routed in runs P11 and P12 (``runs/compositor_closure.rst``).
+- The plane itself, at an aspect ratio of 0.876, routed globally without overflow at +0.18 ns of setup (+0.16 ns in P10), though its placement read worse (worst slack -1.05 ns against -0.57 ns). On the fixed outline the plane was routed in runs P11 and P12 (Top closure: runs C17 to C27).
 
 Narrower columns were tried once the Metal3 and Metal5 tracks were on the cells' grid and TopMetal1 had its real pitch (runs C12 and C13), and neither routes.
 
@@ -63,11 +63,11 @@ The channels between the two planes of a side hold repeaters only.
 Their rows are cut back to the column, except for a bay of five rows and 120 um at the midpoint of the west channel.
 
 - Every APB, clock and reset net runs the whole west channel, about 1,130 um, and a buffer at either end cannot shorten that wire (prdata[0] drove 368.5 fF against the kit's 300 fF at sign-off in run C16).
-- After global routing, every net of a west pin gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise), except paddr[1:0], which nothing reads. Up to run C21 only nets over 160 fF on the global routes were repeated. prdata[4] then reached 331.3 fF at sign-off from a load under that threshold, because sign-off read up to twice the global router's load on these wires.
+- After global routing, each net of a west pin gets a repeater in the bay (sg13g2_buf_16 on a clock, sg13g2_buf_4 otherwise), except paddr[1:0], which nothing reads. Up to run C21 only nets over 160 fF on the global routes were repeated. prdata[4] then reached 331.3 fF at sign-off from a load under that threshold, because sign-off read up to twice the global router's load on these wires.
 - A repeated piece over 100 fF on the global routes that runs on into the column (a clock net towards its root at the column's centre) gets a second repeater where the channel meets the column's rows.
-- The repeaters are inserted on placement estimates and routed together. With parasitics from the global routes, each insertion rerouted every changed net, and with 65 repeaters at one spot a single insertion took over ten minutes (run C22's first attempt).
+- The repeaters are inserted on placement estimates and routed together. With parasitics from the global routes, each insertion rerouted all changed nets, and with 65 repeaters at one spot a single insertion took over ten minutes (run C22's first attempt).
 - The bay's rows are made only when the repeaters go in. With rows under a blockage from the floorplan on, the placer put port buffers beside the bay, out of the legalizer's reach (DPL-0036 in run C17's first placement).
-- pdngen cannot supply rows between the planes (PDN-0179). The regular TopMetal2 straps stand every 37.8 um, VSS first, so the bay holds one of them at most. The supply step adds a strap of the missing net over the bay, at least 9 um from the others and 2 um inside the bay. The bay's rails and TopMetal1 straps reach both nets through copies of the column's own via stacks.
+- pdngen cannot supply rows between the planes (PDN-0179). The regular TopMetal2 straps stand every 37.8 um, VSS first, so the bay holds one of them at most. The supply step adds a strap of the missing net over the bay, at least 9 um from the others and 2 um inside the bay. The bay's rails and TopMetal1 straps reach both nets through copies of the column's via stacks.
 
 Top routing
 -----------
@@ -103,21 +103,21 @@ The sign-off runs gave the static IR drops below.
 Clocks
 ------
 
-Both levels build their own tree with clusters of at most 8 sinks, because the kit's Liberty limits fanout to 8.
+Each level builds its clock tree with clusters of at most 8 sinks, because the kit's Liberty limits fanout to 8.
 The top's tree is rooted at the centre of the die and balances its registers against the planes' clock pins plus the internal latency in the planes' timing views, which are written one corner to a session.
-In the plane the two banks' clock pins hang on a branch of their own, one buffer straight from the clock pin, so the banks launch read data and take write data ahead of the registers.
-At the top each SRAM's clock pin gets a buffer of its own, driven from the net eight buffers above the register leaf nearest to it.
+In the plane the two banks' clock pins hang on a separate branch, one buffer straight from the clock pin, so the banks launch read data and take write data ahead of the registers.
+At the top each SRAM's clock pin gets a dedicated buffer, driven from the net eight buffers above the register leaf nearest to it.
 This clocks the SRAMs about 1 ns ahead of their registers at slow.
 The SRAMs want about 1.0 ns of hold at slow on their inputs, and clocked with their registers they needed 200 delay cells at their pins, which the full channels could not hold (run C10).
-After the tree is built, any clock buffer that drives more than eight sinks has its sinks split by location under buffers of their own.
+After the tree is built, any clock buffer that drives more than eight sinks has its sinks split by location under separate buffers.
 
 Repeatable runs
 ---------------
 
 Each stage of a level runs again only when the content of its inputs changes, and a fresh clone must rebuild the committed views byte for byte.
-The top's timing-driven global placement wrote a different database on every run on several threads, even with address randomization off, and the repair after it then buffered high-fanout nets differently (run R3).
+The top's timing-driven global placement wrote a different database on each run on several threads, even with address randomization off, and the repair after it then buffered high-fanout nets differently (run R3).
 The DEFs of those databases are equal, and the difference lies in parts of the database that DEF does not show.
-The top's flow therefore runs every tool with address randomization off (``setarch -R``), and its global placement on one thread, which took 88 s against 63 s on eight.
+The top's flow therefore runs all tools with address randomization off (``setarch -R``), and its global placement on one thread, which took 88 s against 63 s on eight.
 Yosys also names the result wires of RTL functions after the path of the source file, so the top's RTL is read by paths relative to the checkout's root.
 The thread counts and these settings go into the hash of the top's first stage.
 With them, two checkouts in different folders wrote the same databases from synthesis to the clock tree (run R4).
@@ -127,22 +127,22 @@ Repair on the routed levels
 ---------------------------
 
 The router takes many wires round the banks and across the channels, so slews, loads and setup slack of a routed level come out worse than the estimates at global routing.
-At both levels a stage after routing reads parasitics extracted from the router's wiring in a session of its own, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
-The extracted capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, the flow's own corner factors for the kit's nominal rules.
+At both levels a stage after routing reads parasitics extracted from the router's wiring in a separate session, because extraction rewrites wires at off-grid macro pins into jogs that the router cannot read back.
+The extracted capacitance is scaled by 1.12 for the slow corner and 0.88 for the fast one, the flow's corner factors for the kit's nominal rules.
 
 Both levels then run the same repair passes, which repeat until a pass changes nothing.
-Repairs judged by wire load left new misses in every round of the top's runs C15 and C16, and in the plane's run P11 two buffers that the repair itself had made drove 476 fF and 3.1 ns slews at sign-off.
+Repairs judged by wire load left new misses in each round of the top's runs C15 and C16, and in the plane's run P11 two buffers that the repair itself had made drove 476 fF and 3.1 ns slews at sign-off.
 
 - Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The top's tree builder had connected u_alpha_store.port_data[1][7] directly to a branch net across an SRAM, and its clock pin read 187.8 ps at typical against the specification's 150 ps (run C21). In the plane, three hold_clk nets were split in run P12, where P11 had 12 clock pins over 150 ps at typical.
-- Also before the first pass, and at the top only, three steps act on the routed database. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF; the library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of every SRAM or plane input over 75% of its slew limit is strengthened as below. Sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26), and the detailed route of the repair's changes lengthened the untouched net of ``A_DIN[19]`` from 0.206 to 0.255 pF (run R1), so the share leaves room for a quarter more wire. Each scan output also gets a sg13g2_dlygate4sd3_1 ahead of the buffer that drives its port. Chains 0 to 7 end on a plane flop clocked about 0.3 ns before the top registers that the port budgets count from, and flat timing read -0.006 ns hold at ``scan_out[0]`` in R1 (+0.066 ns in R2). The changed nets are then routed globally and timed as a pass would time them.
+- Also before the first pass, and at the top only, three steps act on the routed database. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF. The library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of each SRAM or plane input over 75% of its slew limit is strengthened as below. Sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26), and the detailed route of the repair's changes lengthened the untouched net of ``A_DIN[19]`` from 0.206 to 0.255 pF (run R1), so the share leaves room for a quarter more wire. Each scan output also gets a sg13g2_dlygate4sd3_1 ahead of the buffer that drives its port. Chains 0 to 7 end on a plane flop clocked about 0.3 ns before the top registers that the port budgets count from, and flat timing read -0.006 ns hold at ``scan_out[0]`` in R1 (+0.066 ns in R2). The changed nets are then routed globally and timed as a pass would time them.
 - A pass runs ``repair_design`` with 25% margin on slew and capacitance, ``repair_timing`` for setup (0.25 ns in hand at the plane, 0.15 ns at the top) and for hold (0.1 ns in hand), and ``repair_design`` again. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
-- The pass then strengthens the driver of every signal pin still over its slew limit. A buffer or inverter is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
-- New and resized cells are legalized with every other cell locked, and the changed nets are routed globally at once.
-- The pass is then judged with the changed nets on those global routes and every other net on its extracted parasitics, read from a copy of the SPEF without the changed nets.
+- The pass then strengthens the driver of each signal pin still over its slew limit. A buffer or inverter is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
+- New and resized cells are legalized with all other cells locked, and the changed nets are routed globally at once.
+- The pass is then judged with the changed nets on those global routes and all other nets on their extracted parasitics, read from a copy of the SPEF without the changed nets.
 - From the second pass on, the repair itself reads placement estimates for the changed nets, because ``repair_design`` stopped with RSZ-0074 on global routes of nets that only the detailed router had wired (run C21).
-- After each setup repair, every rebuffer cell whose only load is another buffer is removed. The setup repair had strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path, which read -1.28 ns at sign-off (run C25).
-- One detailed route of the changed nets closes the stage. Each antenna violation left after it gets a sg13g2_antennanp beside every gate of the violating net, the diodes are legalized with every other cell locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
-- At the top each antenna round runs in an openroad session of its own, because a second detailed route in one session started over the whole design (63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first). The plane's rounds run in its repair session, where they converged (28 nets, then 2, then none in run P13).
+- After each setup repair, each rebuffer cell whose only load is another buffer is removed. The setup repair had strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path, which read -1.28 ns at sign-off (run C25).
+- One detailed route of the changed nets closes the stage. Each antenna violation left after it gets a sg13g2_antennanp beside each gate of the violating net, the diodes are legalized with all other cells locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
+- At the top each antenna round runs in a separate openroad session, because a second detailed route in one session started over the whole design (63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first). The plane's rounds run in its repair session, where they converged (28 nets, then 2, then none in run P13).
 
 The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).
 It also buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
@@ -161,10 +161,10 @@ Up to run C16 the registers that the weights reach were the lane sums, through f
 The lane sums themselves had missed by 0.086 ns at sign-off from the plane links' capture registers in run C16, which led to the pair register.
 From run C17 each lane registers its products in pairs, so the weights reach only the pair registers, through one multiplication and one addition.
 Even so, one clock missed by 1.12 ns at global route in run C20, so the exception stays.
-An assertion in the luminosity unit fails any simulation in which the weights change while a word is in the lanes, and every bench run executes it.
+An assertion in the luminosity unit fails any simulation in which the weights change while a word is in the lanes, and each bench run executes it.
 
 The shift mode holds ``rst_n`` and ``presetn`` at 1 by case analysis, because the tester must not reset the chains while it shifts.
-Given the 10 ns tester budget of every shift-mode input, the reset pins' paths into the other domain's reset synchronizer could not meet the 8.5 ns crossing bound otherwise (-6.03 ns in run C14).
+Given the 10 ns tester budget of each shift-mode input, the reset pins' paths into the other domain's reset synchronizer could not meet the 8.5 ns crossing bound otherwise (-6.03 ns in run C14).
 
 Cell counts by unit
 -------------------
@@ -181,7 +181,7 @@ The command is::
 
    make unit-cells
 
-It writes the statistics of every module and a table of cells by module to ``build/unit_cells/`` (``compositor.units.txt``, ``plane.units.txt``), with the hashes of the RTL that it read.
+It writes the statistics of each module and a table of cells by module to ``build/unit_cells/`` (``compositor.units.txt``, ``plane.units.txt``), with the hashes of the RTL that it read.
 The counts below are from the RTL as it stood for run C17, with the pipelined luminosity lane, and they are standard cells only.
 
 Top level
@@ -401,15 +401,15 @@ Flattened, this mapping of C16's RTL comes within 15 cells of the flow's count o
 The plane's flow keeps the same hierarchy as that synthesis, and the two counts agree within 1%.
 
 By unit, the top has about 2,700 more cells of logic than flat (30,773 against 28,087), because flat synthesis merges identical registers across units and carries constants through their boundaries.
-Flat synthesis keeps 167 fewer flops, among them the copies of the pass's constant alpha and isolation flag that every alpha lane registers.
+Flat synthesis keeps 167 fewer flops, among them the copies of the pass's constant alpha and isolation flag that each alpha lane registers.
 Flat ABC, on the other hand, inserts about 4,300 more buffers on the one large netlist, so the hierarchical total comes out lower than the flat one.
 The table by unit therefore overstates the units by about 10% in sum, and its shares are the figures to use.
-Runs of one module on its own can differ from the same module in the top's run by up to 7%, because ABC maps each netlist afresh.
+Runs of one module alone can differ from the same module in the top's run by up to 7%, because ABC maps each netlist afresh.
 
 None of these counts is the count of the placed design:
 
-- Every buffer of synthesis is removed at the floorplan (5,531 in C16), and the resizer adds its own later.
-- Constant pins get tie cells of their own at the floorplan (4,892 sg13g2_tiehi and 617 sg13g2_tielo in C16), among them the reset pin of every flop without a reset, because the kit has no flip-flop without one. The top's placement then shares them to about 1,950.
+- All buffers of synthesis are removed at the floorplan (5,531 in C16), and the resizer adds its own later.
+- Constant pins get tie cells of their own at the floorplan (4,892 sg13g2_tiehi and 617 sg13g2_tielo in C16), among them the reset pin of each flop without a reset, because the kit has no flip-flop without one. The top's placement then shares them to about 1,950.
 - Every flop except the 17 synchronizer first stages becomes a scan flop at the floorplan (5,266 in C16). This replaces cells one for one, so the count does not change, but sg13g2_sdfrbpq_1 is 63.5 um2 against 49.0 um2 for sg13g2_dfrbpq_1.
 
 Divider and multipliers
@@ -465,7 +465,7 @@ The divider's share was measured by mapping the alpha lane again with its ``weig
      - 0
      - 77
 
-The bare modules were written only for this comparison, mapped alone by the same script from a folder of their own (``UNIT_RTL``), and are not kept in the repository.
+The bare modules were written only for this comparison, mapped alone by the same script from a separate folder (``UNIT_RTL``), and are not kept in the repository.
 
 The divider computes the weight as (255e + r/2) / r in four radix-4 restoring steps over three clocks, one step in each of the first two clocks and two in the last.
 Each step tries the divisor once, twice and three times, with three times the divisor computed once and carried along, and keeps the largest fit.
@@ -479,8 +479,8 @@ Recomputing the triple in each stage instead of carrying it would trade 9 flops 
 Each luminosity lane holds four 8 x 8 products, and its 1,821 cells of logic are what four bare products and their adders take (1,824 for the products alone).
 Synthesis folds each pair of products and its sum into one multiply-accumulate, so no partial-product tree is duplicated.
 All four lanes use the same pass weights, but each multiplies them by its own pixel, so there is no product to share between lanes.
-The pipeline stage of C17's RTL adds 34 flops a lane and still maps to 357 fewer cells alone (167 fewer in the top's run). The difference probably comes from ABC's delay target on the one-clock sum of four products; this was not checked further.
+The pipeline stage of C17's RTL adds 34 flops a lane and still maps to 357 fewer cells alone (167 fewer in the top's run). The difference probably comes from ABC's delay target on the one-clock sum of four products, but this was not checked further.
 
 Only registers are left unshared.
-Every alpha lane registers its own copy of the pass's constant alpha and isolation flag, 27 flops in all beyond the first lane's.
+Each alpha lane registers its own copy of the pass's constant alpha and isolation flag, 27 flops in all beyond the first lane's.
 Flat synthesis merges them, as it merges the other identical registers noted above, so they cost nothing in the flow's netlist.

@@ -129,7 +129,7 @@ APB signals are on ``pclk`` and follow the APB protocol with wait states (``prea
      - 1
      - clk
      - south
-     - one-clock pulse for every finished pass
+     - one-clock pulse for each finished pass
    * - scan_en, test_mode
      - in
      - 1 each
@@ -334,7 +334,7 @@ Bits that are not named by a field read as 0 and are ignored on writes.
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 PASS_DONE, bit 1 CMD_ERROR, bit 2 STREAM_ERROR; a bit is set by its event and cleared by writing 1
+     - bit 0 PASS_DONE, bit 1 CMD_ERROR, bit 2 STREAM_ERROR. A bit is set by its event and cleared by writing 1.
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -369,7 +369,7 @@ Bits that are not named by a field read as 0 and are ignored on writes.
      - TABLE_WRITE
      - WO, queued
      - none
-     - bits 7:0 index, 15:8 value, bit 16 mask level; writes one entry of the transfer table of that mask level
+     - bits 7:0 index, 15:8 value, bit 16 mask level. A write sets one entry of the transfer table of that mask level.
 
 A read of a queued register returns 0 with OKAY.
 STATUS reads 0x003 while CORE_RESET reads 1.
@@ -405,16 +405,16 @@ Commands
      - group level ``d``, 0 to 3
    * - 9:8
      - form
-     - GROUP_BEGIN: 0 non-isolated, 1 isolated, 2 mask fill
+     - GROUP_BEGIN form (0 non-isolated, 1 isolated, 2 mask fill)
    * - 12
      - isolated
-     - GROUP_END: 1 if the group is isolated
+     - 1 if the group of a GROUP_END is isolated
    * - 16
      - mask_enable
-     - CONTENT, GROUP_END: take coverage from the mask store
+     - take coverage from the mask store (CONTENT and GROUP_END)
    * - 17
      - mask_level
-     - mask level ``m``: read by CONTENT and GROUP_END, written by MASK
+     - mask level ``m``, read by CONTENT and GROUP_END and written by MASK
    * - 23:20
      - mode
      - blend mode of CONTENT and GROUP_END, see the specification, section Blend modes
@@ -464,31 +464,31 @@ Access outcomes
    * - case
      - outcome
    * - write to a queued register with the queue full
-     - PSLVERR, no effect; QUEUE_FULL reads 1
+     - PSLVERR and no effect, and QUEUE_FULL reads 1
    * - write to a queued register that starts after rst_n falls, or while CORE_RESET reads 1
      - PSLVERR, no effect
    * - write to a queued register in progress when rst_n falls
-     - either outcome; an entry accepted with OKAY is discarded with the queue
+     - either outcome, and an entry accepted with OKAY is discarded with the queue
    * - any access in the first three pclk cycles after presetn is released, or after CORE_RESET falls
-     - three wait states, until the state of the other domain is known, then as usual; events in those cycles are not raised
+     - three wait states, until the state of the other domain is known, then as usual. Events in those cycles are not raised.
    * - COMMAND written while a pass runs
-     - queued, and started when that pass and every command before it have drained
+     - queued, and started when that pass and all commands before it have drained
    * - LOAD queued while a WRITEBACK is stalled by wb_ready
-     - LOAD waits until the wb_last transfer; level 0 is not overwritten early
+     - LOAD waits until the wb_last transfer and does not overwrite level 0 early
    * - parameter written while a pass runs
      - applied when taken, seen only by passes that start later
    * - TABLE_WRITE queued behind a MASK command
-     - held at the head of the queue until that MASK pass has drained; later entries wait behind it
+     - held at the head of the queue until that MASK pass has drained, with later entries waiting behind it
    * - two writes to one queued register
      - taken in order, the later one stands
    * - IRQ_STATUS write of 1 in the same pclk cycle as an event on that bit
      - the event wins and the bit stays 1
    * - source beats offered outside a CONTENT pass, load beats outside LOAD
-     - not taken; the ready stays 0
+     - not taken, and the ready stays 0
    * - a stream held valid through a reset and after it
      - not taken until a pass of its kind is taken from the queue, because the reset has emptied the queue
    * - a stream stalls in mid-pass
-     - the pass waits; every accepted source pixel still reaches its store 13 clocks after its transfer
+     - the pass waits, and every accepted source pixel still reaches its store 13 clocks after its transfer
 
 Resets
 ~~~~~~
@@ -513,19 +513,19 @@ For example, an access whose setup phase is at the first rising edge of pclk aft
      - rst_n alone
      - presetn alone
    * - sequencer, running pass, parameters, stream readies, wb_valid, seq_done
-     - cleared at once; readies and wb_valid 0; the pass is lost
-     - not reset; a running pass finishes and pulses seq_done, but raises no PASS_DONE and adds no DONE_COUNT
+     - cleared at once, with the readies and wb_valid at 0, and the pass is lost
+     - not reset. A running pass finishes and pulses seq_done, but raises no PASS_DONE and adds no DONE_COUNT.
    * - command queue, both sides, and its pointer synchronizers
-     - cleared; the pclk side is cleared through the synchronized copy of rst_n and holds clear until it is released
-     - cleared; the clk side is cleared through the synchronized copy of presetn
+     - cleared. The pclk side is cleared through the synchronized copy of rst_n and holds clear until it is released.
+     - cleared. The clk side is cleared through the synchronized copy of presetn.
    * - IRQ_STATUS, IRQ_ENABLE, DONE_COUNT, irq
-     - kept; no event is raised by the reset
+     - kept, and the reset raises no event
      - cleared
    * - APB writes to queued registers
      - PSLVERR while CORE_RESET reads 1
      - not possible during the reset
    * - level, alpha and mask stores, transfer tables
-     - contents kept, with every write made before rst_n fell
+     - contents kept, with all writes made before rst_n fell
      - kept
 
 A pass cut short by rst_n makes no store write after rst_n falls, and the writes whose bank edge came before the fall stand.
@@ -555,11 +555,11 @@ The cycle in which an input register of the plane captures a value is called P0 
    * - clk, rst_n
      - in
      - 1 each
-     - core clock; reset already synchronized at the top
+     - core clock, and the reset already synchronized at the top
    * - scan_en, scan_in, scan_out
      - in, in, out
      - 1, 2, 2
-     - scan; the plane has no test_mode, because its reset arrives synchronized from the top
+     - scan. The plane has no test_mode, because its reset arrives synchronized from the top.
    * - cmd_valid
      - in
      - 1
@@ -591,7 +591,7 @@ The cycle in which an input register of the plane captures a value is called P0 
    * - bt_src
      - in
      - 2
-     - source color: 0 stream (sd_data), 1 operand A, 2 fill
+     - source color (0 stream on sd_data, 1 operand A, 2 fill)
    * - bt_use_b
      - in
      - 1
@@ -607,7 +607,7 @@ The cycle in which an input register of the plane captures a value is called P0 
    * - sd_data
      - in
      - 64
-     - WRITE: eight bytes of a word; a beat from the stream: four bytes in bits 31:0
+     - eight bytes of a word for a WRITE, or four bytes in bits 31:0 for a beat from the stream
    * - wt_alpha_b_valid, wt_alpha_b
      - in
      - 1, 32
@@ -635,15 +635,15 @@ The word of group ``g`` at level ``d`` is in bank ``g[0]``, row ``{d, g[7:1]}``.
    * - WRITE
      - sd_data written whole at the SRAM edge P0+2
    * - READ_A, READ_B
-     - word read at the SRAM edge P0+2 and pushed into operand queue A or B at P0+4; each queue holds four words
+     - word read at the SRAM edge P0+2 and pushed into operand queue A or B at P0+4. Each queue holds four words.
    * - READ_OUT
      - word read at P0+2, on rd_data with rd_valid 1 in the cycle after P0+4
    * - beat
-     - operands taken from the heads of the queues at P0+1; backdrop alpha captured at P0+2 (wt_alpha_b_valid); mix weight captured at P0+7 (wt_mix_valid); result written at the SRAM edge P0+11
+     - operands taken from the heads of the queues at P0+1, backdrop alpha captured at P0+2 (wt_alpha_b_valid), mix weight captured at P0+7 (wt_mix_valid), and result written at the SRAM edge P0+11
    * - beat with bt_half 1
      - pops operand A if bt_src is 1, and operand B if bt_use_b is 1
    * - beat with cmd_whole 1
-     - the half-0 result is held and both halves are written as one word with the half-1 result; with cmd_whole 0 each half is written alone with the byte mask
+     - the half-0 result is held and both halves are written as one word with the half-1 result. With cmd_whole 0 each half is written alone with the byte mask.
 
 The result write of a beat takes its bank at P0+11, where it would meet an operation on the same bank captured at P0+9.
 The top never issues such a pair, nor a read whose word would overflow an operand queue.

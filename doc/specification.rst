@@ -48,14 +48,14 @@ A pass latches its parameters (constant alpha, luminosity weights, backdrop colo
      - writeback stream
      - one beat per clock
 
-Each level holds the color and the alpha of every pixel.
+Each level holds the color and the alpha of each pixel.
 Level 0 is the page backdrop, and levels 1 to 3 hold nested groups.
 Knockout groups are not supported.
 
 Arithmetic
 ----------
 
-Every value is an 8-bit integer from 0 to 255, and 255 stands for 1.0.
+Each value is an 8-bit integer from 0 to 255, and 255 stands for 1.0.
 Two rounding functions are used throughout.
 
 .. code-block:: text
@@ -106,16 +106,16 @@ where ``f`` is one of the functions below.
      - max(b, s)
    * - 6
      - ColorDodge
-     - 0 if b = 0; else 255 if b >= 255 - s; else (255 b + ((255 - s) >> 1)) / (255 - s)
+     - 0 if b = 0, else 255 if b >= 255 - s, else (255 b + ((255 - s) >> 1)) / (255 - s)
    * - 7
      - ColorBurn
-     - 255 if b = 255; else 0 if 255 - b >= s; else 255 - (255 (255 - b) + (s >> 1)) / s
+     - 255 if b = 255, else 0 if 255 - b >= s, else 255 - (255 (255 - b) + (s >> 1)) / s
    * - 8
      - HardLight
-     - mul8(b, 2s) if s <= 127; else t + b - mul8(t, b) with t = 2s - 255
+     - mul8(b, 2s) if s <= 127, else t + b - mul8(t, b) with t = 2s - 255
    * - 9
      - SoftLight
-     - b - mul8(255 - 2s, mul8(b, 255 - b)) if s <= 127; else b + mul8(2s - 255, D(b) - b)
+     - b - mul8(255 - 2s, mul8(b, 255 - b)) if s <= 127, else b + mul8(2s - 255, D(b) - b)
    * - 10
      - Difference
      - abs(b - s)
@@ -179,7 +179,7 @@ A non-isolated GROUP_END in another mode is a command error, because another mod
 GROUP_BEGIN
 ~~~~~~~~~~~
 
-GROUP_BEGIN d writes every pixel of level ``d`` in one of three forms.
+GROUP_BEGIN d writes each pixel of level ``d`` in one of three forms.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ The mask-fill form composites a luminosity mask group over an opaque backdrop BC
 MASK
 ~~~~
 
-MASK m reads level ``d`` of all four planes and writes one coverage value for every pixel into mask level ``m``.
+MASK m reads level ``d`` of all four planes and writes one coverage value for each pixel into mask level ``m``.
 The alpha of level ``d`` is not read, because a mask group is begun with the mask-fill form and is opaque.
 
 .. code-block:: text
@@ -260,14 +260,14 @@ Stores
 
 A group ``g`` is 8 horizontally adjacent pixels, ``8g`` to ``8g+7``, and there are 256 groups in a tile.
 Pixel ``8g+i`` is in byte ``i`` of its word.
-Pixel ``4n+i`` of a source beat runs in lane ``i``, and there are four lanes in every unit.
-The BIST pins of every macro are tied off and ``A_DLY`` is tied to 1.
+Pixel ``4n+i`` of a source beat runs in lane ``i``, and there are four lanes in each unit.
+The BIST pins of all macros are tied off and ``A_DLY`` is tied to 1.
 The 1024x64 macro of the kit is not available in the memory release and is never instantiated.
 
 Bank slots
 ~~~~~~~~~~
 
-Groups alternate between the banks, so every pass spreads its accesses evenly.
+Groups alternate between the banks, so each pass spreads its accesses evenly.
 Each bank has one port, and a clock slot on it is a read, a write or idle.
 
 Writes are fixed and reads are elastic.
@@ -311,7 +311,7 @@ All times below are link edges.
      - from the alpha port register, loaded at T+4
 
 A read issued at T would meet the plane write of a beat issued at T-9, or the alpha write of a beat issued at T-4, on the same bank.
-The sequencer keeps the bank of every beat issued in the last nine clocks and issues no read into such a slot, so writes never move.
+The sequencer keeps the bank of each beat issued in the last nine clocks and issues no read into such a slot, so writes never move.
 Five read channels (plane A, plane B, alpha A, alpha B and coverage) each read their groups in order whenever their queue has room and their bank is free.
 The two plane channels share the command port, and the one further behind goes first.
 A queue word counts from its read until the half-1 beat that pops it is taken, and a later read lands at least three clocks after that pop.
@@ -474,19 +474,19 @@ The clocks are asynchronous, and these are the only crossings:
 - the reset of each domain into the other
 - the queue level toward pclk
 
-Every synchronizer is a two-flop wrapper.
+Each synchronizer is a two-flop wrapper.
 
 Each reset is asserted asynchronously in its own domain and released through a reset synchronizer.
 The other domain sees it through a two-flop synchronizer, so both of its edges are synchronous there.
 The synchronized reset clears that domain's end of the queue and of the event toggles synchronously.
-While the clk domain is in reset, or while the pclk domain sees it so, every stream ready is 0 and a queued APB write completes with PSLVERR and no effect.
+While the clk domain is in reset, or while the pclk domain sees it so, all stream readies are 0 and a queued APB write completes with PSLVERR and no effect.
 After either reset is released, APB accesses get wait states for three pclk cycles, until the synchronized state of the other domain is known.
 When presetn is seen in the clk domain while a pass runs, that pass finishes and pulses ``seq_done``, but its completion is not sent to pclk, so the host never counts it as the completion of a later command.
-The compositor interface, section Resets, lists what each reset alone does to every register, stream and event.
+The compositor interface, section Resets, lists what each reset alone does to each register, stream and event.
 
 Modes are ``func`` and ``shift``.
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz (40 ns).
-Every clock gate is a wrapper around sg13g2_slgcp_1 with its test enable on ``scan_en``.
+Each clock gate is a wrapper around sg13g2_slgcp_1 with its test enable on ``scan_en``.
 With ``test_mode`` 1 the reset synchronizers pass the reset pins straight through, so scan controls every reset.
 The tester must hold ``rst_n`` and ``presetn`` high while it shifts, because either reset would clear the chains, and the shift-mode constraints time the design so.
 

@@ -14,13 +14,13 @@ Runs
    * - run
      - what it covers
    * - workload
-     - back-to-back plain tiles at full stream rate; prints ``FIGURE tile_cycles`` and ``FIGURE latency_cycles``
+     - back-to-back plain tiles at full stream rate, printing ``FIGURE tile_cycles`` and ``FIGURE latency_cycles``
    * - nested
      - non-isolated groups with a luminosity soft mask, mask-fill group, MASK and masked GROUP_END
    * - modes
      - all 12 blend modes on isolated groups
    * - gaps
-     - source gaps of 1 to 3 clocks inside groups and before the last beat, masked CONTENT with gaps; latency figure
+     - source gaps of 1 to 3 clocks inside groups and before the last beat, masked CONTENT with gaps, and the latency figure
    * - stalls
      - long ``wb_ready`` and ``ld_valid`` stalls across tiles, a gap before the last load beat, a LOAD behind a stalled WRITEBACK, a mode change between two CONTENT passes
    * - nonisolated
@@ -66,7 +66,7 @@ Project checks
 Three short project checks cover what the sign-off command does not trace.
 
 - ``make reset-check`` simulates the RTL of each level in Icarus with four-state values, from asserted resets and known inputs, and fails if a control output (``ld_ready``, ``src_ready``, ``wb_valid``, ``wb_last``, ``seq_done``, ``pready``, ``pslverr``, ``irq`` and ``scan_out`` at the top, ``rd_valid`` and ``scan_out`` in the plane) is unknown from the fifth pclk cycle of the reset until 400 clk cycles after its release. It runs in CI.
-- ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain, and when the chains' lengths do not add up to the scan flops of the netlists (each plane instance counted at the top). It prints the length of each chain. The kit's flop models switch in zero time, so the check simulates a run-time copy of the kit's cell models in which each flop has a clock-to-output delay of 0.1 ns. Without it, a flop behind a deeper branch of the clock tree takes its neighbour's new value on the same edge.
+- ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain, and when the chains' lengths do not add up to the scan flops of the netlists (each plane instance counted at the top). It prints the length of each chain. The check simulates a run-time copy of the kit's cell models in which each flop has a clock-to-output delay of 0.1 ns. The kit's flop models switch in zero time, and with them a flop behind a deeper branch of the clock tree takes its neighbour's new value on the same edge.
 - ``make flat-timing`` times the hand-off views of both levels flat, in one ``sta`` session for each mode and corner: the top's netlist with the plane's netlist in each of the four plane instances, the SPEF of the corner at both levels and the hand-off SDC of the mode. It fails on negative slack and on any driver whose loads are not all in its parasitics.
 
 Each was seen to fail on a bad input:
@@ -75,7 +75,7 @@ Each was seen to fail on a bad input:
 - a plane netlist with one chain link cut, and another with an inverter in a chain
 - the kit's own zero-delay cell models with the top netlist of run C27 (chains 8 and 9 read 2,330 and 2,344, and the chains held 15,427 stages against 15,520 scan flops)
 - the negative slack that the plane had in an earlier run
-- the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26; the flat timing of C26, on the flow's netlists and SPEF, had read 158)
+- the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26, where the flat timing of C26 on the flow's netlists and SPEF had read 158)
 
 Timing exception check
 ----------------------
@@ -104,7 +104,7 @@ For each of them no behaviour at the ports can differ, and no test can therefore
    * - an SRAM's A_REN held at 1 during a write (store and table wrappers)
      - the write-through data is never captured, because a capture register samples only on the edge after a read of its own bank, and a table write never meets a lookup
    * - ``b != 0`` held true in the ColorDodge quotient of ``blend_lane``
-     - with b = 0 the quotient is 0 anyway; the exhaustive unit bench of the lane passes on the mutated lane
+     - with b = 0 the quotient is 0 anyway, and the exhaustive unit bench of the lane passes on the mutated lane
    * - ``capture_valid`` of the black plane's link held at 1
      - the low half of that capture equals the high half whenever no read is pending, so copying it every clock changes nothing
    * - the held half word of the plane reloaded on half-1 beats
