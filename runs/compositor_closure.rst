@@ -1,11 +1,11 @@
 Top closure: runs C17 to C27
 ============================
 
-These runs follow C16 (Top routing: runs C9 to C16), which gave SIGNOFF OPEN on one output load of 368.5 fF and a setup miss of 0.086 ns in the luminosity lanes.
+These runs follow C16 (Top routing: runs C9 to C16, section Sign-off of C16), which gave SIGNOFF OPEN on one output load of 368.5 fF and a setup miss of 0.086 ns in the luminosity lanes.
 All of them carry three changes against C16.
 
-- Each luminosity lane registers its products in pairs before the final sum, and the pass-weight multicycle is gone (specification, section MASK).
-- The west channel has a repeater bay at its midpoint, and every west-pin net over 160 fF on the global routes gets a repeater there (implementation notes, section Top floorplan).
+- Each luminosity lane registers its products in pairs before the final sum, and the pass-weight multicycle is gone (Soft-mask compositor specification, section MASK).
+- The west channel has a repeater bay at its midpoint, and every west-pin net over 160 fF on the global routes gets a repeater there (Implementation notes, section Top floorplan).
 - Hold repair keeps 0.1 ns in hand (0.03 ns up to C16), and the repair stage on the routed database runs once and times its changes on global routes.
 
 Every run used 8 threads up to global routing.
@@ -39,7 +39,7 @@ Column width
    * - C20
      - 920 um
      - 3,308.2 x 2,022.3, 1.636
-     - C18 without the flow's repair at global route: global route cleared in 867 s, setup -18.7 ns on its routes, stopped in detailed routing
+     - C18 without the flow's repair at global route. Global route cleared in 867 s, setup -18.7 ns on its routes, stopped in detailed routing
    * - C21
      - 1,000 um
      - 3,388.3 x 2,022.3, 1.675
@@ -55,7 +55,7 @@ The store stack is 784.5 um wide.
 At 850 um it leaves 32.6 um on each side, which the 5 um plane halos and the 30 um minimum row length reduce to no rows at all, so the northern planes' link registers have no room beside the stack.
 C17's overflow lay below the transfer tables (y 600 um, x 1,200 to 1,900 um) and at both upper corners of the stack (y 1,300 um), and it was rising again at round 25 when the run was stopped.
 At 920 um the gaps keep rows, and C18's last overflow beside the stack's west corner cleared within the router's 50 rounds.
-The flow's own repair on global-route parasitics then failed in C18, on three wire buffers that it had put where no row lay within the legalizer's reach::
+The flow's repair on global-route parasitics then failed in C18, on three wire buffers that it had put where no row lay within the legalizer's reach::
 
    [INFO DPL-0034] Detailed placement failed on the following 3 instances:
    [INFO DPL-0035]  wire15958
@@ -180,12 +180,13 @@ From ``build/stage_times.tsv`` (8 threads up to global routing, 12 for detailed 
      - 6,798 (1 h 53 min)
 
 The plane's sign-off, run again in this session on P10 with the new outline goal and the committed views, passed in 60 minutes on 3 threads, 60 of them in DRC.
-From an empty build folder, one ``make signoff`` would take the plane's flow (about 2 hours, from P10's logs), the top's flow (about 1 h 55 min), the top's hand-off views (about 20 minutes) and the top's sign-off (77 minutes on C16 at 12 threads), with the plane's sign-off and the project's own checks beside them: about 6 hours, which is not yet measured in one run.
+From an empty build folder, one ``make signoff`` would run the plane flow (about 2 hours, from P10's logs), the top flow (about 1 h 55 min), the top hand-off views (about 20 minutes) and the top sign-off (77 minutes on C16 at 12 threads), with the plane sign-off and the project checks beside them.
+The total is about 6 hours, which has not yet been measured in one run.
 
 Sign-off of C21
 ---------------
 
-``signoff run signoff/compositor.toml`` was run on C21's final database with every check but ``drc`` and ``rebuilt``, on 6 threads, beside the hand-off views and the project's own checks.
+``signoff run signoff/compositor.toml`` was run on C21's final database with every check but ``drc`` and ``rebuilt``, on 6 threads, beside the hand-off views and the project checks.
 DRC was left out because it alone takes over an hour at the top, and ``rebuilt`` because the top's views were being built from the same database at the time.
 Neither was judged on C21.
 
@@ -214,20 +215,21 @@ Neither was judged on C21.
      - 0
      - 1 (187.8 ps)
 
-The run also passed LVS (the planes as black boxes, each signed off in its own run), static IR drop (0.078%, 0.935 mV), gate simulation, mutants, equivalence, crossings, routing, antennas and the outline goal (die 6,852,200 um2 against at most 6,950,000 um2).
+The run also passed LVS (the planes as black boxes, each signed off in a separate run), static IR drop (0.078%, 0.935 mV), gate simulation, mutants, equivalence, crossings, routing, antennas and the outline goal (die 6,852,200 um2 against at most 6,950,000 um2).
 Its verdict line::
 
    SIGNOFF FAIL compositor (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, faults; not run: drc, rebuilt, record
 
 ``slack`` failed only because nothing failed any more under the old pending row for functional setup.
 After the run the top's views were built from C21 (``make handoff-compositor``, read-back SDC equal to the project's in both modes at every corner) and committed, and ``signoff run --only rebuilt`` passed on them.
-The hand-off read-back session, which links the top flat with the planes' netlists, gave hold of -0.030 ns at fast and -0.043 ns at typical in both modes, where the sign-off run gave +0.097 ns and +0.16 ns and the project's flat timing +0.057 ns at fast. Setup at slow agrees with sign-off to the ps (+0.047 ns). The hand-off SDC reads back equal to the project's, but the session's hold figures differ from sign-off's, and the cause (its own extraction of the fast and typical parasitics, or paths inside the planes) was not traced in this session.
+The hand-off read-back session, which links the top flat with the planes' netlists, gave hold of -0.030 ns at fast and -0.043 ns at typical in both modes, where the sign-off run gave +0.097 ns and +0.16 ns and the project's flat timing +0.057 ns at fast. Setup at slow agrees with sign-off to the ps (+0.047 ns). The hand-off SDC reads back equal to the project's, but the session's hold figures differ from sign-off's, and the cause (the session's extraction of the fast and typical parasitics, or paths inside the planes) was not traced in this session.
 
 The worst setup path now runs inside an alpha lane (``source_alpha`` to ``masked_alpha``), and the luminosity lanes have left the top of the list.
 The functional setup item passes, so its pending row was removed, as the tool requires.
 
 The west channel's nets that were repeated all pass.
-The one load still over the limit is on prdata[4], which the repeater step left out: on the global routes its piece from the channel's mouth to the pin read under 160 fF, against 331.3 fF at sign-off, a ratio over 2 where prdata[0] in C16 had given 1.55.
+The one load still over the limit is on prdata[4], which the repeater step left out.
+On the global routes its piece from the channel's mouth to the pin read under 160 fF, against 331.3 fF at sign-off, a ratio over 2 where prdata[0] in C16 had given 1.55.
 Every west-pin net runs the whole channel, so repeating all of them, whatever their global-route load, is the next change, and it does not need a threshold at all.
 
 The four SRAM input slews are the address inputs of three transfer tables and one data input of an alpha bank.
@@ -235,7 +237,7 @@ The repair on the routed database saw them on the global routes of its changed n
 The clock slew at typical is on one register of the alpha store's write port and was not traced in this session.
 These three items stand in ``signoff/pending``.
 
-Own checks on C21: the scan shift simulation passes through all 11 chains (the top's own of 2,230, 2,273 and 637 flops, 4,555 shifts, 15 minutes), flat timing passes in both modes (func setup +0.336 ns at slow, hold +0.057 ns at fast), the four-state reset simulation passes, and the target check fails only on the aspect ratio, which stands in ``signoff/pending`` under ``target-check``.
+In the project checks on C21 the scan shift simulation passes through all 11 chains (the top-level chains of 2,230, 2,273 and 637 flops, 4,555 shifts, 15 minutes), flat timing passes in both modes (func setup +0.336 ns at slow, hold +0.057 ns at fast), the four-state reset simulation passes, and the target check fails only on the aspect ratio, which stands in ``signoff/pending`` under ``target-check``.
 
 Run C22
 -------
@@ -246,7 +248,7 @@ C22 is C21's design with the repair of commit f002e48, on P10's views, 8 threads
 - Setup at global route read -0.04 ns (reported before the repeaters went in).
 - The routing stage took about 1 h 54 min, on a machine shared with trial runs, with its antenna rounds.
 
-The repair stage on the routed database:
+The repair stage on the routed database gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +276,18 @@ The repair stage on the routed database:
 
 Before its first pass the stage split three clock nets whose far register clock pins read over 0.150 ns of slew at slow, and each pass strengthened the drivers of slow pins.
 729 nets were routed again, and the stage ended with GDS.
-Sign-off, the hand-off views and the project's own checks were started on C22 at the end of that session and did not finish.
+Sign-off, the hand-off views and the project checks were started on C22 at the end of that session and did not finish.
 The machine was then replaced and its build folder lost, so C22 has no sign-off figures.
 
 The hand-off hold figures of C21 were traced further on C22's scripts, without a new run of the top.
 A session with the fast corner alone gave the same -0.030 ns as the session with three corners, so the difference from sign-off is not the corners mixing.
 Scaling the wires' resistance as well as their capacitance to the corner (``adjust_rc -res_factor`` in the views script) gave -0.005 ns, against sign-off's +0.097 ns.
-The rest, probably the difference between sign-off's own minimum-RC extraction and the flow's, was not traced.
+The rest, probably the difference between the minimum-RC extraction of sign-off and that of the flow, was not traced.
 
 Trial C23: the plane's fixed outline
 ------------------------------------
 
-The plane on a fixed outline of 1,132.8 x 1,000.2 um (implementation notes, section Top floorplan) was taken through its clock tree, and the top was built on those views to global route in a build of its own.
+The plane on a fixed outline of 1,132.8 x 1,000.2 um (Implementation notes, section Top floorplan) was taken through its clock tree, and the top was built on those views to global route in a separate build.
 
 .. list-table::
    :header-rows: 1
@@ -316,18 +318,20 @@ The plane on a fixed outline of 1,132.8 x 1,000.2 um (implementation notes, sect
      - 5
      - setup -0.05 ns on 2 endpoints (TNS -0.05 ns), no overflow, no slew, capacitance, fanout or hold misses
 
-On the plane itself, the 0.876 outline routed globally without overflow at +0.18 ns of setup (P10: +0.16 ns), but placement read worse than P10 (worst slack -1.05 ns against -0.57 ns, TNS -604 ns against -61 ns, -0.13 ns after the clock tree against +0.49 ns).
+On the plane itself, the 0.876 outline routed globally without overflow at +0.18 ns of setup (+0.16 ns in P10), but placement read worse than P10 (worst slack -1.05 ns against -0.57 ns, TNS -604 ns against -61 ns, -0.13 ns after the clock tree against +0.49 ns).
 The plane on C23's fixed outline was stopped in detailed routing (6 markers at its 50th iteration) to free the cores, so no routed plane at the fixed outline exists yet.
-C23 is committed as the design (commit b3b0ca1); the next full run builds the plane and the top on it.
+C23 is committed as the design (commit b3b0ca1).
+The next full run builds the plane and the top on it.
 
 First make signoff from an empty build
 --------------------------------------
 
 With the build folder lost, ``make signoff`` was started on a fresh clone of b3b0ca1 with ``build/`` linked to an empty folder.
-It stopped in its first minute: the outer ``-j 3`` reached the flow's own make, which then ran the plane's synthesis goals side by side, and ``do-yosys`` found no output of ``do-yosys-canonicalize``.
+It stopped in its first minute, because the outer ``-j 3`` reached the make of the flow, which then ran the plane's synthesis goals in parallel, and ``do-yosys`` found no output of ``do-yosys-canonicalize``.
 Each call of the flow's make now takes ``-j 1`` (commit 93f34f9), and the run was started again on a fresh clone of that commit, with the plane's stages on 14 threads.
 
-The second attempt, on a fresh clone of 93f34f9 with build/ linked to an empty folder, gave these stage wall times (``build/stage_times.tsv``; the plane on 14 threads, the top on 8 up to global routing and 12 after; the CI script ran beside the plane's first 15 minutes):
+The second attempt, on a fresh clone of 93f34f9 with build/ linked to an empty folder, gave the stage wall times below (from ``build/stage_times.tsv``).
+The plane ran on 14 threads and the top on 8 up to global routing and 12 after, and the CI script ran beside the first 15 minutes of the plane flow.
 
 .. list-table::
    :header-rows: 1
@@ -363,14 +367,16 @@ The second attempt, on a fresh clone of 93f34f9 with build/ linked to an empty f
 
 The top's repair stage was running when the session had to end, and the run stopped there.
 
-The plane on the fixed outline (run P11) was judged by ``signoff`` inside this run: setup +0.697 ns at slow (P10: +0.466 ns), hold +0.038 ns at fast, DRC, LVS, slack at every corner, power (37.6 mW) and the outline goal (1,133,000 um2) pass. Its verdict line::
+The plane on the fixed outline (run P11) was judged by ``signoff`` inside this run.
+Setup is +0.697 ns at slow (+0.466 ns in P10) and hold +0.038 ns at fast, and DRC, LVS, slack at every corner, power (37.6 mW) and the outline goal (1,133,000 um2) pass.
+Its verdict line::
 
    SIGNOFF FAIL plane (not signed off): 27 passed; failed: clocks, electrical, rebuilt, record; not applicable: frozen, levels, faults
 
-- electrical: three slews at slow over the limit (fanout3216/A 3.075 ns against 2.507 ns, and D pins of ``u_store/u_queue_a``), and three loads over 300 fF (wire4791/X 476.1 fF at slow). Not yet traced.
-- clocks: 12 of 2,529 clock pins over 150 ps at typical, the worst 263.25 ps at ``held_half[12]``. Not yet traced.
-- rebuilt: the committed plane views are P10's, on the earlier outline.
-- record: setup differs from P10's recorded figure by more than the record allows.
+- ``electrical`` failed on three slews at slow over the limit (fanout3216/A 3.075 ns against 2.507 ns, and D pins of ``u_store/u_queue_a``) and three loads over 300 fF (wire4791/X 476.1 fF at slow). The cause has not yet been traced.
+- ``clocks`` failed on 12 of 2,529 clock pins over 150 ps at typical, the worst 263.25 ps at ``held_half[12]``. The cause has not yet been traced.
+- ``rebuilt`` failed because the committed plane views are P10's, on the earlier outline.
+- ``record`` failed because setup differs from P10's recorded figure by more than the record allows.
 
 These stand in ``signoff/pending`` as plane rows. P11's build was left in place, where the next session may find it.
 
@@ -379,7 +385,8 @@ Run P12: the plane's repair on global routes
 
 P11's slew and load misses sat on buffers named as ``repair_design`` names its own (``wire4791``, ``fanout3216``).
 P11's build was lost with the machine, so which repair made them was not traced.
-The cause was taken to be the one of the top's new misses in C15 and C16: the repair stage timed the buffers that it made by wire load, and they were only routed afterwards.
+The cause was taken to be the same as for the top's new misses in C15 and C16.
+There the repair stage timed the buffers that it made by wire load, and they were only routed afterwards.
 P11's worst clock pin was ``held_half[12]`` on the ``hold_clk`` tree. On P12's clock-tree database, on placement estimates, no clock pin read over 101 ps at slow, and P12's repair found ``held_half`` clock pins at up to 289 ps at slow on the routed wires.
 
 The plane's repair now runs the top's passes, which time every change on its global routes, and splits far clock sinks before them (commit 85da484).
@@ -389,7 +396,8 @@ Two faults turned up on the way:
 - The copy of the SPEF without the changed nets compared names with their escapes. The SPEF escapes dots as well as brackets and odb escapes only brackets, so changed nets such as ``g_lane[2].u_lane/alpha_line[1][7]`` kept their old parasitics (STA-1651 and STA-1655 warnings on reading the copy). Names are now compared without escapes. The top's C21 and C22 repairs ran with this fault.
 - ``global_route -end_incremental -congestion_report_file`` wrote its report to a file named ``\001`` in the working folder in one pass, and in the third pass stopped with ``[ERROR ODB-0269] Unable to open clknet_1_0_0_u_store/u_queue_b/g_entry[0].entry_clk to write markers``. The passes now end the incremental route without a report.
 
-P12 was built in ``make signoff`` on commit 85da484, from the plane's routed database of this session (place, clock tree and route as in P11's scripts). The repair stage's own lines::
+P12 was built in ``make signoff`` on commit 85da484, from the plane's routed database of this session (place, clock tree and route as in P11's scripts).
+The repair stage reported these lines::
 
    eco before: setup -0.610 ns, hold 0.018 ns
    eco before: 46 slew, 5 capacitance, 9 fanout violations
@@ -398,7 +406,7 @@ P12 was built in ``make signoff`` on commit 85da484, from the plane's routed dat
    eco pass 2: 340 nets changed so far, 7 cells added, setup 0.340 ns, hold -0.036 ns, 0 slew, 3 capacitance, 0 fanout violations
    eco pass 3: 340 nets changed so far, 0 cells added, setup 0.340 ns, hold -0.036 ns, 0 slew, 3 capacitance, 0 fanout violations
 
-The three loads are against the stage's own tightened limit of 0.26 pF. The hold figure of the passes is on global-route estimates, which the repair (on placement estimates from the second pass) does not see. Sign-off read hold +0.094 ns on the routed result.
+The three loads are against the tightened limit of 0.26 pF in the stage. The hold figure of the passes is on global-route estimates, which the repair (on placement estimates from the second pass) does not see. Sign-off read hold +0.094 ns on the routed result.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +442,27 @@ With those rows removed, views/plane copied from P12's hand-off and ``--record``
 
    P12's final database on the 1,132.8 x 1,000.2 um outline (``make plane-picture`` on 6_final.odb)
 
-Stage wall times of P12 (14 threads, nothing beside the plane): synthesis and floorplan 22 s, placement 75 s, clock tree 41 s, routing 2,762 s, repair 953 s, names, finish and views 96 s. Its sign-off took 1,364 s on 3 threads beside the top's flow.
+Stage wall times of P12, on 14 threads with nothing beside the plane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - synthesis and floorplan
+     - 22
+   * - placement
+     - 75
+   * - clock tree
+     - 41
+   * - routing
+     - 2,762
+   * - repair
+     - 953
+   * - names, finish and views
+     - 96
+
+Its sign-off took 1,364 s on 3 threads beside the top's flow.
 
 Run C24: the top on P12
 -----------------------
@@ -447,7 +475,7 @@ There was no overflow.
 Detailed routing took 4,630 s, against 2,404 s for the same stage in the previous session's ``make signoff``.
 Most of the difference lay in guides-tiles iterations that ran on one thread for 3 to 9 minutes each with about 35 markers left, and in three antenna rounds (31, 10 and then 0 net violations).
 
-The repair stage's own lines::
+The repair stage reported these lines::
 
    eco before: setup -0.962 ns, hold -0.010 ns
    eco before: 25 slew, 34 capacitance, 15 fanout violations
@@ -460,25 +488,25 @@ The repair stage's own lines::
 
 The detailed route of the 856 changed nets reached 0 markers.
 Its antenna check then found 37 violations, and the router's antenna repair inserted 67 diodes.
-The detailed route that followed started again from its first iteration with 62,329 markers, and after it the check found 236 net violations (372 diodes), so the antenna rounds diverged where the routing stage's own rounds had converged.
+The detailed route that followed started again from its first iteration with 62,329 markers, and after it the check found 236 net violations (372 diodes), so the antenna rounds diverged where the rounds of the routing stage had converged.
 The second round started with 75,867 markers, and each of its first iterations took 10 to 15 minutes on 12 threads.
 It ended at 0 markers, and the check then found 161 net violations (230 diodes).
 The run was stopped in its third round at 22:21, since the rounds did not converge and no top sign-off could finish in the session.
 
 In the routing stage the same antenna loop converged (596, 42, 16, 3 and 1 diodes), and its rounds began with 10,959, 1,556, 731 and 70 markers.
 In the repair stage a round began with 62,329 markers after 67 diodes, so the router there took up far more than the nets of the new diodes.
-Why was not traced. The repair session's global router holds routes only for the nets that it rerouted itself, and the antenna repair's own incremental global route may then give new guides to many more nets.
-The next step is to keep the antenna repair out of the detailed route of the repair stage: diodes for the changed nets placed on their global routes before the detailed route, or a diode beside each gate that the check names, legalized with every other cell locked and routed as a changed net.
+The reason was not traced. The repair session's global router holds routes only for the nets that it rerouted itself, and the incremental global route of the antenna repair may then give new guides to many more nets.
+The next step is to keep the antenna repair out of the detailed route of the repair stage, either with diodes for the changed nets placed on their global routes before the detailed route, or with a diode beside each gate that the check names, legalized with every other cell locked and routed as a changed net.
 C22's repair stage, stopped at the end of its session with 28,249 markers at 60% of an iteration, probably met the same.
 
 Runs P13 and C25: diodes placed by the repair
 ---------------------------------------------
 
-The repair stage of both levels now places its own antenna diodes (commit 5b34ce8).
+The repair stage of both levels now places antenna diodes itself (commit 5b34ce8).
 Each net that the antenna check flags after the detailed route of the changed nets gets a sg13g2_antennanp beside each of its gates, the diodes are legalized with every other cell locked, and only those nets lose their wires and are routed again.
 The first build wrote diode names that began with a digit (``5_4_eco_1_antenna_0``), which the netlist cannot hold, and the plane's sign-off stopped in gate simulation, equivalence and power with a Yosys syntax error at the first of them. The names now begin with ``antenna_``.
 
-P13 is the plane's repair with the diodes, in ``make signoff`` on commit 5b34ce8 (14 threads). Its repair passes are those of P12 to the figure. Two rounds placed diodes, and the third check found none::
+P13 is the plane's repair with the diodes, in ``make signoff`` on commit 5b34ce8 (14 threads). Its repair passes match those of P12 figure for figure. Two rounds placed diodes, and the third check found none::
 
    [INFO ANT-0002] Found 28 net violations.
    [INFO FLW-0913] 61 antenna diodes placed on 28 nets (28 violations)
@@ -490,7 +518,7 @@ P13's sign-off, with its views copied into ``views/plane/``, gave ``SIGNOFF PASS
 The plane's flow gave the same LEF and timing views in two builds from its routed database, so its repair is repeatable at 14 threads.
 
 C25 is the top on P13's views. Its detailed route took 1,686 s and ended with no antenna violation, against 4,630 s for C24.
-The repair stage's own lines::
+The repair stage reported these lines::
 
    eco before: setup -0.669 ns, hold -0.146 ns
    eco before: 25 slew, 38 capacitance, 14 fanout violations
@@ -503,9 +531,9 @@ The repair stage's own lines::
 
 The detailed route of the 790 changed nets began with 6,318 markers and ended with none.
 The antenna check then found 33 nets, and 68 diodes were placed.
-The detailed route that followed in the same session began again with 63,716 markers, as C24's had after the router's own antenna repair, so the fault lay not in that repair but in a second detailed route within one session.
-It was stopped, and the top's antenna rounds now run each in an openroad session of its own that loads the repaired database (commit 912c84d).
-Rerun so, the round placed the same 68 diodes, its detailed route began with 679 markers and ended with none, and the next round found no violation.
+The detailed route that followed in the same session began again with 63,716 markers, as C24's had after the router's antenna repair, so the fault lay not in that repair but in a second detailed route within one session.
+It was stopped, and the top's antenna rounds now run each in a separate OpenROAD session that loads the repaired database (commit 912c84d).
+Rerun that way, the round placed the same 68 diodes, its detailed route began with 679 markers and ended with none, and the next round found no violation.
 
 C25's sign-off (``make signoff``, 12 threads) gave ``SIGNOFF FAIL compositor: 27 passed; failed: slack, clocks, rebuilt, record; open: electrical``.
 DRC passed (1,826 s), the first DRC run on a top database at the 1.594:1 outline, as did LVS, antennas, routing, IR drop, power (202.85 mW) and the outline goal.
@@ -542,7 +570,7 @@ Run C26: the repair without buffer chains
 -----------------------------------------
 
 C26 is C25's routed top repaired again with the chain removal, in ``make signoff`` on commit 00eb989 (P13's views, unchanged, and 12 threads after global route).
-The repair stage's own lines::
+The repair stage reported these lines::
 
    [INFO FLW-0914] 13 chained rebuffer cells removed
    eco pass 1: 631 nets changed so far, 155 cells added, setup -0.070 ns, hold -0.124 ns, 0 slew, 0 capacitance, 0 fanout violations
@@ -556,7 +584,7 @@ The repair stage's own lines::
 
 Every pass strung about 40 new chained cells, which the removal then took out, so the passes did not settle.
 The detailed route of the 650 changed nets went from 6,217 markers to none.
-One antenna round placed 58 diodes on 27 nets in a session of its own (598 markers at its start, none at its end), and the next found no violation.
+One antenna round placed 58 diodes on 27 nets in a separate session (598 markers at its start, none at its end), and the next found no violation.
 The stage took 726 s.
 
 .. list-table::
@@ -583,7 +611,8 @@ The stage took 726 s.
 
 The worst path now runs from ``u_alpha_unit.source_alpha[0]`` to ``g_lane[0].u_lane.masked_alpha[1]`` through about 30 cells of the lane's divider, without chained cells.
 An xor2_1 on it drives 63.8 fF with 0.84 ns of slew (0.75 ns of delay), so the lane's cells lie far apart, and the setup repair keeps building chains in place of a buffer at that driver.
-C26's sign-off in ``make signoff`` gave ``SIGNOFF FAIL compositor (not signed off): 28 passed; failed: slack, rebuilt, record; open: electrical``, with DRC (1,803 s), LVS, antennas, clocks, power (202.82 mW) and IR drop (0.074% on VDD, 0.067% on VSS) passing. The views check failed only because ``views/compositor/`` still held C21's views, and the record because ``runs/signoff.csv`` still held C16's figures; both were renewed from C26 after the run.
+C26's sign-off in ``make signoff`` gave ``SIGNOFF FAIL compositor (not signed off): 28 passed; failed: slack, rebuilt, record; open: electrical``, with DRC (1,803 s), LVS, antennas, clocks, power (202.82 mW) and IR drop (0.074% on VDD, 0.067% on VSS) passing. The views check failed only because ``views/compositor/`` still held C21's views, and the record because ``runs/signoff.csv`` still held C16's figures.
+Both were renewed from C26 after the run.
 The setup miss stands in ``signoff/pending`` with this figure. The next attempt should place alpha lane 0 closer together or give such weak drivers of long setup-critical wires a buffer, and judge either at global route.
 
 Run C27: weak drivers buffered, and flat timing on the hand-off views
@@ -591,8 +620,9 @@ Run C27: weak drivers buffered, and flat timing on the hand-off views
 
 C27 is C25's routed top repaired again (commits c095703 to a403fe4, 12 threads after global route), on P13's views, which did not change.
 Before its passes the repair now buffers the weak drivers of setup-critical wires and strengthens the drivers of macro inputs near their slew limit, both on the extracted parasitics of the routed database (Implementation notes, section Repair on the routed levels).
-A probe on C25's routed database, with the far clock sink split and the first step alone, read -0.048 ns of setup on the repair's estimates after the step; the worst path had read -0.686 ns before it.
-The stage's own lines::
+A probe on C25's routed database, with the far clock sink split and the first step alone, read -0.048 ns of setup on the repair's estimates after the step.
+The worst path had read -0.686 ns before it.
+The stage reported these lines::
 
    eco before: setup -0.669 ns, hold -0.146 ns
    [INFO FLW-0911] 1 clock nets split at their far sinks
@@ -606,10 +636,11 @@ The stage's own lines::
 
 The passes settled in the third, the first run of the top's repair to do so.
 Nine of the 18 buffered drivers lie on lane 0's paths: a source_alpha register, seven xor2_1 and xnor2_1 cells of the divider (0.32 to 1.02 ns of slew) and an o21ai_1. The other nine are logic cells on other paths within the margin.
-The first build of the stage stopped in its first pass with RSZ-0074, since the new step had left the repair on global routes; the step now hands the first pass placement estimates for the changed nets, as the later passes have.
+The first build of the stage stopped in its first pass with RSZ-0074, since the new step had left the repair on global routes.
+The step now hands the first pass placement estimates for the changed nets, as the later passes have.
 The detailed route of the 609 changed nets went from 5,953 markers to none. One antenna round placed 55 diodes on 26 nets (561 markers at its start, none at its end), and the next found no violation. The stage took 936 s.
 
-The hand-off SDC of the top is now written and read back with the planes and SRAMs as macros by their Liberty, as sign-off reads the top. C26's flat session had named a plane register as the reference of the port budgets (``u_plane_y/u_store/g_bank[0].port_enable``); C27's names a register of the top. The read-back gave the same slack as the project's SDC at every corner in both modes (func: setup +0.153 ns at slow, hold +0.038 ns at fast), and the two sessions take about a minute each, against 6 to 9 before. Those sessions time the hand-off parasitics, scaled from the nominal extraction, with one reference register for all three corners, so their hold at fast differs from sign-off's (+0.093 ns), which extracts afresh and chooses the reference at each corner.
+The hand-off SDC of the top is now written and read back with the planes and SRAMs as macros by their Liberty, as sign-off reads the top. C26's flat session had named a plane register as the reference of the port budgets (``u_plane_y/u_store/g_bank[0].port_enable``), and C27's names a register of the top. The read-back gave the same slack as the project's SDC at every corner in both modes (setup +0.153 ns at slow and hold +0.038 ns at fast in func mode), and the two sessions take about a minute each, against 6 to 9 before. Those sessions time the hand-off parasitics, scaled from the nominal extraction, with one reference register for all three corners, so their hold at fast differs from sign-off's (+0.093 ns), which extracts afresh and chooses the reference at each corner.
 The hand-off netlists now keep the antenna diodes. With the flow's netlist of C26, which leaves them out, 122 to 158 drivers had loads outside their parasitics, among them the clock pin of ``u_plane_k``, because the extracted wires run through the diodes' pins.
 The project's flat timing now reads the hand-off netlists, SPEF and SDC of both levels, and fails on any such driver.
 
@@ -639,17 +670,19 @@ The project's flat timing now reads the hand-off netlists, SPEF and SDC of both 
      - +2.764 ns and +0.064 ns
 
 C27's views were copied into ``views/compositor/``, the pending rows of the setup miss, the SRAM slew and flat timing were removed, and ``signoff run signoff/compositor.toml --record`` on C27 gave ``SIGNOFF PASS compositor: 31 passed; not applicable: frozen, faults, record``.
-Every check passed, among them slack in both modes at every corner, electrical limits, clocks (worst clock slew 97.6 ps at typical, port-register skew 0.239 ns on clk), DRC (1,932 s), LVS with the plane taken as clean from its own report, antennas, equivalence, gate simulation, mutants, power (202.92 mW) and IR drop (0.074% on VDD, 0.067% on VSS).
+Every check passed, among them slack in both modes at every corner, electrical limits, clocks (worst clock slew 97.6 ps at typical, port-register skew 0.239 ns on clk), DRC (1,932 s), LVS with the plane taken as clean from the plane's report, antennas, equivalence, gate simulation, mutants, power (202.92 mW) and IR drop (0.074% on VDD, 0.067% on VSS).
 Its figures are recorded in ``runs/signoff.csv``.
 The plane's sign-off on P13's database, in the same ``make signoff`` (on the tree of commit bdd35fa), had given ``SIGNOFF PASS plane: 31 passed``, within 2% of the recorded figures.
 
 A first top run beside that plane run failed LVS with ``error inside/plane: nothing shows that this macro is clean``, because the plane's run had emptied its folder, report included, while it worked. Run alone afterwards, the same LVS passed with the plane's report. The top's sign-off now waits for the plane's in ``make signoff`` (commit a403fe4).
 That first run's DRC also took over 110 minutes, with a determinism probe of the plane's flow at 14 threads beside it, and was stopped. Run alone it took 1,932 s.
 
-The project's own checks in the same ``make signoff`` passed: the scan shift simulation (11 chains of the top in 4,697 shifts, 2 of the plane in 2,537), the four-state reset simulation and the target check at both levels, and flat timing in both modes.
-The south pin order check, which ``make signoff`` did not yet run, failed on the table in the interface notes, which still held the pins of the 1.675:1 outline; ``make pin-table`` wrote it anew from C27, the check then passed, and ``make signoff`` now runs it with the other own checks (commit ce49ca4).
-This is not yet one ``make signoff`` from a fresh clone: the plane's stages were those of P13, the top's up to its detailed route those of C25, and the top's sign-off ran on its own after the plane's.
+The project checks in the same ``make signoff`` passed: the scan shift simulation (11 chains of the top in 4,697 shifts, 2 of the plane in 2,537), the four-state reset simulation and the target check at both levels, and flat timing in both modes.
+The south pin order check, which ``make signoff`` did not yet run, failed on the table in Compositor interface, section South-edge pin order, which still held the pins of the 1.675:1 outline.
+``make pin-table`` wrote the table anew from C27, the check then passed, and ``make signoff`` now runs the check with the other project checks (commit ce49ca4).
+This is not yet one ``make signoff`` from a fresh clone.
+The plane's stages were those of P13, the top's up to its detailed route those of C25, and the top's sign-off ran separately after the plane's.
 
-A determinism probe built the plane from a fresh clone of commit a403fe4 with an empty build folder (``make plane-abstract``, 14 threads; 146 s from synthesis to the clock tree, detailed route 2,928 s, repair 852 s).
+A determinism probe built the plane from a fresh clone of commit a403fe4 with an empty build folder (``make plane-abstract`` on 14 threads, with 146 s from synthesis to the clock tree, 2,928 s for the detailed route and 852 s for the repair).
 Its metrics from global placement to detailed route equal P13's in every field, and its LEF and its Liberty views at the three corners are byte for byte those of P13's build.
 The top was not built in the probe.

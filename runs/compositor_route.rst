@@ -1,8 +1,8 @@
 Top routing: runs C9 to C16
 ===========================
 
-These runs follow C7 (``compositor_trials.rst``), which ended at global route with setup -0.28 ns on the pass weights into the luminosity lanes.
-All three use the central column of 1,000 um, the settings of C7 and the slow corner of the flow's own reports.
+These runs follow C7 (Top runs C3 to C8: scan, clock tree, antennas and global routing, section Global routing), which ended at global route with setup -0.28 ns on the pass weights into the luminosity lanes.
+All three use the central column of 1,000 um, the settings of C7 and the slow corner of the flow reports.
 
 Global route
 ------------
@@ -23,27 +23,27 @@ Global route
      - 11, 0
      - pass weights (pass clock gate) to a luminosity lane sum
    * - C9
-     - two clocks from the pass weights to the lane sums, with the assertion that covers it; P6's views
+     - two clocks from the pass weights to the lane sums, with the assertion that covers it, and P6's views
      - -0.28 / -0.98, 30
      - met
      - 9, 1
      - ``u_link_c.wt_alpha_b[19]`` to an alpha lane's ``result_alpha``
    * - C10
-     - the links' ``wt_alpha_b`` and ``wt_mix`` behind clock gates; P7's views
+     - the links' ``wt_alpha_b`` and ``wt_mix`` behind clock gates, and P7's views
      - -0.10 / -0.37, 13
      - met
      - 11, 0
      - an alpha lane's ``source_alpha`` to ``masked_alpha``
    * - C11
-     - C10's placement; each SRAM clock branch starts eight buffers above its leaf
+     - C10's placement, with each SRAM clock branch starting eight buffers above its leaf
      - -0.08 / -0.65, 18
      - met
      - 0, 0
      - a link's ``capture_low`` to a luminosity lane sum
 
-In C9 the pass-weight paths were gone, and the worst path started at a register that synthesis had made out of five: the four links' copies of the backdrop alpha and the alpha lanes' own ``backdrop_alpha_2``, which have the same input.
+In C9 the pass-weight paths were gone, and the worst path started at a register that synthesis had made out of five registers with the same input, the copies of the backdrop alpha in the four links and ``backdrop_alpha_2`` of the alpha lanes.
 That one flop drove the result-alpha arithmetic and the pins of all four planes, and sat 0.33 ns later on the tree than the alpha lanes.
-With the links' weight registers behind clock gates on their strobes, which is how the planes sample them, each link keeps its own registers and C10 improved to -0.10 ns.
+With the links' weight registers behind clock gates on their strobes, which is how the planes sample them, each link keeps separate registers and C10 improved to -0.10 ns.
 
 Detailed routing of C10
 -----------------------
@@ -59,7 +59,7 @@ The detailed router went from 22,374 markers after its first round to 8,609, 7,6
 
 Of those 444, 301 were shorts and 129 spacing errors, 239 on Metal4 and 128 on TopMetal1, almost all at x 1,500 to 1,800 um and y 1,300 to 1,700 um, over the mask store and the lower alpha bank, many against VDD and VSS.
 The nets there run from hold delay cells (``sg13g2_dlygate4sd3_1``) at y 1,270 um up across the mask store to the address and data pins of the lower alpha bank at y 1,724 um.
-The tree repair had put 1,029 hold cells in, 200 of them straight in front of SRAM pins, because the SRAMs want about 1.0 ns of hold at slow and were clocked with their registers, and the full channel between the alpha banks pushed the cells out across the store stack.
+The tree repair had put 1,029 hold cells in, 200 of them straight in front of SRAM pins, because the SRAMs need about 1.0 ns of hold at slow and were clocked with their registers, and the full channel between the alpha banks pushed the cells out across the store stack.
 The run was stopped at its thirteenth round (422 markers).
 
 C11 hangs each SRAM clock eight buffers above the register leaf nearest to it, about 1 ns earlier at slow.
@@ -84,13 +84,14 @@ Run C12, global route only
 --------------------------
 
 C12 repeats C11's global route from its tree database with Metal4 blocked over each SRAM (``flow/compositor/global_route.tcl``), so that nets cross the SRAMs on Metal5 and TopMetal1 only.
-Its first route had 24 overflowing edges (overflow 1 or 2), none of them over the store stack; all lay at the west mouth of the transfer tables' channel, as in C11 (28).
+Its first route had 24 overflowing edges (overflow 1 or 2), none of them over the store stack.
+All lay at the west mouth of the transfer tables' channel, as in C11 (28).
 After the flow's repair, setup was -0.10 ns (TNS -0.26 ns, 9 endpoints, an alpha lane's ``coverage`` to ``masked_alpha``), hold was met and no slew, load or fanout limit was missed.
 
 Detailed routing of C12
 -----------------------
 
-C12 was detail-routed on 6 threads and stopped after its sixth round, since it fell more slowly than C11::
+C12 was detail-routed on 6 threads and stopped after its sixth round, since its marker count fell more slowly than that of C11::
 
    round      0       1      2    3    4    5
    C11   22,081   7,944  6,898  634  374  300
@@ -125,7 +126,7 @@ Three more were spacing errors between the clk and pclk pins on the west edge, w
            srcs: net:clk net:pclk
            bbox = (0.0000, 1002.6400) - (1.5400, 1002.8600) on Layer Metal3
 
-The tree builder gives its root nets a rule of double spacing, so neither could be mended where the tracks are full, and the router would have gone on to its 64th round at about six minutes a round.
+The tree builder gives its root nets a non-default rule of double spacing, so neither could be mended where the tracks are full, and the router would have gone on to its 64th round at about six minutes a round.
 C13 was stopped in round 12.
 The next run takes the default rule on every clock net before global routing (``flow/compositor/global_route.tcl``, 201 nets).
 The last three markers of C13 were Metal5 shorts at the write data pins of the lower alpha bank, on nets from buffers south of the store stack.
@@ -141,7 +142,8 @@ Detailed routing reached zero markers in eight rounds, 57 minutes on 8 threads::
    C13   21,947   7,834  7,348  461  109   42   34   33
    C14   20,540   7,320  6,323  183   13    7    7    0
 
-The last seven markers of rounds 5 and 6 were Metal5 shorts beside the west pins (``prdata``, ``pwdata``), which sit one track apart on Metal3 and Metal5, and one at the lower alpha bank's pins; round 7 cleared them.
+The last seven markers of rounds 5 and 6 were Metal5 shorts beside the west pins (``prdata``, ``pwdata``), which sit one track apart on Metal3 and Metal5, and one at the lower alpha bank's pins.
+Round 7 cleared them.
 The router's antenna repair then took three rounds (377, 28 and 3 violations, 682 diodes), each followed by a detailed route back to zero markers, and the stage ended after 1 hour 43 minutes with no marker and no antenna violation.
 
 Repair stage and GDS of C14
@@ -188,7 +190,7 @@ DRC of C14
 ----------
 
 ``signoff run signoff/compositor.toml --only drc`` was run again on C14 by itself, on 4 threads.
-It took 63 minutes and found no violation in the top's own layout::
+It took 63 minutes and found no violation in the top-level layout::
 
    FAIL  drc          3 of 4 items passed, 3775 s
            fail pending/*: nothing fails under the pending row compositor:drc: remove the row
@@ -216,7 +218,7 @@ A long net with more loads than the fanout limit gets one buffer for each group 
 ``repair_timing`` ahead of the first ``repair_design`` stopped with RSZ-0074 (no global route to one pin of a net), so the order stays as before.
 
 C15 ran two rounds and C16 three, both from C14's routed database.
-Each round read the round before through the flow's extraction, scaled as sign-off scales it (the setup figure includes the scan enable paths that the flow leaves free and sign-off holds constant)::
+Each round read the round before through the flow's extraction, scaled as sign-off scales it (the setup figure includes the scan enable paths that the flow leaves unconstrained and sign-off holds constant)::
 
    round  input       setup    hold    slew  load  fanout  long-net buffers  nets routed again
    1      5_2_route  -0.809  -0.015    39    51     19          245             1,082
@@ -240,7 +242,8 @@ Sign-off of C15
    FAIL  drc          3 of 4 items passed, 4587 s
            fail pending/*: nothing fails under the pending row compositor:drc: remove the row
 
-DRC, LVS, antennas, routing, IR drop and every other check passed; the DRC failure is only the stale pending row.
+DRC, LVS, antennas, routing, IR drop and every other check passed.
+The DRC failure is only the stale pending row.
 Shift mode passed at every corner, and hold was +0.024 ns.
 The one load miss is a ``repair_design`` wire buffer (``sg13g2_buf_1``) that round 2 placed by wire load, 900 um south of its load.
 The setup miss runs through two long-net buffers in series and a fanout buffer of round 2 (``sg13g2_buf_1``, 262 fF, 1.26 ns)::
@@ -277,7 +280,7 @@ Antenna ratios by a stricter deck
 ---------------------------------
 
 Sign-off's antenna check reads OpenROAD's antenna model, and the kit's antenna deck counts a net as protected when its driver's diffusion joins it, even through a higher metal only.
-We ran a stricter copy of the kit's deck, in which only an antenna diode protects a gate, on the GDS of C14 and C16 (``klayout -b``, about 30 minutes each, outside the project's scripts).
+A stricter copy of the kit's deck, in which only an antenna diode protects a gate, was run on the GDS of C14 and C16 (``klayout -b``, about 30 minutes each, outside the project's scripts).
 It flags these gates against the ratio limit of 200::
 
    run  gate                                                            ratio (cumulative metal to gate)
@@ -290,7 +293,7 @@ It flags these gates against the ratio limit of 200::
 
 C14's worst gate was rerouted by the repair rounds.
 Three of C16's four lie inside SRAMs, behind the nets to their input pins.
-The router's antenna check passed those nets with the gate areas that the SRAM abstracts give, and we have not yet found why the two readings differ.
+The router's antenna check passed those nets with the gate areas that the SRAM abstracts give, and the reason why the two readings differ has not yet been found.
 They are a weakness of the layout that ``signoff`` does not judge, listed here until a diode at each such pin, or a proof that the stricter reading is wrong there, settles them.
 
 Open points

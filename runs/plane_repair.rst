@@ -1,13 +1,14 @@
 Plane runs P5 and P6: bank write strobes, reset budget and repair on the routed plane
 =====================================================================================
 
-Runs P5 and P6 start from commit 6adb775 with an empty plane folder apart from P6, which repeats only the repair stage and what follows it.
+Runs P5 and P6 start from commit 6adb775.
+P5 starts with an empty plane folder, and P6 repeats only the repair stage and the stages after it.
 Both ran on 8 threads for routing and the repair and 6 for the other stages.
 
 What P3 left
 ------------
 
-Run P3 ended with a reset-recovery miss of -0.23 ns, a write-data path of -0.02 ns at extraction, 35 slew, 17 capacitance and 15 fanout misses at the banks' pins, and a VDD drop of 1.52% in the flow's own analysis against the plane's share of 1.5%.
+Run P3 ended with a reset-recovery miss of -0.23 ns, a write-data path of -0.02 ns at extraction, 35 slew, 17 capacitance and 15 fanout misses at the banks' pins, and a VDD drop of 1.52% in the flow analysis against the plane's share of 1.5%.
 Its worst write-data path started at the beat pipeline's last stage, decoded the bank of the write in two gates and then fanned the strobe out over 64 data multiplexers and a clock gate through eight ``sg13g2_buf_1`` in a chain::
 
    0.40    3.97 ^ _184_/Y (sg13g2_a21oi_1)
@@ -21,14 +22,14 @@ Its worst write-data path started at the beat pipeline's last stage, decoded the
 Changes
 -------
 
-- The bank of a write is decided one stage early and held in one register a bank (``write_bank`` in the plane), so the strobe starts at a register.
-- The reset's port budget is 3.5 ns outside the plane (implementation notes, Plane port budgets).
+- The bank of a write is decided one stage early and held in one register per bank (``write_bank`` in the plane), so the strobe starts at a register.
+- The reset's port budget is 3.5 ns outside the plane (Implementation notes, section Plane port budgets).
 - TopMetal1 straps at 37.8 um instead of 50.4 um.
-- A repair stage on the routed plane (``flow/plane/extract.tcl`` and ``eco.tcl``). The router's own wiring is extracted in a session of its own, because extraction rewrites the wires at off-grid macro pins into jogs that the router cannot read back (DRT-1010). The repair then runs ``repair_design`` and ``repair_timing`` on those parasitics, legalizes only new and resized cells, and routes only the nets whose pins changed.
+- A repair stage on the routed plane (``flow/plane/extract.tcl`` and ``eco.tcl``). The routed wiring is extracted in a separate session, because extraction rewrites the wires at off-grid macro pins into jogs that the router cannot read back (DRT-1010). The repair then runs ``repair_design`` and ``repair_timing`` on those parasitics, legalizes only new and resized cells, and routes only the nets whose pins changed.
 
 Two earlier forms of the repair stage failed and are not kept.
 With extraction in the same session, the router stopped on DRT-1010 at nets that the repair had not touched.
-Routing every net again after that extraction started at 12,420 markers against 1,901 in the flow's own route and took 8 minutes an iteration, so it was stopped.
+Routing every net again after that extraction started at 12,420 markers against 1,901 in the flow's route and took 8 minutes per iteration, so it was stopped.
 
 Results
 -------
@@ -80,8 +81,8 @@ P6 repeats the repair with a setup margin of 0.25 ns.
      - 0.54% / 0.99%
      - 0.54% / 0.99%
 
-The flow's report times the scan enable in the functional mode, because the flow leaves it free so that shift paths get hold repair.
-With the sign-off constraints (scan enable held at 0) our flat timing script gives for P6 a setup slack of +0.163 ns at slow_1p08V_125C and a hold slack of +0.048 ns at fast_1p32V_m40C in the functional mode, and +26.985 ns and +0.048 ns in shift mode.
+The flow's report times the scan enable in the functional mode, because the flow leaves it unconstrained so that shift paths get hold repair.
+With the sign-off constraints (scan enable held at 0) the project's flat timing script gives for P6 a setup slack of +0.163 ns at slow_1p08V_125C and a hold slack of +0.048 ns at fast_1p32V_m40C in the functional mode, and +26.985 ns and +0.048 ns in shift mode.
 The reset's recovery check has +2.03 ns.
 
 The worst path left in the flow's report runs from an operand queue's read pointer through a chain of fanout buffers to a lane's backdrop register.
@@ -102,15 +103,17 @@ It failed ``record``, because no run has been recorded in ``runs/signoff.csv`` y
          fanout: clkbuf_0_u_store/read_out_clk/X 16 (at most 8)
          port_buffers: scan_out[0], scan_out[1]
 
-Sign-off extracts at maximum resistance and capacitance, and read the queue path 0.77 ns worse than our flat timing script on the flow's nominal extraction.
+Sign-off extracts at maximum resistance and capacitance, and read the queue path 0.77 ns worse than the project's flat timing script on the flow's nominal extraction.
 Of its 8.2 ns, 5.4 ns are a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` that the repair built for the read pointer's fanout over 64 multiplexers.
-Commit dc2cb19 answers each miss: every byte of a queue's head gets its own copy of the read pointer, the clock buffer's sinks are split, the scan outputs are buffered, and the repair keeps 25% slew and capacitance margin.
+Commit dc2cb19 addresses each miss.
+Each byte of a queue head gets a separate copy of the read pointer, the sinks of the clock buffer are split, the scan outputs are buffered, and the repair keeps a margin of 25% on slew and capacitance.
 
 Run P7
 ------
 
-Run P7 builds commit dc2cb19 from synthesis in a folder of its own, so that the sign-off of P6 could finish on its files.
-Its first global route ended 30 rounds with one Metal5 edge over by one track (GRT-0116); with 60 rounds it ended without overflow.
+Run P7 builds commit dc2cb19 from synthesis in a separate folder, so that the sign-off of P6 could finish on its files.
+Its first global route ended 30 rounds with one Metal5 edge over by one track (GRT-0116).
+With 60 rounds it ended without overflow.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +164,7 @@ It passed 26 checks, DRC (3,414 s) and LVS among them, with power 37.5 mW, and w
 
 ``record`` failed only on its pending row, which nothing failed under once the figures were written to ``runs/signoff.csv``.
 The fanout and scan-output misses of P6 are gone, and the queue path of P6 passes.
-Our flat timing script on the flow's nominal extraction gave +0.427 ns setup at slow and +0.065 ns hold at fast, so sign-off read this plane 0.49 ns worse than the nominal parasitics.
+The project's flat timing script on the flow's nominal extraction gave +0.427 ns setup at slow and +0.065 ns hold at fast, so sign-off read this plane 0.49 ns worse than the nominal parasitics.
 The scan shift simulation passes through both chains (1,264 and 1,265 flops).
 
 Runs P8 and P9
@@ -169,11 +172,11 @@ Runs P8 and P9
 
 Both start from P7's routed database and change only the repair stage.
 
-- P8: the repair reads parasitics scaled as sign-off scales the kit's nominal rules (capacitance times 1.12 at slow and 0.88 at fast, ``adjust_rc``), removes no buffers for setup, and repairs slew and capacitance once more after the timing repair, which had left 31 slew and 28 capacitance misses behind.
-  Our flat timing gave +0.875 ns setup and +0.058 ns hold, but the flow's final report still showed the same four bank write-data nets at 2.85 to 3.25 ns of slew.
-- The cause: each of these nets runs from an ``sg13g2_o21ai_1`` in the bank channel round the upper bank to a write-data register about 215 um away, with 0.24 pF of routed wire. ``repair_design`` judges nets by wire load (EST-0027 in the log) and counts them repaired.
-- P9: after the repair, every net that the extracted parasitics still show over a slew or capacitance limit gets an ``sg13g2_buf_8`` beside its driver. Four nets were buffered, and the flow's final report showed no slew, capacitance or fanout miss.
-- P10: the same step judges against 2.2 ns and 0.26 pF instead of the limits, which buffered 26 nets.
+- In P8 the repair reads parasitics scaled as sign-off scales the kit's nominal rules (capacitance times 1.12 at slow and 0.88 at fast, ``adjust_rc``), removes no buffers for setup, and repairs slew and capacitance once more after the timing repair, which had left 31 slew and 28 capacitance misses behind.
+  The project's flat timing gave +0.875 ns setup and +0.058 ns hold, but the flow's final report still showed the same four bank write-data nets at 2.85 to 3.25 ns of slew.
+- The cause is that each of these nets runs from an ``sg13g2_o21ai_1`` in the bank channel round the upper bank to a write-data register about 215 um away, with 0.24 pF of routed wire. ``repair_design`` judges nets by wire load (EST-0027 in the log) and counts them repaired.
+- In P9, after the repair, each net that the extracted parasitics still show over a slew or capacitance limit gets an ``sg13g2_buf_8`` beside its driver. Four nets were buffered, and the flow's final report showed no slew, capacitance or fanout miss.
+- In P10 the same step judges against 2.2 ns and 0.26 pF instead of the limits, which buffered 26 nets.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +186,7 @@ Both start from P7's routed database and change only the repair stage.
      - P8
      - P9
      - P10
-   * - own flat timing, setup at slow / hold at fast (ns)
+   * - project flat timing, setup at slow / hold at fast (ns)
      - +0.427 / +0.065
      - +0.875 / +0.058
      - +0.913 / +0.058
@@ -217,6 +220,6 @@ Sign-off of P10
 Setup is +0.466 ns at slow in the functional mode and +26.0 ns in shift mode, hold +0.057 ns at fast, clock skew 0.296 ns and port skew 0.149 ns at slow.
 Power on the workload run is 37.5 mW at typical, and the worst static drop is 0.051% on VDD and 0.040% on VSS.
 DRC (862 rules) and LVS are clean, and gate simulation passes on the synthesized and the final netlist.
-Our own checks pass on P10 as well: scan shift through both chains, flat timing in both modes and the floorplan and target checks.
+The project checks pass on P10 as well: scan shift through both chains, flat timing in both modes and the floorplan and target checks.
 The views of P10 are the ones that the top reads.
 
