@@ -12,16 +12,25 @@ COMPOSITOR_PLANE_DIR ?= $(COMPOSITOR_ROOT)/build/flow/abstract/plane
 COMPOSITOR_PLATFORM ?= $(COMPOSITOR_ROOT)/build/platform/ihp-sg13g2
 COMPOSITOR_PLANE_GDS = $(COMPOSITOR_ROOT)/build/flow/results/ihp-sg13g2/plane/base/6_final.gds
 # Every tool of the top's flow runs with address randomization off, since some of OpenROAD's choices
-# follow the order of pointers. Timing-driven global placement also runs on one thread (see place.done).
-COMPOSITOR_ORFS = setarch $(shell uname -m) -R $(MAKE) --no-print-directory -C $(COMPOSITOR_ROOT) -j 1 -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(COMPOSITOR_CONFIG) WORK_HOME=$(COMPOSITOR_WORK)/flow NUM_CORES=$(COMPOSITOR_CORES) \
-    PLANE_ABSTRACT_DIR=$(abspath $(COMPOSITOR_PLANE_DIR)) PLATFORM_DIR=$(abspath $(COMPOSITOR_PLATFORM))
+# follow the order of pointers, and sees the checkout and build folder at the same paths in every
+# checkout (fixed_paths.sh). Timing-driven global placement also runs on one thread (see place.done).
+COMPOSITOR_MOUNT = /mnt
+compositor_path = $(strip $(foreach path,$(abspath $(1)),$(if $(filter $(COMPOSITOR_ROOT)/build/%,$(path)),\
+    $(patsubst $(COMPOSITOR_ROOT)/build/%,$(COMPOSITOR_MOUNT)/build/%,$(path)),\
+    $(patsubst $(COMPOSITOR_ROOT)/%,$(COMPOSITOR_MOUNT)/compositor/%,$(path)))))
+COMPOSITOR_ORFS = $(COMPOSITOR_ROOT)/flow/compositor/fixed_paths.sh $(COMPOSITOR_ROOT) $(COMPOSITOR_MOUNT) \
+    $(MAKE) --no-print-directory -C $(COMPOSITOR_MOUNT)/compositor -j 1 -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(call compositor_path,$(COMPOSITOR_CONFIG)) WORK_HOME=$(call compositor_path,$(COMPOSITOR_WORK)/flow) \
+    NUM_CORES=$(COMPOSITOR_CORES) PLANE_ABSTRACT_DIR=$(call compositor_path,$(COMPOSITOR_PLANE_DIR)) \
+    PLATFORM_DIR=$(call compositor_path,$(COMPOSITOR_PLATFORM)) PLANE_GDS=$(call compositor_path,$(COMPOSITOR_PLANE_GDS))
+COMPOSITOR_RUN_FLOW = $(COMPOSITOR_MOUNT)/compositor/flow/compositor
 
 # STAGE INPUTS
 COMPOSITOR_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 COMPOSITOR_INPUTS.synth = $(sort $(wildcard $(COMPOSITOR_ROOT)/rtl/*.v)) \
     $(COMPOSITOR_ROOT)/constraints/compositor_func.sdc \
     $(COMPOSITOR_CONFIG) \
+    $(COMPOSITOR_ROOT)/flow/compositor/fixed_paths.sh \
     $(COMPOSITOR_PLANE_DIR)/plane.lef \
     $(COMPOSITOR_PLANE_DIR)/plane_slow.lib \
     $(COMPOSITOR_PLANE_DIR)/plane_fast.lib \
@@ -45,8 +54,8 @@ COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl weak_drivers.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
 # The run settings go into the first stage's hash, so that every stage after it follows them
-COMPOSITOR_SETTINGS.synth = no address randomization, global placement on 1 thread, $(COMPOSITOR_CORES) threads, \
-    $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
+COMPOSITOR_SETTINGS.synth = no address randomization, paths under $(COMPOSITOR_MOUNT), global placement on 1 thread, \
+    $(COMPOSITOR_CORES) threads, $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
 COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
 COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
     $(COMPOSITOR_PLANE_GDS) \
@@ -138,16 +147,16 @@ $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS
 	@$(stage_start)
 	for round in $(COMPOSITOR_ECO_ROUNDS); do \
 	    input=$${round%:*}; output=$${round#*:}; \
-	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/extract.tcl \
+	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/extract.tcl \
 	        RUN_LOG_NAME_STEM=$${output}_extract run || exit 1; \
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb \
-	        MAX_REPAIR_ANTENNAS_ITER_DRT=0 RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/eco.tcl \
+	        MAX_REPAIR_ANTENNAS_ITER_DRT=0 RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/eco.tcl \
 	        RUN_LOG_NAME_STEM=$$output run || exit 1; \
 	done
 	output=$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))); \
 	for round in $(COMPOSITOR_ANTENNA_ROUNDS); do \
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_OUTPUT=$$output.odb ANTENNA_ROUND=$$round \
-	        RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/antenna.tcl RUN_LOG_NAME_STEM=$${output}_antenna_$$round run || exit 1; \
+	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/antenna.tcl RUN_LOG_NAME_STEM=$${output}_antenna_$$round run || exit 1; \
 	    if [ "$$(cat $(COMPOSITOR_RESULTS)/$${output}_antenna_$$round.txt)" = 0 ]; then break; fi; \
 	done
 	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))).odb $(COMPOSITOR_RESULTS)/5_route.odb
@@ -164,7 +173,7 @@ $(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_
 compositor-report: $(COMPOSITOR_STAMPS)/place.done
 	@mkdir -p $(COMPOSITOR_REPORTS)
 	$(COMPOSITOR_ORFS) REPORT_DIR=$(COMPOSITOR_REPORTS) \
-	    RUN_SCRIPT=$(COMPOSITOR_ROOT)/flow/compositor/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+	    RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=report_place run
 
 compositor-check: $(COMPOSITOR_STAMPS)/place.done
 	TOP_DB=$(COMPOSITOR_RESULTS)/3_place.odb SOUTH_PINS=$(COMPOSITOR_ROOT)/flow/compositor/south_pins.txt \

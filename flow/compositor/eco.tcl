@@ -49,8 +49,9 @@ mixed_parasitics $block $before $input placement
 # C16's routed database (-0.19 against -0.81 ns), and the changed nets are timed on them.
 # The load limit is tightened by about an eighth, as in the plane, because a sg13g2_buf_1 that a pass
 # placed drove 340.5 fF at sign-off against 300 fF, after its net had been timed on estimates (run R4).
+# Drivers still over it after repair_design are strengthened in each pass, as those over a slew limit.
 set_max_capacitance 0.26 [current_design]
-repair_passes $block $before $masters $input 0.15 0.1
+repair_passes $block $before $masters $input 0.15 0.1 {-max_slew -max_capacitance}
 route_changes $block $before $output "the top"
 
 # FILL AND SUPPLY
