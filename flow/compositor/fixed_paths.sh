@@ -1,8 +1,9 @@
 #!/bin/sh
 # Runs a command of the top's flow with the checkout at MOUNT/compositor and its build folder at
-# MOUNT/build, in a mount namespace of its own. OpenROAD's global placement and repair wrote different
-# databases from checkouts whose paths differed in length (release run R6), so every path that the
-# tools see must be the same in every checkout.
+# MOUNT/build, in a mount namespace of its own, and with a fixed environment. OpenROAD's global
+# placement wrote different databases from checkouts whose paths differed in length (release run R6),
+# and again when only the length of the environment differed, so the tools must see the same paths
+# and variables in every checkout and shell.
 set -eu
 root=$(realpath "$1")
 point=$2
@@ -17,7 +18,8 @@ exec unshare --mount --map-root-user --propagation private sh -eu -c '
     mkdir "$point/compositor" "$point/build"
     mount --bind "$root" "$point/compositor"
     mount --bind "$build" "$point/build"
+    mkdir -p "$point/build/home"
     cd "$point/compositor"
-    unset OLDPWD
-    exec setarch "$(uname -m)" -R "$@"
+    exec env -i PATH=/usr/local/bin:/usr/bin:/bin HOME="$point/build/home" TMPDIR=/tmp LANG=C.UTF-8 \
+        FLOW_HOME="$FLOW_HOME" PYTHON_EXE=/usr/bin/python3 setarch "$(uname -m)" -R "$@"
 ' fixed_paths "$root" "$build" "$point" "$@"
