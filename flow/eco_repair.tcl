@@ -86,14 +86,14 @@ proc mixed_parasitics {block before input source} {
     return [llength $changed]
 }
 
-# DRIVERS OF PINS OVER THEIR LIMITS
+# DRIVERS OF PINS OVER THEIR SLEW LIMIT
 # repair_design left four SRAM address and data pins over their slew limit in top run C21, each about
-# 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered. It also left sg13g2_buf_1 cells
-# over the load limit through all four passes (release run R6). The driver of each signal pin still over
-# a checked limit is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it.
-proc strengthen_drivers {checks} {
+# 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered. The driver of each signal pin
+# still over its limit is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8
+# beside it.
+proc strengthen_drivers {} {
     sta::redirect_string_begin
-    report_check_types {*}$checks -violators
+    report_check_types -max_slew -violators
     set report [sta::redirect_string_end]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
@@ -238,7 +238,7 @@ proc remove_buffer_chains {block} {
 # repair_design goes first, and it runs again after the timing repair, whose buffers left four plane
 # write-data nets at 2.9 to 3.1 ns of slew against 2.5 ns in run P7. Global routing must have been
 # started incrementally before the first pass; it is ended after each.
-proc repair_passes {block before masters input setup_margin hold_margin {strengthen_checks -max_slew}} {
+proc repair_passes {block before masters input setup_margin hold_margin} {
     set max_passes 4
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
         if {$pass > 1} {
@@ -251,7 +251,7 @@ proc repair_passes {block before masters input setup_margin hold_margin {strengt
         remove_buffer_chains $block
         repair_timing -hold -hold_margin $hold_margin
         repair_design -slew_margin 25 -cap_margin 25
-        strengthen_drivers $strengthen_checks
+        strengthen_drivers
         set moved [expr {[net_signatures $block] ne $signature_before}]
         legalize_changes $block $masters
         # With a congestion report named, an earlier pass wrote it to a file named \001 and the third pass

@@ -387,3 +387,112 @@ On C27's netlists it read 2,383 and 2,384 and passed, and with the kit's own mod
    scan: chain 8 length 2330
    scan: chain 9 length 2344
    scan: FAIL, the chains hold 15427 stages and the netlists 15520 scan flops, after 4697 shifts
+
+Run R6: fresh clone of 2511373
+------------------------------
+
+R6 is ``make signoff`` on a fresh clone of 2511373 in ``/work/rel6``, on a new machine of the same kind.
+It started at 20:30 on 2026-12-23 and ended at 00:00, 3 hours 30 minutes in all.
+Each stage took about a third longer than in R1 to R4 (the plane's route 3,457 s against 2,649 s), and the top's detailed route 3,502 s against 1,491 s in R4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - plane: platform, synthesis, floorplan
+     - 23
+   * - plane: placement
+     - 85
+   * - plane: clock tree
+     - 53
+   * - plane: routing
+     - 3,457
+   * - plane: repair on the routed database
+     - 1,064
+   * - plane: names, finish, views
+     - 88
+   * - plane: sign-off, beside the top's flow
+     - 1,482
+   * - top: synthesis, floorplan
+     - 49
+   * - top: placement
+     - 212
+   * - top: clock tree
+     - 125
+   * - top: global route with repeaters
+     - 217
+   * - top: detailed route
+     - 3,502
+   * - top: repair on the routed database
+     - 1,335
+   * - top: finish
+     - 136
+   * - top: sign-off, with the own checks beside it
+     - 2,065
+
+The verdict lines::
+
+   SIGNOFF PASS plane: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL compositor (not signed off): 30 passed; failed: electrical, rebuilt; not applicable: frozen, faults
+
+The plane's views were byte for byte those in views/plane for the fourth time, and its figures P13's.
+The top was not R5's.
+Its repair after global routing ended at setup -0.404 ns and hold -0.015 ns (``u_link_m.capture_high[2]``), where R4 ended at -0.346 ns and -0.186 ns.
+The rebuilt check found 2,929 to 2,980 Liberty entries of each corner and the functional SDC different from views/compositor, whose port budgets count from ``u_alpha_unit.alpha_b[4]``.
+The electrical check failed on three loads at slow::
+
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place11993/X 321.9 fF (at most 300), fanout14305/X 311.4 fF (at most 300)
+
+The third was ``fanout14306/X`` at 310.0 fF.
+All three are sg13g2_buf_1 cells from placement.
+The repair's pass reports listed ``place11993/X`` at 0.28 pF and ``fanout14305/X`` at 0.30 pF against its limit of 0.26 pF in all four passes, so repair_design left them alone.
+``fanout14306`` drives ``net14298``, whose wire the repair did not change: 0.231 pF at slow on the flow's extraction of the detailed route and 0.291 pF in the hand-off parasitics of the final database, after the repair's detailed route had rerouted it.
+
+Every other figure passed: setup +0.091 ns at slow, hold +0.085 ns at fast, shift +2.448 ns and +0.085 ns, power 203.14 mW, IR drop 0.072%, clock latency 3.825 ns with a skew of 0.619 ns, port skew 0.243 ns, and DRC (2,058 s), LVS and antennas passed.
+The record check passed, as R6's main figures lie within 2% of R5's.
+The own checks passed: scan shift through all chains (4,777 shifts at the top), four-state reset, flat timing (func +0.067 ns setup at slow and +0.054 ns hold at fast, shift +2.445 ns and +0.054 ns), the target check and the south pin order check.
+
+Cause of the new top
+~~~~~~~~~~~~~~~~~~~~
+
+R4 ran in ``/work/p1`` with its build folder in ``/var/cache/p1-build``, R6 in ``/work/rel6`` and ``/var/cache/rel6-build``.
+The top's placement steps (global placement and its repair) were run again from R6's floorplan database in two more checkouts, through the flow's own make targets, on 1 thread with address randomization off as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - checkout and build folder
+     - environment
+     - placement databases
+   * - as in R6
+     - ``/work/rel7``, ``/var/cache/rel7-build`` (the lengths of R6's)
+     - the session's
+     - equal to R6's
+   * - as in R6
+     - ``/work/release-probe-long``, ``/var/cache/release-probe-long-build``
+     - the session's
+     - differ from R6's
+   * - fixed paths
+     - both of the above
+     - the session's
+     - equal to each other
+   * - fixed paths
+     - ``/work/rel7``, ``/var/cache/rel7-build``
+     - one more variable of 700 characters and a longer ``HOME``
+     - differ from the row above
+   * - fixed paths and environment
+     - ``/work/rel7`` with the longer environment, and ``/work/release-probe-long`` with the session's
+     - as given
+     - equal to each other
+
+Global placement therefore depends on the lengths of the paths and of the environment that the tools see, probably through the layout of the heap.
+R4's folders were shorter than R6's, and the two checkouts that had repeated each other before (``/work/p1`` and ``/work/p2``) had paths of equal length.
+Whether the top also depends on the machine was not tested, since no database of R4 or R5 is left.
+The plane's flow repeated in four checkouts of different lengths, on two machines, so its steps do not show this.
+
+The fixes, in commits c4d2137, 8589136 and the commit after them:
+
+- Every tool of the top's flow runs in a mount namespace of its own (``flow/compositor/fixed_paths.sh``), which mounts the checkout at ``/mnt/compositor`` and the build folder at ``/mnt/build``, and with a fixed environment (``PATH``, ``HOME``, ``TMPDIR``, ``LANG``, ``FLOW_HOME`` and ``PYTHON_EXE``). The same two placement steps then wrote the same databases from ``/work/rel7`` with the longer environment and from ``/work/release-probe-long`` with the session's.
+- Before its passes, the top's repair splits every signal net whose load on the routed parasitics is over 0.23 pF. A sg13g2_buf_4 at the centre of the farther half of the loads drives that half. On R6's detailed route this splits 302 nets. Resizing the driver, as c4d2137 first did, cannot help, since the limit is on the net's load and not on the cell.

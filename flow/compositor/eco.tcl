@@ -25,15 +25,17 @@ remove_fillers
 # CLOCK PINS AT THE FAR END OF A TREE NET
 split_far_clock_sinks $block
 
-# WEAK DRIVERS, MACRO INPUTS AND SCAN OUTPUTS
-# The first two act on the extracted parasitics of the routed database, and the repair then times their
-# nets on global routes. Sign-off read macro input slews up to 11% above the flow's extraction (run C26),
-# and the detailed route of the repair's changes lengthened an untouched SRAM input by a quarter (0.206
-# to 0.255 pF, release run R1). Inputs over 75% of their limit are therefore strengthened.
+# WEAK DRIVERS, MACRO INPUTS, SCAN OUTPUTS AND LOADED NETS
+# All but the scan outputs act on the extracted parasitics of the routed database, and the repair then
+# times their nets on global routes. Sign-off read macro input slews up to 11% above the flow's
+# extraction (run C26), and the detailed route of the repair's changes lengthened an untouched SRAM
+# input by a quarter (0.206 to 0.255 pF, release run R1). Inputs over 75% of their limit are therefore
+# strengthened, and nets over 0.23 pF, which a growth of 0.06 pF would take over the 0.3 pF limit, split.
 source [file join [file dirname [info script]] weak_drivers.tcl]
 buffer_weak_drivers $block 0.15 0.3
 strengthen_macro_inputs $block 0.75
 delay_scan_outputs $block sg13g2_dlygate4sd3_1
+split_loaded_nets $block 0.23
 legalize_changes $block $masters
 global_route -end_incremental
 set changed [mixed_parasitics $block $before $input global_routing]
@@ -49,9 +51,8 @@ mixed_parasitics $block $before $input placement
 # C16's routed database (-0.19 against -0.81 ns), and the changed nets are timed on them.
 # The load limit is tightened by about an eighth, as in the plane, because a sg13g2_buf_1 that a pass
 # placed drove 340.5 fF at sign-off against 300 fF, after its net had been timed on estimates (run R4).
-# Drivers still over it after repair_design are strengthened in each pass, as those over a slew limit.
 set_max_capacitance 0.26 [current_design]
-repair_passes $block $before $masters $input 0.15 0.1 {-max_slew -max_capacitance}
+repair_passes $block $before $masters $input 0.15 0.1
 route_changes $block $before $output "the top"
 
 # FILL AND SUPPLY

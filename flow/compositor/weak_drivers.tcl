@@ -146,3 +146,62 @@ proc delay_scan_outputs {block cell} {
     utl::info FLW 922 "$count scan outputs delayed by $cell"
     return $count
 }
+
+# NETS NEAR THE LOAD LIMIT
+# The detailed route of the repair's changes also reroutes nets that the repair left alone. In release
+# run R6 the net of fanout14306 (sg13g2_buf_1) grew from 0.231 to 0.291 pF of wire at slow and read
+# 310 fF at sign-off against 300 fF, so resizing the driver cannot help and the net must be split. Each
+# signal net whose load on the routed parasitics is over the given capacitance gets a sg13g2_buf_4 at
+# the centre of its farther half of loads, which then drives that half.
+proc split_loaded_nets {block max_load} {
+    set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+    set dbu [$block getDbUnitsPerMicron]
+    set_max_capacitance $max_load [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set done {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit capacitance]} {
+            continue
+        }
+        set driver [get_pins $name]
+        set net [get_nets -of_objects $driver]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK" || [$db_net getName] in $done || [llength [$db_net getBTerms]] > 0} {
+            continue
+        }
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            set load_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+            set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+            lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $pin]
+        }
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+        lappend done [$db_net getName]
+        set x_sum 0
+        set y_sum 0
+        set pins {}
+        foreach load $far {
+            lassign $load distance x y pin
+            incr x_sum $x
+            incr y_sum $y
+            lappend pins $pin
+        }
+        set x [expr {$x_sum / double([llength $far]) / $dbu}]
+        set y [expr {$y_sum / double([llength $far]) / $dbu}]
+        utl::info FLW 930 "$name: [format %.1f [expr {$capacitance * 1000}]] fF on [$db_net getName], [llength $far] of\
+            [llength $loads] loads moved to a buffer at ([format %.1f $x], [format %.1f $y])"
+        insert_buffer -load_pins $pins -buffer_cell $buffer -location [list $x $y] \
+            -buffer_name split_buffer -net_name split_net
+    }
+    utl::info FLW 931 "[llength $done] nets over [format %.3f $max_load] pF split"
+    return [llength $done]
+}
