@@ -121,7 +121,12 @@ The top's flow therefore runs all tools with address randomization off (``setarc
 Yosys also names the result wires of RTL functions after the path of the source file, so the top's RTL is read by paths relative to the checkout's root.
 The thread counts and these settings go into the hash of the top's first stage.
 With them, two checkouts in different folders wrote the same databases from synthesis to the clock tree (run R4).
-The plane keeps its settings, and its views were byte for byte equal in runs P13, R1 and R3.
+Those two folders had paths of equal length, and a fresh clone in a longer folder built a different top (run R6).
+Global placement on one thread also depends on the lengths of the paths and of the environment that the tools see, probably through the layout of the heap.
+Each tool of the top's flow therefore runs in a mount namespace of its own, with the checkout mounted at ``/mnt/compositor``, the build folder at ``/mnt/build``, and a fixed environment (``flow/compositor/fixed_paths.sh``).
+With it, the placement steps wrote the same databases from checkouts and environments of different lengths (Release runs, section Run R6).
+This needs unprivileged user namespaces, or root, on the machine that runs the flow.
+The plane keeps its settings, and its views were byte for byte equal in runs P13, R1, R3 and R6, in four folders on two machines.
 
 Repair on the routed levels
 ---------------------------
@@ -134,7 +139,7 @@ Both levels then run the same repair passes, which repeat until a pass changes n
 Repairs judged by wire load left new misses in each round of the top's runs C15 and C16, and in the plane's run P11 two buffers that the repair itself had made drove 476 fF and 3.1 ns slews at sign-off.
 
 - Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The top's tree builder had connected u_alpha_store.port_data[1][7] directly to a branch net across an SRAM, and its clock pin read 187.8 ps at typical against the specification's 150 ps (run C21). In the plane, three hold_clk nets were split in run P12, where P11 had 12 clock pins over 150 ps at typical.
-- Also before the first pass, and at the top only, three steps act on the routed database. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF. The library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of each SRAM or plane input over 75% of its slew limit is strengthened as below. Sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26), and the detailed route of the repair's changes lengthened the untouched net of ``A_DIN[19]`` from 0.206 to 0.255 pF (run R1), so the share leaves room for a quarter more wire. Each scan output also gets a sg13g2_dlygate4sd3_1 ahead of the buffer that drives its port. Chains 0 to 7 end on a plane flop clocked about 0.3 ns before the top registers that the port budgets count from, and flat timing read -0.006 ns hold at ``scan_out[0]`` in R1 (+0.066 ns in R2). The changed nets are then routed globally and timed as a pass would time them.
+- Also before the first pass, and at the top only, four steps act on the routed database. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF. The library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of each SRAM or plane input over 75% of its slew limit is strengthened as below. Sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26), and the detailed route of the repair's changes lengthened the untouched net of ``A_DIN[19]`` from 0.206 to 0.255 pF (run R1), so the share leaves room for a quarter more wire. Each scan output also gets a sg13g2_dlygate4sd3_1 ahead of the buffer that drives its port. Chains 0 to 7 end on a plane flop clocked about 0.3 ns before the top registers that the port budgets count from, and flat timing read -0.006 ns hold at ``scan_out[0]`` in R1 (+0.066 ns in R2). Each signal net whose load on the routed parasitics is over 0.23 pF is split, with a sg13g2_buf_4 at the centre of its farther half of loads, which then drives that half. The detailed route of the repair's changes reroutes nets that the repair left alone, and in run R6 it took the wire of ``net14298`` from 0.231 to 0.291 pF at slow, so that its sg13g2_buf_1 drove 310 fF at sign-off against 300 fF. ``repair_design`` had also left two other sg13g2_buf_1 cells over the repair's own limit of 0.26 pF through all four passes. On R6's detailed route 302 nets are split. The changed nets are then routed globally and timed as a pass would time them.
 - A pass runs ``repair_design`` with 25% margin on slew and capacitance, ``repair_timing`` for setup (0.25 ns in hand at the plane, 0.15 ns at the top) and for hold (0.1 ns in hand), and ``repair_design`` again. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
 - The pass then strengthens the driver of each signal pin still over its slew limit. A buffer or inverter is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
 - New and resized cells are legalized with all other cells locked, and the changed nets are routed globally at once.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-23.
+Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-24.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from the project's flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -448,4 +448,24 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - none (global route)
      - DRC passes (sign-off); 0 markers, no antenna violation after two diode rounds
      - 759,740 um2 of cells in a 6,913,200 um2 die
+     - release.rst
+   * - R6
+     - plane
+     - make signoff from a fresh clone of 2511373 on a new machine, SIGNOFF PASS (views byte for byte P13's)
+     - +0.693 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.092 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off)
+     - 382,680 um2 of cells in a 1,133,000 um2 die
+     - release.rst
+   * - R6
+     - compositor
+     - GDS and sign-off of the same run, SIGNOFF FAIL on three loads (321.9, 311.4 and 310.0 fF against 300 fF) and on views from another checkout, own checks pass
+     - +0.091 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.085 (sign-off, fast)
+     - none (global route)
+     - DRC passes (sign-off); 0 markers
+     - 756,120 um2 of cells in a 6,913,200 um2 die
      - release.rst
