@@ -496,3 +496,31 @@ The fixes, in commits c4d2137, 8589136 and the commit after them:
 
 - Every tool of the top's flow runs in a mount namespace of its own (``flow/compositor/fixed_paths.sh``), which mounts the checkout at ``/mnt/compositor`` and the build folder at ``/mnt/build``, and with a fixed environment (``PATH``, ``HOME``, ``TMPDIR``, ``LANG``, ``FLOW_HOME`` and ``PYTHON_EXE``). The same two placement steps then wrote the same databases from ``/work/rel7`` with the longer environment and from ``/work/release-probe-long`` with the session's.
 - Before its passes, the top's repair splits every signal net whose load on the routed parasitics is over 0.23 pF. A sg13g2_buf_4 at the centre of the farther half of the loads drives that half. On R6's detailed route this splits 302 nets. Resizing the driver, as c4d2137 first did, cannot help, since the limit is on the net's load and not on the cell.
+
+Runs R7 and R8: the new flow on R6's plane
+------------------------------------------
+
+R7 ran the repair on R6's detailed route in a copy of R6's build folder, once with the first load fix of c4d2137 (drivers over the load limit resized) and once with the split of 52d0acb.
+Both were stopped to free the cores for R8, the first after its passes and the second after its third pass (setup +0.231 ns and hold -0.062 ns on the repair's estimates, 302 nets split).
+The first fix was withdrawn, because resizing a driver does not lower the load of its net.
+
+R8 is the top's whole flow of dd00df9 (fixed paths and environment, split of loaded nets), from synthesis to the hand-off views, in ``/work/r8`` on R6's plane.
+The plane's stamps were marked current by hand, since the plane's inputs equal R6's.
+Its stages took 26 s (synthesis), 31 s (floorplan), 241 s (placement), 132 s (clock tree), 258 s (global route), 2,277 s (detailed route), 1,060 s (repair) and 127 s (finish).
+The repair after global routing ended at setup +0.001 ns and hold -0.270 ns (``u_link_m.capture_high[12]``), and the global route had no overflow.
+The repair on the routed database split 299 nets over 0.23 pF and ended at setup +0.179 ns and hold -0.174 ns on its own estimates.
+No whole sign-off was run on R8. A run of the timing and layout checks alone gave::
+
+   signoff run signoff/compositor.toml --only parasitics,slack,electrical,clocks,antenna,routing
+   FAIL  electrical   17 of 19 items passed
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_sequencer.run_load$_DFFE_PN0P_/Q 304.3 fF (at most 300)
+   FAIL  slack        35 of 36 items passed
+        fail setup/func/slow_1p08V_125C: -0.08442 ns (at least 0), u_alpha_unit.coverage[3]$_SDFF_PN1_/Q to u_alpha_unit.g_lane[0].u_lane.masked_alpha[5]$_DFF_P_/D; 1 of 12113 endpoints miss
+
+Hold was +0.100 ns at fast, and antennas, routing, parasitics and clocks passed.
+
+- ``run_load`` read 230 fF on the routed parasitics and was split, with the new buffer at the centre of its four farther loads. The register still drives the wire to that buffer, so a split at the far loads halves the loads but not the wire. A net whose wire alone nears the limit needs a repeater along the wire instead.
+- The setup miss is the alpha lane 0 path of C26 and C27 again, with an xor2_1 (``_32128_``) driving 58.7 fF at 0.78 ns of slew. The repair read +0.179 ns on its estimates, so its detailed route cost about 0.26 ns on this path.
+
+R8's views are committed in views/compositor, since a fresh clone of the same commit should rebuild them if the top now repeats across checkouts.
+Its layout picture is runs/compositor_release.png.

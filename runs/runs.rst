@@ -469,3 +469,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - DRC passes (sign-off); 0 markers
      - 756,120 um2 of cells in a 6,913,200 um2 die
      - release.rst
+   * - R8
+     - compositor
+     - the top's flow of dd00df9 on R6's plane, to the hand-off views; timing and layout checks of sign-off only, which fail on one setup path and one load (304.3 fF)
+     - -0.084 (sign-off, func)
+     - -0.084 (sign-off)
+     - +0.100 (sign-off, fast)
+     - none (global route)
+     - 0 markers; antennas and routing pass (sign-off); DRC not run
+     - 
+     - release.rst
