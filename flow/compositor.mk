@@ -138,10 +138,13 @@ $(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_ST
 
 # The repair on the routed database reads the router's 5_2_route.odb, so the stage can run again. It
 # ran in three rounds up to run C16, and in one from run C17, whose changes are timed on global routes.
+# A second round, on the extraction of the first round's detailed route, repairs what those estimates
+# missed: in run R8 the first round read setup +0.179 ns on them and sign-off -0.084 ns, through an
+# xor2_1 whose wire the detailed route had made 58.7 fF. The second round changes far fewer nets.
 # Its antenna rounds each run in a session of their own, because a second detailed route in one session
 # started over the whole top (63,716 markers after 68 diodes on 33 nets in run C25, against 6,318 for
 # the repair's 790 nets in the first). A round that places no diode ends them.
-COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco
+COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco 5_4_eco:5_5_eco
 COMPOSITOR_ANTENNA_ROUNDS = 1 2 3 4 5
 $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
 	@$(stage_start)

@@ -116,8 +116,8 @@ proc strengthen_macro_inputs {block share} {
 # SCAN OUTPUTS
 # Chains 0 to 7 end on a plane flop whose clock arrives about 0.3 ns before the top registers that the
 # port budgets count from, so hold at those ports rests on the flop's clock-to-output and two buffers.
-# Each scan output gets a delay cell ahead of the buffer that drives its port. The scan outputs keep
-# over 2 ns of setup slack in both modes.
+# Each scan output gets a delay cell ahead of the buffer that drives its port, once: a later repair
+# round leaves a delayed output as it is. The scan outputs keep over 2 ns of setup slack in both modes.
 proc delay_scan_outputs {block cell} {
     set delay [lindex [get_lib_cells */$cell] 0]
     set dbu [$block getDbUnitsPerMicron]
@@ -137,6 +137,16 @@ proc delay_scan_outputs {block cell} {
         if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
             utl::error FLW 921 "[$bterm getName] is driven by [$buffer getName] ($master), not a buffer"
         }
+        set input [[$buffer findITerm A] getNet]
+        set delayed 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match scan_out_delay* [[$iterm getInst] getName]]} {
+                set delayed 1
+            }
+        }
+        if {$delayed} {
+            continue
+        }
         set box [$buffer getBBox]
         insert_buffer -buffer_cell $delay -load_pins [get_pins [$buffer getName]/A] \
             -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
@@ -151,8 +161,36 @@ proc delay_scan_outputs {block cell} {
 # The detailed route of the repair's changes also reroutes nets that the repair left alone. In release
 # run R6 the net of fanout14306 (sg13g2_buf_1) grew from 0.231 to 0.291 pF of wire at slow and read
 # 310 fF at sign-off against 300 fF, so resizing the driver cannot help and the net must be split. Each
-# signal net whose load on the routed parasitics is over the given capacitance gets a sg13g2_buf_4 at
-# the centre of its farther half of loads, which then drives that half.
+# signal net whose load on the routed parasitics is over the given capacitance gets a sg13g2_buf_4 that
+# drives its farther half of loads. The buffer stands halfway between the driver and the centre of
+# those loads: at the centre itself, in run R8, run_load kept its 800 um wire from the register to the
+# new buffer and read 304.3 fF at sign-off. A point inside a macro's outline, or within 10 um of it,
+# moves on towards the loads' centre, and then back towards the driver. Positions are pin positions,
+# since a macro's centre says nothing of where its pin is.
+proc pin_position {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc inside_macro {block x y margin} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+            && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc split_loaded_nets {block max_load} {
     set buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
     set dbu [$block getDbUnitsPerMicron]
@@ -171,14 +209,10 @@ proc split_loaded_nets {block max_load} {
         if {[$db_net getSigType] eq "CLOCK" || [$db_net getName] in $done || [llength [$db_net getBTerms]] > 0} {
             continue
         }
-        set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-        set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [pin_position $driver] x0 y0
         set loads {}
         foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-            set load_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-            set x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
-            set y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+            lassign [pin_position $pin] x y
             lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $pin]
         }
         if {[llength $loads] < 2} {
@@ -195,8 +229,17 @@ proc split_loaded_nets {block max_load} {
             incr y_sum $y
             lappend pins $pin
         }
-        set x [expr {$x_sum / double([llength $far]) / $dbu}]
-        set y [expr {$y_sum / double([llength $far]) / $dbu}]
+        set x_far [expr {$x_sum / double([llength $far])}]
+        set y_far [expr {$y_sum / double([llength $far])}]
+        foreach step {0.5 0.6 0.7 0.8 0.9 1.0 0.4 0.3 0.2 0.1 0.0} {
+            set x [expr {$x0 + $step * ($x_far - $x0)}]
+            set y [expr {$y0 + $step * ($y_far - $y0)}]
+            if {![inside_macro $block $x $y [expr {10 * $dbu}]]} {
+                break
+            }
+        }
+        set x [expr {$x / $dbu}]
+        set y [expr {$y / $dbu}]
         utl::info FLW 930 "$name: [format %.1f [expr {$capacitance * 1000}]] fF on [$db_net getName], [llength $far] of\
             [llength $loads] loads moved to a buffer at ([format %.1f $x], [format %.1f $y])"
         insert_buffer -load_pins $pins -buffer_cell $buffer -location [list $x $y] \
