@@ -139,14 +139,15 @@ Both levels then run the same repair passes, which repeat until a pass changes n
 Repairs judged by wire load left new misses in each round of the top's runs C15 and C16, and in the plane's run P11 two buffers that the repair itself had made drove 476 fF and 3.1 ns slews at sign-off.
 
 - Before the first pass, each register clock pin over 150 ps of slew at slow moves, with the net's other sinks within 100 um, to a sg13g2_buf_16 placed among them. The top's tree builder had connected u_alpha_store.port_data[1][7] directly to a branch net across an SRAM, and its clock pin read 187.8 ps at typical against the specification's 150 ps (run C21). In the plane, three hold_clk nets were split in run P12, where P11 had 12 clock pins over 150 ps at typical.
-- Also before the first pass, and at the top only, four steps act on the routed database. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF. The library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of each SRAM or plane input over 75% of its slew limit is strengthened as below. Sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26), and the detailed route of the repair's changes lengthened the untouched net of ``A_DIN[19]`` from 0.206 to 0.255 pF (run R1), so the share leaves room for a quarter more wire. Each scan output also gets a sg13g2_dlygate4sd3_1 ahead of the buffer that drives its port. Chains 0 to 7 end on a plane flop clocked about 0.3 ns before the top registers that the port budgets count from, and flat timing read -0.006 ns hold at ``scan_out[0]`` in R1 (+0.066 ns in R2). Each signal net whose load on the routed parasitics is over 0.23 pF is split, with a sg13g2_buf_4 at the centre of its farther half of loads, which then drives that half. The detailed route of the repair's changes reroutes nets that the repair left alone, and in run R6 it took the wire of ``net14298`` from 0.231 to 0.291 pF at slow, so that its sg13g2_buf_1 drove 310 fF at sign-off against 300 fF. ``repair_design`` had also left two other sg13g2_buf_1 cells over the repair's own limit of 0.26 pF through all four passes. On R6's detailed route 302 nets are split. The changed nets are then routed globally and timed as a pass would time them.
+- Also before the first pass, and at the top only, four steps act on the routed database. Each logic cell on a setup path within 0.15 ns whose output slew is over 0.3 ns at slow gets a sg13g2_buf_4 beside it, which then drives the whole net. The lane 0 alpha path of run C26 missed setup by 0.399 ns through an xor2_1 that drove 63.8 fF with 0.77 ns of slew and xnor2_1 cells with up to 78 fF. The library has no larger size of either, and the setup repair had placed its buffers at the far ends of those wires. The driver of each SRAM or plane input over 75% of its slew limit is strengthened as below. Sign-off read 11% more slew than the flow's extraction at ``A_DIN[18]`` of ``u_alpha_store.g_bank[0]`` (0.607 against 0.545 ns, run C26), and the detailed route of the repair's changes lengthened the untouched net of ``A_DIN[19]`` from 0.206 to 0.255 pF (run R1), so the share leaves room for a quarter more wire. Each scan output also gets a sg13g2_dlygate4sd3_1 ahead of the buffer that drives its port. Chains 0 to 7 end on a plane flop clocked about 0.3 ns before the top registers that the port budgets count from, and flat timing read -0.006 ns hold at ``scan_out[0]`` in R1 (+0.066 ns in R2). Each signal net whose load on the routed parasitics is over 0.23 pF is split, with a sg13g2_buf_4 that drives its farther half of loads. The buffer is placed halfway between the driver and the centre of those loads, or further along that line where the midpoint falls on a macro. Placed at the centre of the loads in run R8, it left ``run_load`` with its 800 um wire from the register and 304.3 fF at sign-off. The detailed route of the repair's changes reroutes nets that the repair left alone, and in run R6 it took the wire of ``net14298`` from 0.231 to 0.291 pF at slow, so that its sg13g2_buf_1 drove 310 fF at sign-off against 300 fF. ``repair_design`` had also left two other sg13g2_buf_1 cells over the repair's own limit of 0.26 pF through all four passes. On R6's detailed route 302 nets are split. The changed nets are then routed globally and timed as a pass would time them.
 - A pass runs ``repair_design`` with 25% margin on slew and capacitance, ``repair_timing`` for setup (0.25 ns in hand at the plane, 0.15 ns at the top) and for hold (0.1 ns in hand), and ``repair_design`` again. ``repair_design`` goes first, because ``repair_timing`` run first stopped with RSZ-0074 on the incremental global routes.
 - The pass then strengthens the driver of each signal pin still over its slew limit. A buffer or inverter is resized to the _8 cell of its kind, and any other driver gets a sg13g2_buf_8 beside it. ``repair_design`` had left four SRAM address and data pins over their limit, each about 200 um from a sg13g2_buf_1 or _2 that it neither resized nor buffered (run C21).
 - New and resized cells are legalized with all other cells locked, and the changed nets are routed globally at once.
 - The pass is then judged with the changed nets on those global routes and all other nets on their extracted parasitics, read from a copy of the SPEF without the changed nets.
 - From the second pass on, the repair itself reads placement estimates for the changed nets, because ``repair_design`` stopped with RSZ-0074 on global routes of nets that only the detailed router had wired (run C21).
 - After each setup repair, each rebuffer cell whose only load is another buffer is removed. The setup repair had strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path, which read -1.28 ns at sign-off (run C25).
-- One detailed route of the changed nets closes the stage. Each antenna violation left after it gets a sg13g2_antennanp beside each gate of the violating net, the diodes are legalized with all other cells locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
+- One detailed route of the changed nets closes the repair. At the top the whole repair then runs a second round on the extraction of the first round's detailed route. In run R8 the first round's estimates read setup +0.179 ns and sign-off read -0.084 ns, through an xor2_1 whose wire the detailed route had made 58.7 fF. In run R9 the second round found setup -0.043 ns on that extraction, buffered the same xor2_1 (0.711 ns of slew) and changed 196 nets, against 1,200 in the first round.
+- Each antenna violation left after it gets a sg13g2_antennanp beside each gate of the violating net, the diodes are legalized with all other cells locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
 - At the top each antenna round runs in a separate openroad session, because a second detailed route in one session started over the whole design (63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first). The plane's rounds run in its repair session, where they converged (28 nets, then 2, then none in run P13).
 
 The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).

@@ -8,7 +8,7 @@ Each figure below names the run that produced it, as listed in the document Runs
 Figures for the plane are from run P13, and figures for the top are from run R2, except in the section Sign-off status.
 R2 is the top of R1, a build from a fresh clone of commit 85fd8cc, with the repair, finish and views of commit 28f5bdd run again from the detailed route of R1.
 R1 and R3 rebuilt the plane with views byte for byte equal to those of P13 and with the same sign-off figures.
-The top's committed views are now those of run R8 (Release runs), whose flow runs at fixed paths, with which the top's placement steps repeated across checkouts and whose placement and routing differ from R2's and R5's.
+The top's committed views are now those of run R9 (Release runs), whose flow runs at fixed paths, with which the top's placement steps repeated across checkouts and whose placement and routing differ from R2's and R5's.
 Its outline, pins, supply straps and scan chains are R2's, and the other figures of the top below were measured on R2 and not again on R5, apart from those in the section Sign-off status.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
 The outlines, pins and supply straps were read from the final databases of P13 and R2, the clock arrivals from the corner report on the final database of R2, and the other figures from the sign-off reports of P13 and R2 and from the project's own checks of R2, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
@@ -427,7 +427,7 @@ Sign-off status
 
 The plane gives SIGNOFF PASS from a fresh clone, and the top is not signed off.
 ``make signoff`` on a fresh clone of 2511373 (run R6) passed the plane and failed the top on three output loads, up to 321.9 fF against 300 fF, and on views committed from another checkout.
-The top's committed views are now those of run R8, the top's flow of commit dd00df9 on R6's plane, whose timing checks at sign-off miss setup by 0.084 ns on alpha lane 0 and one load by 4.3 fF (Release runs, sections Run R6 and Runs R7 and R8).
+The top's committed views are now those of run R9, the top's repair of commit 9cf2c4e on the detailed route of run R8, whose timing checks at sign-off gave setup +0.172 ns and hold +0.104 ns with every load under 300 fF. R8 had missed setup by 0.084 ns on alpha lane 0 and one load by 4.3 fF. DRC, LVS and power were not run on R9 (Release runs, sections Run R6, Runs R7 and R8, and Run R9).
 The table below gives R5, the only top that passed sign-off, which cannot be rebuilt from a clone.
 
 .. list-table::

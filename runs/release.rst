@@ -524,3 +524,65 @@ Hold was +0.100 ns at fast, and antennas, routing, parasitics and clocks passed.
 
 R8's views are committed in views/compositor, since a fresh clone of the same commit should rebuild them if the top now repeats across checkouts.
 Its layout picture is runs/compositor_release.png.
+
+Run R9: a second repair round on R8's route
+-------------------------------------------
+
+R9 ran the top's repair of 9cf2c4e on R8's detailed route, in a copy of R8's build folder.
+In 9cf2c4e the repair runs a second round on the extraction of the first round's detailed route, and a split buffer stands halfway between the driver and the centre of the farther loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - round 1 (on R8's route)
+     - round 2 (on round 1's route)
+   * - setup and hold on the flow's extraction, before the round
+     - -0.610 ns, -0.222 ns
+     - -0.043 ns, +0.092 ns
+   * - weak drivers buffered
+     - 11
+     - 1 (``_32128_``, xor2_1, 0.711 ns)
+   * - nets over 0.23 pF split
+     - 299
+     - 81
+   * - nets routed again
+     - 1,200
+     - 196
+   * - setup and hold on the round's estimates, after its passes
+     - +0.179 ns, -0.084 ns
+     - +0.216 ns, +0.039 ns
+   * - violations left by the round's detailed route
+     - 1 short on TopMetal1
+     - 1 short on TopMetal1
+
+Both shorts lie over the mask store between ``net11823`` and a neighbour (``net14130``, then ``net11973``), 36 um long.
+R8's route had taken ``net11823`` straight up TopMetal1 across the store, and round 1's route patched it round the new wires with 70 pieces of Metal5 between the store's Metal5 straps.
+The router held the short from its 5th iteration to its 64th in both rounds, which cost most of each round's 17 to 25 minutes of detailed routing.
+The first antenna round (210 diodes on 122 nets) routed it clean, the second placed 10 diodes and the third none.
+
+A script edit during the first antenna round ended that openroad session with an error after it had written its database, since the session reads its script as it goes.
+The remaining antenna rounds, the finish and the views then ran by hand with the scripts of 9cf2c4e, and the top's stamps were not marked current.
+The timing and layout checks of sign-off gave::
+
+   signoff run signoff/compositor.toml --only parasitics,slack,electrical,clocks,antenna,routing
+   FAIL  electrical   19 of 20 items passed
+        fail pending/*: nothing fails under the pending row compositor:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+        fail pending/*: nothing fails under the pending row compositor:slack: remove the row
+   figures: wire_length_um=3.3229e+06 period_ns=8.547 setup_slack_ns=0.1723 hold_slack_ns=0.10364
+
+Setup is +0.172 ns at slow and hold +0.104 ns at fast, and every load is under 300 fF.
+Antennas, routing, parasitics and clocks passed, and DRC, LVS, power and the rest were not run.
+The two pending rows were removed, and views/compositor now holds R9's views.
+
+Run R10: fresh clone of 9cf2c4e, stopped
+----------------------------------------
+
+R10 was ``make signoff`` on a fresh clone of 9cf2c4e in ``/work/rel10``, started at 02:13 on 2026-12-24 beside R9.
+It was stopped at 03:53 in the top's detailed route, once R9 had shown that the top meets both items of 9cf2c4e's pending list, which a whole run then fails.
+Its plane stages took 1 s (platform), 9 s (synthesis), 14 s (floorplan), 105 s (placement), 43 s (clock tree), 3,199 s (routing), 1,240 s (repair), 73 s (names and finish) and 25 s (views).
+The plane's sign-off had passed lock, rebuilt, size, design, structure, equiv, antenna, crossings, placement, grid, lvs, routing and macros when it was stopped, so its views were again those in views/plane.
+The top's synthesis, floorplan, placement and clock tree databases were byte for byte R8's, built the day before from ``/work/r8``.
+Its global route stage wrote a database that differs from R8's in its bytes, and a log equal to R8's line for line apart from run times.
+Its stages took 23 s (synthesis), 30 s (floorplan), 198 s (placement), 148 s (clock tree) and 325 s (global route).

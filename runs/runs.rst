@@ -479,3 +479,23 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 0 markers; antennas and routing pass (sign-off); DRC not run
      - 
      - release.rst
+   * - R9
+     - compositor
+     - the top's repair of 9cf2c4e (two rounds) on R8's detailed route, to the hand-off views; timing and layout checks of sign-off only, which meet both pending items
+     - +0.172 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.104 (sign-off, fast)
+     - none (global route)
+     - 0 markers; antennas and routing pass (sign-off); DRC not run
+     - 
+     - release.rst
+   * - R10
+     - plane and compositor
+     - make signoff from a fresh clone of 9cf2c4e, stopped in the top's detailed route; the top's databases to the clock tree equal R8's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst

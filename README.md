@@ -7,7 +7,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 ![top after routing and repair (run R8, not signed off)](runs/compositor_release.png)
 
 **The plane gives SIGNOFF PASS from a fresh clone. The top is not signed off.**
-`make signoff` on a fresh clone of 2511373 (run R6, 3 hours 30 minutes) rebuilt the plane byte for byte with SIGNOFF PASS, for the fourth time. Its top differed from R5's and failed sign-off on three output loads (up to 321.9 fF against 300 fF) and on the committed views, with setup +0.091 ns and hold +0.085 ns and every own check passing. The top's global placement depended on the lengths of the paths and of the environment that the tools see. The top's flow now runs every tool at fixed paths with a fixed environment (c4d2137, 8589136), which repeated the placement steps across checkouts and environments, and its repair splits nets over 0.23 pF (52d0acb). Run R8, that flow on R6's plane, reached the hand-off views, and the timing checks of sign-off failed on one setup path (-0.084 ns, alpha lane 0) and one load (304.3 fF). R5 (76bda9a) is the only top that passed sign-off, and it cannot be rebuilt from a clone. views/compositor now holds R8's views (`runs/release.rst`).
+`make signoff` on a fresh clone of 2511373 (run R6, 3 hours 30 minutes) rebuilt the plane byte for byte with SIGNOFF PASS, for the fourth time. Its top differed from R5's and failed sign-off on three output loads (up to 321.9 fF against 300 fF) and on the committed views, with setup +0.091 ns and hold +0.085 ns and every own check passing. The top's global placement depended on the lengths of the paths and of the environment that the tools see. The top's flow now runs every tool at fixed paths with a fixed environment (c4d2137, 8589136), which repeated the placement steps across checkouts and environments, and its repair splits nets over 0.23 pF (52d0acb). Run R8, that flow on R6's plane, reached the hand-off views, and the timing checks of sign-off failed on one setup path (-0.084 ns, alpha lane 0) and one load (304.3 fF). Run R9 ran the repair of 9cf2c4e, which repairs a second time on the extraction of its first detailed route, on R8's route, and the timing checks of sign-off gave setup +0.172 ns and hold +0.104 ns with every load under 300 fF. R5 (76bda9a) is the only top that passed a whole sign-off, and it cannot be rebuilt from a clone. views/compositor now holds R9's views (`runs/release.rst`).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
@@ -33,7 +33,7 @@ Figures from layout name their run in `runs/runs.rst`, and the commit named hold
 
 ## Status
 
-- Open: one `make signoff` from a fresh clone that passes at both levels. R1, R3 and R6 passed the plane. R6 failed the top on three loads (the repair left sg13g2_buf_1 cells over its own limit, and its detailed route lengthened a net it had not changed) and on views from another checkout. R8 (the fixed-path flow with split nets, not a fresh clone) misses setup by 0.084 ns on alpha lane 0 and a load by 4.3 fF at a register whose split left its wire whole. The release note and the tag wait for a passing run.
+- Open: one `make signoff` from a fresh clone that passes at both levels. R1, R3 and R6 passed the plane. R6 failed the top on three loads (the repair left sg13g2_buf_1 cells over its own limit, and its detailed route lengthened a net it had not changed) and on views from another checkout. R8 (the fixed-path flow with split nets, not a fresh clone) missed setup by 0.084 ns on alpha lane 0 and a load by 4.3 fF at a register whose split left its wire whole. R9 (a second repair round, split buffers halfway along the wire, on R8's route) met both in the timing checks of sign-off. DRC, LVS and power were not run on it. The release note and the tag wait for a passing run.
 - Closed in R5: the top's output load at `fanout17281/X`, 340.5 fF against 300 fF at slow in R4. The repair had placed that sg13g2_buf_1 and timed its new net on the global route. The repair now keeps the load limit at 0.26 pF, as the plane's does. The thinnest margin of R5 is the load of `place11989/X`, 299.9 fF against 300 fF, on a net that the repair left unchanged among 28 pins over 0.26 pF; this was not traced. A stage that strengthened drivers on the routed wires instead (run R4b) did not converge in its antenna round and was taken out again.
 - Closed in 48b5563: the top did not repeat between runs. Eight runs of its timing-driven global placement from one database wrote eight different files, and the repair after it then buffered fanouts differently, so C27, R1 and R3 each had a top of its own. The top's flow now runs with address randomization off and its global placement on one thread, and reads the RTL by relative paths, since Yosys named some wires after the checkout's path. A second checkout then wrote databases byte for byte equal to R4's from synthesis to the clock tree (`runs/release.rst`, Run R3). The detailed route and later stages had repeated from one global route database before (Repeatability of the top). R2's top cannot be rebuilt, and the top's views and figures now come from R4.
 - The plane's views were byte for byte equal in P13, R1 and R3, built in three different folders. Its global placement was not probed for repeatability, and it keeps its earlier settings.
