@@ -25,6 +25,10 @@ HANDOFF_NOTE = make handoff writes this view, and make handoff-views copies it i
 handoff_note = sed -i '1i $(if $(filter %.lib,$(1)),/* $(HANDOFF_NOTE) */,\# $(HANDOFF_NOTE))' $(1)
 handoff_notes = $(foreach view,$(call handoff_text_views,$(1)),$(call handoff_note,$(HANDOFF_OUT)/$(1)/$(view)) &&) true
 
+# The timer writes the timing groups of a pin with two related clocks in either order (the top's reset
+# pins in runs R9 and R12), so each pin's groups are put in the order of their related pins.
+handoff_sort = python3 $(HANDOFF_FLOW)/sort_timing_groups.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).lib)
+
 handoff_check = for view in $(call handoff_views,$(1)); do \
 	test -s $(HANDOFF_OUT)/$(1)/$$view || { echo "handoff: $(1)/$$view is missing or empty"; exit 1; }; done
 
@@ -56,6 +60,7 @@ handoff-plane: | $(HANDOFF_PLANE_STAGES)
 	        PLANE_SPEF=$(HANDOFF_OUT)/plane/plane_$$corner.spef PLANE_SDC=$(HANDOFF_ROOT)/constraints/plane_func.sdc \
 	        PLANE_ABSTRACT_DIR=$(HANDOFF_OUT)/plane PLATFORM_DIR=$(HANDOFF_PLATFORM),$(PLANE_FLOW)/abstract.tcl,plane_abstract_$$corner); \
 	done
+	$(call handoff_sort,plane)
 	$(call handoff_sdc,plane,$(HANDOFF_PLANE_RESULTS))
 	@$(call handoff_check,plane)
 	$(call handoff_notes,plane)
@@ -76,6 +81,7 @@ handoff-compositor: handoff-plane | $(HANDOFF_COMPOSITOR_STAGES)
 	        HANDOFF_DIR=$(HANDOFF_OUT)/compositor HANDOFF_PLANE_DIR=$(HANDOFF_OUT)/plane \
 	        PLATFORM_DIR=$(HANDOFF_PLATFORM),$(HANDOFF_FLOW)/timing_view.tcl,compositor_timing_$$corner); \
 	done
+	$(call handoff_sort,compositor)
 	$(call handoff_sdc,compositor,$(HANDOFF_COMPOSITOR_RESULTS))
 	@$(call handoff_check,compositor)
 	$(call handoff_notes,compositor)
