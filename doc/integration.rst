@@ -5,13 +5,11 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P13, and figures for the top are from run R2, except in the section Sign-off status.
-R2 is the top of R1, a build from a fresh clone of commit 85fd8cc, with the repair, finish and views of commit 28f5bdd run again from the detailed route of R1.
-R1 and R3 rebuilt the plane with views byte for byte equal to those of P13 and with the same sign-off figures.
-The top's committed views are now those of run R9 (Release runs), whose flow runs at fixed paths, with which the top's placement steps repeated across checkouts and whose placement and routing differ from R2's and R5's.
-Its outline, pins, supply straps and scan chains are R2's, and the other figures of the top below were measured on R2 and not again on R5, apart from those in the section Sign-off status.
+Figures for the plane are from run P13, which runs R1, R3, R6 and R12 rebuilt with views byte for byte equal and the same sign-off figures.
+Figures for the top are from run R12, ``make signoff`` on a fresh clone of commit b035271, in which every check of the top passed except the rebuilt check (Release runs, section Run R12).
+The committed views of the top are those of run R9, whose values R12 repeated.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
-The outlines, pins and supply straps were read from the final databases of P13 and R2, the clock arrivals from the corner report on the final database of R2, and the other figures from the sign-off reports of P13 and R2 and from the project's own checks of R2, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
+The outlines, pins and supply straps were read from the final databases of P13 and R12, the clock arrivals from the corner report on the final database of R12, and the other figures from the sign-off reports of P13 and R12 and from the project's own checks of R12, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
 
 Outlines and pins
 -----------------
@@ -33,7 +31,7 @@ Outlines and pins
      - 3,319.2 x 2,082.8
      - 792 (west 86, south 682, north 24)
      - west on Metal3 and Metal5 (43 each) at 0.42 um, south and north on Metal2 at 0.96 um
-     - R2
+     - R12
 
 The four planes are placed north-west (MX), south-west (R0), north-east (R180) and south-east (MY).
 In these orientations the pin edge of each plane faces the central column.
@@ -48,7 +46,7 @@ Power
 
 The supply pins of the plane are TopMetal1 straps, 3.0 um wide at a pitch of 37.8 um for each net over the whole height of the plane (29 VDD, 30 VSS, P13).
 The top joins them to its power grid through a macro grid that only connects.
-The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 27 straps of each net (R2).
+The supply pins of the top are TopMetal2 straps, 4.0 um wide, that run east to west across the whole die, with 27 straps of each net (R12).
 The 27 VSS straps stand at a pitch of 75.6 um.
 Of the VDD straps, 26 stand at the same pitch, and one more lies over the repeater bay of the west channel (y = 1,031.94 um), 24.7 um above the nearest regular VDD strap.
 The integrator connects VDD and VSS to these straps.
@@ -71,11 +69,11 @@ The drops below come from the static analysis of the sign-off, with the activity
      - P13
    * - compositor
      - 1.0%
-     - 0.0732% (0.878 mV)
-     - 0.0664% (0.797 mV)
-     - R2
+     - 0.0718% (0.862 mV)
+     - 0.0673% (0.808 mV)
+     - R12
 
-Power on the workload run at typical is 37.56 mW for one plane (P13), and sign-off gives 203.0 mW for the top (R2), in which each plane counts with the 37.56 mW of its own run.
+Power on the workload run at typical is 37.56 mW for one plane (P13), and sign-off gives 203.5 mW for the top (R12), in which each plane counts with the 37.56 mW of its own run.
 
 Clocks
 ------
@@ -85,7 +83,7 @@ The clock trees are built inside each level.
 The integrator drives the two pins and accounts for the insertion delay of the block given below.
 No clock latency outside the pins is assumed by the constraints.
 
-The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R2 with extracted parasitics.
+The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R12 with extracted parasitics.
 For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.980 ns at slow and 0.967 ns at fast, run P13).
 That view is timed on the flow's own extraction of P13 at every corner.
 The hand-off timing view of P13, timed on the extraction scaled for each corner, states 2.108 ns at slow and 0.834 ns at fast, so through it the plane registers would read 0.128 ns later at slow and 0.133 ns earlier at fast than in the table.
@@ -93,32 +91,32 @@ The hand-off timing view of P13, timed on the extraction scaled for each corner,
 .. list-table::
    :header-rows: 1
 
-   * - sinks (R2)
+   * - sinks (R12)
      - count
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - top registers on clk
      - 4,774
-     - 3.576 / 3.902 / 4.181
-     - 1.650 / 1.815 / 1.984
+     - 3.638 / 3.976 / 4.305
+     - 1.680 / 1.852 / 2.071
    * - plane clock pins
      - 4
-     - 1.536 / 1.584 / 1.648
-     - 0.760 / 0.778 / 0.791
+     - 1.594 / 1.651 / 1.707
+     - 0.788 / 0.814 / 0.847
    * - plane registers through the view
      - 4
-     - 3.516 / 3.564 / 3.628
-     - 1.726 / 1.745 / 1.757
+     - 3.574 / 3.631 / 3.687
+     - 1.754 / 1.780 / 1.813
    * - SRAM clock pins
      - 7
-     - 2.851 / 2.874 / 2.906
-     - 1.304 / 1.331 / 1.365
+     - 2.907 / 2.944 / 2.986
+     - 1.317 / 1.361 / 1.409
    * - top registers on pclk
      - 647
-     - 1.463 / 1.568 / 1.652
-     - 0.684 / 0.732 / 0.774
+     - 1.775 / 1.890 / 1.973
+     - 0.825 / 0.885 / 0.924
 
-The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (1.03 ns between the means at slow, R2).
+The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (1.03 ns between the means at slow, R12).
 The sign-off clock check reports the following figures for the same tree.
 
 .. list-table::
@@ -126,25 +124,25 @@ The sign-off clock check reports the following figures for the same tree.
 
    * - figure
      - plane (P13)
-     - compositor (R2)
+     - compositor (R12)
    * - mean clock latency at slow
      - 1.653 ns
-     - 3.811 ns
+     - 3.879 ns
    * - clock skew at slow
      - 0.888 ns
-     - 0.601 ns
+     - 0.679 ns
    * - skew of the port registers on clk at slow, limit 0.5 ns
      - 0.152 ns
-     - 0.222 ns
+     - 0.229 ns
    * - skew of the port registers on pclk at slow, limit 0.6 ns
      -
-     - 0.102 ns
+     - 0.112 ns
    * - worst clock slew at typical, limit 150 ps
      - 120.7 ps
-     - 107.0 ps
+     - 90.1 ps
 
-The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R2) and from the sign-off reports of P13 and R2.
-The finishing report of the flow gives a setup skew of 2.88 ns on clk (R2).
+The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R12) and from the sign-off reports of P13 and R12.
+The finishing report of the flow gives a setup skew of 2.90 ns on clk (R12).
 That report counts the planes at their clock pins without their internal latency, and its figure is therefore not a skew between registers.
 
 Resets
@@ -212,19 +210,19 @@ The lengths below were measured by the scan shift simulation of the project on t
      - clk
      - one plane chain each, two for each plane
      - 1,264 or 1,265
-     - R2
+     - R12
    * - top 8, 9
      - clk
      - the top's clk flops
      - 2,383 and 2,384
-     - R2
+     - R12
    * - top 10
      - pclk
      - the top's pclk flops
      - 637
-     - R2
+     - R12
 
-The top floorplan check traces the same chains through the final database of R2 and finds the same lengths, and the chains' lengths add up to the scan flops of the netlists (5,404 at the top and 2,529 in each plane).
+The top floorplan check traces the same chains through the final database of R12 and finds the same lengths, and the chains' lengths add up to the scan flops of the netlists (5,404 at the top and 2,529 in each plane).
 The simulation gives each flop a clock-to-output delay of 0.1 ns.
 With the kit's zero-delay flop models, a flop behind a deeper branch of the top's clock tree took its chain neighbour's new value on the same edge, and chains 8 and 9 of C27 read 2,330 and 2,344 shifts.
 The check has given the flops that delay since commit 865dd03, and it now fails unless the chains' lengths add up to the scan flops.
@@ -253,8 +251,8 @@ The shift mode is timed with the case values below and with both clocks at 25 MH
 
 The functional values of ``scan_en`` and ``test_mode`` are applied at sign-off only, and the flow leaves them free so that the shift paths get hold repair.
 All shift-mode inputs and outputs have 10 ns outside the block.
-Shift mode passed setup and hold at all corners in the sign-off of R2, with +2.876 ns setup at slow and +0.100 ns hold at fast.
-Flat timing across the hierarchy, on the hand-off views of both levels in R2, gave +2.873 ns setup at slow and +0.066 ns hold at fast in shift mode, and +0.155 ns setup at slow and +0.066 ns hold at fast in the functional mode.
+Shift mode passed setup and hold at all corners in the sign-off of R12, with +2.359 ns setup at slow and +0.104 ns hold at fast.
+Flat timing across the hierarchy, on the hand-off views of both levels in R12, gave +2.356 ns setup at slow and +0.073 ns hold at fast in shift mode, and +0.159 ns setup at slow and +0.073 ns hold at fast in the functional mode.
 
 Port budgets
 ------------
@@ -357,9 +355,9 @@ The budgets of the top are those of the chip, and the logic that the integrator 
      - top func and shift SDC, top sign-off limits (max_delay_ns)
 
 In the constraints of both levels, each input is driven by ``sg13g2_buf_4`` and each output has a load of 15 fF.
-Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,028 of its 25,280 timed endpoints are excepted, as the sign-off of R2 counts them.
+Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,028 of its 25,280 timed endpoints are excepted, as the sign-off of R12 counts them.
 The exceptions are the crossings, the bound on the reset pins and the pass-weight multicycle, and they are described in Implementation notes, section Timing exceptions.
-The functional hand-off constraints of R2 hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
+The functional hand-off constraints of R12 hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
 
 Hand-off views
 --------------
@@ -420,15 +418,16 @@ SRAMs
 The BIST pins of all macros are tied off and ``A_DLY`` is tied to 1.
 No RM_IHPSG13_1P_1024x64 is instantiated.
 The platform set-up leaves out the views of that macro, and the view check of ``make target-check`` fails on any netlist, LEF, DEF, database or GDS that names it.
-That check and the top floorplan check (``no 1024x64 macro``) passed in the own checks of R2, on the final results of both levels.
+That check and the top floorplan check (``no 1024x64 macro``) passed in the own checks of R12, on the final results of both levels.
 
 Sign-off status
 ---------------
 
 The plane gives SIGNOFF PASS from a fresh clone, and the top is not signed off.
-``make signoff`` on a fresh clone of 2511373 (run R6) passed the plane and failed the top on three output loads, up to 321.9 fF against 300 fF, and on views committed from another checkout.
-The top's committed views are now those of run R9, the top's repair of commit 9cf2c4e on the detailed route of run R8, whose timing checks at sign-off gave setup +0.172 ns and hold +0.104 ns with every load under 300 fF. R8 had missed setup by 0.084 ns on alpha lane 0 and one load by 4.3 fF. DRC, LVS and power were not run on R9 (Release runs, sections Run R6, Runs R7 and R8, and Run R9).
-The table below gives R5, the only top that passed sign-off, which cannot be rebuilt from a clone.
+``make signoff`` on a fresh clone of b035271 (run R12) gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top on the rebuilt check alone.
+The top's Liberty views of R12 held the same values as the committed views, but the two timing groups of each reset pin, against ``clk`` and ``pclk``, stood in the other order.
+Since commit 4244b27 the hand-off puts each pin's timing groups in the order of their related pins, and R12's views then equal the committed ones.
+A fresh-clone run of that commit has not been made (Release runs, section Run R12).
 
 .. list-table::
    :header-rows: 1
@@ -440,31 +439,25 @@ The table below gives R5, the only top that passed sign-off, which cannot be reb
      - hold at fast
      - open items
    * - plane
-     - P13, rebuilt as R1 and R3
+     - R12 (P13 rebuilt)
      - SIGNOFF PASS, 31 checks passed
      - +0.693 ns (func)
      - +0.092 ns
      - none
    * - compositor
-     - R5
-     - SIGNOFF PASS, 31 checks passed
-     - +0.064 ns (func), +2.629 ns (shift)
-     - +0.048 ns
-     - none
+     - R12
+     - SIGNOFF FAIL, 31 checks passed, rebuilt failed
+     - +0.172 ns (func), +2.359 ns (shift)
+     - +0.104 ns
+     - the order of the reset pins' timing groups in the Liberty views
 
-On R5 the sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.14 mW) and IR drop (0.073% on VDD, 0.067% on VSS), the outline goal and the committed views.
-The thinnest margin of the electrical limits is the load of ``place11989/X``, 299.9 fF against 300 fF at slow.
-The worst SRAM input slew at slow is 0.503 ns at ``A_DIN[24]`` of alpha bank 0, against 0.5952 ns.
-Its clock latency is 3.872 ns at slow with a skew of 0.606 ns, and the port skew is 0.239 ns.
-The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R5, with flat timing at +0.039 ns setup and +0.056 ns hold in the functional mode.
-
-``make signoff`` from a fresh clone has run twice.
-R1, on commit 85fd8cc, gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top on an SRAM input slew, its views and its record, and R2 passed the top after a repair that ran in R1's build folder.
-R3, on commit 6f98f7a, gave SIGNOFF PASS for the plane and stopped in the top's global route with congestion.
-The top of R3 differed from R1's because its timing-driven global placement did not repeat, and commit 48b5563 made the top's flow repeat. Its top, R4, failed on one output load, and R5 passed after the repair's load limit was tightened (Release runs, sections Run R3 to Run R5).
-Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` at the top, whose run wrote its figures into ``runs/signoff.csv`` instead of comparing them.
+On R12 the top's sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.47 mW), IR drop (0.072% on VDD, 0.067% on VSS), the outline goal and the record.
+The thinnest margin of the electrical limits is the load of ``place13252/X``, 295.6 fF against 300 fF at slow.
+The worst SRAM input slew at slow is 0.498 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
+The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R12.
+Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), and ``levels`` at the plane (it holds no hardened block).
 
 These were not measured, or not judged:
 
-- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in P13.
+- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R12.
 - A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.

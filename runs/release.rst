@@ -591,3 +591,132 @@ The plane's sign-off had passed lock, rebuilt, size, design, structure, equiv, a
 The top's synthesis, floorplan, placement and clock tree databases were byte for byte R8's, built the day before from ``/work/r8``.
 Its global route stage wrote a database that differs from R8's in its bytes, and a log equal to R8's line for line apart from run times.
 Its stages took 23 s (synthesis), 30 s (floorplan), 198 s (placement), 148 s (clock tree) and 325 s (global route).
+Run R11: fresh clone of b035271, ended by a machine restart
+-----------------------------------------------------------
+
+R11 was ``make signoff`` on a fresh clone of b035271 in ``/work/rel11``, started at 04:11 on 2026-12-24.
+The machine was restarted at about 06:25, in the top's detailed route, which ended the run, and its build folder did not survive.
+Its plane stages took 1 s (platform), 7 s (synthesis), 11 s (floorplan), 108 s (placement), 53 s (clock tree), 3,324 s (routing), 1,183 s (repair), 3 s (names), 86 s (finish) and 26 s (views).
+The top's stages took 29 s (synthesis), 35 s (floorplan), 241 s (placement), 141 s (clock tree) and 305 s (global route).
+The top's synthesis, placement and clock tree databases were byte for byte R8's, and its global route log was R8's apart from run times.
+The plane's sign-off had passed its first checks when the run ended.
+
+Run R12: fresh clone of b035271
+-------------------------------
+
+R12 is ``make signoff`` on a fresh clone of b035271 in ``/work/rel12``, with ``build/`` linked to the empty folder ``/var/cache/rel12-build`` and an empty ``HOME``, on a new machine of the same kind.
+It started at 06:18 on 2026-12-24 and ended at 10:18, 4 hours in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - plane: platform, synthesis, floorplan
+     - 29
+   * - plane: placement
+     - 92
+   * - plane: clock tree
+     - 49
+   * - plane: routing
+     - 3,310
+   * - plane: repair on the routed database
+     - 928
+   * - plane: names, finish, views
+     - 87
+   * - plane: sign-off, beside the top's flow
+     - 1,357
+   * - top: synthesis, floorplan
+     - 44
+   * - top: placement
+     - 189
+   * - top: clock tree
+     - 108
+   * - top: global route with repeaters
+     - 240
+   * - top: detailed route
+     - 1,850
+   * - top: repair on the routed database, two rounds and three antenna rounds
+     - 4,774
+   * - top: finish
+     - 201
+   * - top: sign-off, with the own checks beside it
+     - 2,258
+
+The verdict lines::
+
+   SIGNOFF PASS plane: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL compositor (not signed off): 31 passed; failed: rebuilt; not applicable: frozen, faults
+
+The plane's views were byte for byte those in views/plane for the fifth time, and its figures P13's.
+The top repeated R9 on a new machine.
+The repair after global routing ended at setup +0.001 ns and hold -0.270 ns (``u_link_m.capture_high[12]``), as in R8.
+The first repair round read -0.610 ns before its passes, buffered 11 weak drivers and split 299 nets, the second buffered ``_32128_`` alone and split 81, and the first antenna round placed 210 diodes on 122 nets, all as in R9.
+The LEF, the SDC of both modes and every value of the Liberty views equal views/compositor.
+
+The rebuilt check failed on the order of two timing groups::
+
+   fail views/compositor/compositor_slow.lib: 4 entries differ from build/handoff/compositor/compositor_slow.lib: compositor/presetn/timing/(its groups), compositor/presetn/timing/(its groups), compositor/rst_n/timing/(its groups), compositor/rst_n/timing/(its groups)
+
+Each reset pin has one setup group against ``clk`` and one against ``pclk``.
+The timer wrote them with ``clk`` first in R9 and with ``pclk`` first in R12, at every corner, with the same values.
+The hand-off sessions do not run under the fixed paths of the top's flow, and the order was not traced further.
+In commit 4244b27 ``make handoff`` puts the timing groups of each pin in the order of their related pins (``flow/handoff/sort_timing_groups.py``).
+Sorted, R12's Liberty views and R9's are byte for byte equal, R9's committed views are already in that order, and the plane's views, whose pins have one related clock each, do not change.
+The script fails on a file whose braces do not balance and when it is given no file, as seen on a cut copy of ``plane_slow.lib``.
+
+Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R9 (timing and layout checks)
+     - R12
+   * - setup at slow, func and shift
+     - +0.172 ns
+     - +0.172 ns, +2.359 ns
+   * - hold at fast, func and shift
+     - +0.104 ns
+     - +0.104 ns, +0.104 ns
+   * - worst output load at slow (limit 300 fF)
+     - under 300 fF
+     - 295.6 fF (``place13252/X``)
+   * - worst SRAM input slew at slow (limit 0.5952 ns)
+     -
+     - 0.4982 ns (``A_DIN[34]`` of alpha bank 0)
+   * - clock latency and skew at slow, port skew on clk and pclk
+     - 3.879 ns, 0.679 ns, 0.229 ns
+     - 3.879 ns, 0.679 ns, 0.229 ns and 0.112 ns
+   * - worst clock slew at typical (limit 150 ps)
+     - 90.06 ps
+     - 90.06 ps
+   * - power at typical on the workload
+     -
+     - 203.47 mW
+   * - static IR drop, VDD and VSS
+     -
+     - 0.072%, 0.067%
+   * - cell area, wire length
+     - 761,716 um2, 3.323 m
+     - 761,716 um2, 3.323 m
+   * - DRC, LVS
+     - not run
+     - pass (2,251 s and 870 s)
+
+The own checks passed: scan shift through all chains (chains 8 to 10 of 2,383, 2,384 and 637 flops, 4,777 shifts at the top, 2,537 in the plane), four-state reset at both levels, flat timing (func +0.159 ns setup at slow and +0.073 ns hold at fast, shift +2.356 ns and +0.073 ns), the target check (aspect 1.594, channels 29.46 um) and the south pin order check.
+The record check passed against runs/signoff.csv.
+A run of the power check alone with ``--record`` on R12's build folder then wrote R12's 203.47 mW into runs/signoff.csv, in place of R5's 203.14 mW, and the top's other figures there already equal R12's.
+Mutants: 26 of 30 caught at the top and 20 of 20 control mutants, coverage 100% of lines and branches.
+
+The top's repair took 4,774 s, against 1,060 s for R8's one round.
+Each round's detailed route again held one short on TopMetal1 over the mask store from about its 5th iteration to its 64th, and the first antenna round routed it clean.
+A run of R12's length fits a session, but that short costs about half an hour.
+
+``make handoff`` of 4244b27 then ran again on R12's build folder (about 9 minutes, no flow stage ran again) and wrote views byte for byte equal to views/plane and views/compositor.
+The rebuilt check alone then read::
+
+   signoff run signoff/compositor.toml --only rebuilt
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   signoff run signoff/plane.toml --only rebuilt
+   PASS  rebuilt      6 of 6 items passed, 0 s

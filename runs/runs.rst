@@ -499,3 +499,23 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 
      - 
      - release.rst
+   * - R11
+     - plane and compositor
+     - make signoff from a fresh clone of b035271, ended by a machine restart in the top's detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst
+   * - R12
+     - plane and compositor
+     - make signoff from a fresh clone of b035271, 4 hours; plane SIGNOFF PASS, top SIGNOFF FAIL on the rebuilt check alone (order of the reset pins' timing groups); the top repeats R9
+     - +0.172 (sign-off, func)
+     - 0.0 (sign-off)
+     - +0.104 (sign-off, fast)
+     - none (global route)
+     - 0 (sign-off DRC)
+     - 761,716 um2 (sign-off)
+     - release.rst

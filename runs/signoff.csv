@@ -10,7 +10,7 @@ compositor,hold_slack_ns,0.103643
 compositor,max_delays_ns,8.5
 compositor,multicycles,3
 compositor,period_ns,8.547
-compositor,power_mw,203.14
+compositor,power_mw,203.471
 compositor,setup_slack_ns,0.172297
 compositor,synth_cells,34402
 compositor,timed_endpoints,25280
