@@ -427,7 +427,7 @@ The plane gives SIGNOFF PASS from a fresh clone, and the top is not signed off.
 ``make signoff`` on a fresh clone of b035271 (run R12) gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top on the rebuilt check alone.
 The top's Liberty views of R12 held the same values as the committed views, but the two timing groups of each reset pin, against ``clk`` and ``pclk``, stood in the other order.
 Since commit 4244b27 the hand-off puts each pin's timing groups in the order of their related pins, and R12's views then equal the committed ones.
-A fresh-clone run of that commit has not been made (Release runs, section Run R12).
+On R12's build folder, the hand-off and a whole sign-off of the top at that commit gave SIGNOFF PASS with R12's figures, but a fresh-clone run of it has not been made (Release runs, section Run R12).
 
 .. list-table::
    :header-rows: 1

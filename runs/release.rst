@@ -720,3 +720,10 @@ The rebuilt check alone then read::
    PASS  rebuilt      6 of 6 items passed, 1 s
    signoff run signoff/plane.toml --only rebuilt
    PASS  rebuilt      6 of 6 items passed, 0 s
+
+A whole sign-off of the top of 4244b27 on R12's build folder, after that hand-off (``signoff run signoff/compositor.toml`` on 8 threads, 58 minutes), gave::
+
+   SIGNOFF PASS compositor: 32 passed; not applicable: frozen, faults
+
+with R12's figures.
+This is not a run from a fresh clone, and it does not release the design. The next release run is ``make signoff`` on a fresh clone of 4244b27 or a later commit.

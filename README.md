@@ -11,7 +11,8 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 Every other check of the top passed, among them setup (+0.172 ns), hold (+0.104 ns), electrical limits, DRC, LVS, power and IR drop, and every own check passed.
 The top's Liberty views held the same values as the committed ones, but the timer wrote the two timing groups of each reset pin (against `clk` and `pclk`) in the other order.
 Since 4244b27 the hand-off puts each pin's timing groups in the order of their related pins, which makes R12's views equal to the committed ones.
-A fresh-clone run of that fix has not been made, and the release note and the `v1.0` tag wait for it (`runs/release.rst`, Run R12).
+On R12's build folder, the hand-off and a whole sign-off of the top at 4244b27 then gave SIGNOFF PASS for `compositor` with R12's figures, but that is not a run from a fresh clone.
+The release note and the `v1.0` tag wait for a fresh-clone run of 4244b27 or later (`runs/release.rst`, Run R12).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
