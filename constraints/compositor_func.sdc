@@ -110,8 +110,9 @@ set_false_path -hold -from [get_clocks pclk] -to [synchronizer_inputs clk]
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [synchronizer_inputs pclk]
 set_false_path -hold -from [get_clocks clk] -to [synchronizer_inputs pclk]
 
-# Queue entries read on clk. An entry is written a full pclk cycle before its write pointer change
-# leaves the pclk domain, so it is stable whenever clk can select it.
+# Queue entries read on clk. An entry loads at the same pclk edge as its Gray write pointer, and the
+# core selects it only once that pointer has passed both synchronizer stages and write_seen, at least
+# three clk edges later, so the entry is stable whenever clk can select it.
 set queue_entries {}
 foreach cell [all_registers -clock pclk -cells] {
     if {[regexp {g_entry\[[0-9]+\][./]entry} [get_full_name $cell]]} {
@@ -124,8 +125,8 @@ if {![llength $queue_entries]} {
 set_max_delay 8.5 -ignore_clock_latency -from $queue_entries -to [get_clocks clk]
 set_false_path -hold -from $queue_entries -to [get_clocks clk]
 
-# Reset pins, asserted asynchronously and seen in the other domain through a synchronizer. Each
-# counts from its own clock, so that the timer has an arrival to bound.
+# Reset pins, asynchronous and seen in each domain through a synchronizer. Each counts from its own
+# clock, so that the timer has an arrival to bound.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock pclk [get_ports presetn]
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -36,7 +36,11 @@ module compositor (
     wire core_rst_n;
     wire apb_rst_n;
 
-    reset_sync u_core_reset_sync (
+    // The core reset is also asserted in step with clk, so that no SRAM input changes between clock
+    // edges when rst_n falls. A write registered at a macro port therefore completes or never starts.
+    reset_sync #(
+        .SYNC_ASSERT (1)
+    ) u_core_reset_sync (
         .clk         (clk),
         .reset_in_n  (rst_n),
         .test_mode   (test_mode),

@@ -22,14 +22,12 @@ module source_port (
 );
 
     reg [9:0] count;
-    reg       error_seen;
 
     assign take      = src_valid & src_ready;
     assign take_odd  = count[0];
     assign take_last = take & (count == 10'd511);
 
-    wire last_mismatch = take & (src_last ^ (count == 10'd511));
-    assign stream_error = last_mismatch & ~error_seen;
+    assign stream_error = take & (src_last ^ (count == 10'd511));
 
     wire more_after = ~count[9] & ~take_last;
 
@@ -37,18 +35,14 @@ module source_port (
         if (!rst_n) begin
             src_ready  <= 1'b0;
             count      <= 10'd0;
-            error_seen <= 1'b0;
             beat_valid <= 1'b0;
         end else begin
             src_ready  <= run_content & more_after & operands_ready;
             beat_valid <= take;
-            if (pass_finish) begin
-                count      <= 10'd0;
-                error_seen <= 1'b0;
-            end else begin
-                count      <= count + {9'd0, take};
-                error_seen <= error_seen | last_mismatch;
-            end
+            if (pass_finish)
+                count <= 10'd0;
+            else
+                count <= count + {9'd0, take};
         end
     end
 

@@ -29,37 +29,30 @@ module tile_loader (
 
     reg [6:0] run;                  // 64 runs of five beats
     reg [2:0] beat;
-    reg       error_seen;
 
     wire take       = ld_valid & ld_ready;
     wire final_beat = (run == 7'd63) & (beat == 3'd4);
 
     assign take_last = take & final_beat;
 
-    wire last_mismatch = take & (ld_last ^ final_beat);
-    assign stream_error = last_mismatch & ~error_seen;
+    assign stream_error = take & (ld_last ^ final_beat);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ld_ready   <= 1'b0;
-            run        <= 7'd0;
-            beat       <= 3'd0;
-            error_seen <= 1'b0;
+            ld_ready <= 1'b0;
+            run      <= 7'd0;
+            beat     <= 3'd0;
         end else begin
             ld_ready <= run_load & ~run[6] & ~take_last;
             if (pass_finish) begin
-                run        <= 7'd0;
-                beat       <= 3'd0;
-                error_seen <= 1'b0;
-            end else begin
-                error_seen <= error_seen | last_mismatch;
-                if (take) begin
-                    if (beat == 3'd4) begin
-                        run  <= run + 7'd1;
-                        beat <= 3'd0;
-                    end else begin
-                        beat <= beat + 3'd1;
-                    end
+                run  <= 7'd0;
+                beat <= 3'd0;
+            end else if (take) begin
+                if (beat == 3'd4) begin
+                    run  <= run + 7'd1;
+                    beat <= 3'd0;
+                end else begin
+                    beat <= beat + 3'd1;
                 end
             end
         end

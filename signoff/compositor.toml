@@ -62,9 +62,9 @@ reason = "command queue words, written on pclk and read on clk only once the syn
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_host_interface.u_core_reset_sync.stage1"]
+to = ["u_core_reset_sync.stage1", "u_host_interface.u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "core reset pin, asserted at once and released through a reset synchronizer in each domain"
+reason = "core reset pin, asserted and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
 scheme = "reset"
