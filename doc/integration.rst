@@ -149,8 +149,10 @@ Resets
 ------
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain.
-Both enter on the west edge, are active low, and are asserted asynchronously.
-Each is released through a two-stage synchronizer in the domain that it resets, and is seen in the other domain through a two-flop synchronizer.
+Both enter on the west edge, are active low and are asynchronous to the clocks.
+presetn is asserted at once and released through a two-stage synchronizer.
+rst_n is asserted and released through a two-stage synchronizer, so the core sees it at the second rising edge of clk after the pin changes.
+Each is seen in the other domain through a two-flop synchronizer.
 The ``rst_n`` pins of the planes are driven from the core reset synchronizer of the top, and the integrator does not drive a plane reset.
 
 Each reset pin must be held low for at least five pclk cycles (100 ns) with both clocks running, so that the other domain clears its end of the command queue and of the event toggles before the release.
@@ -163,7 +165,7 @@ Either reset can be applied alone, with the effects in the table.
      - rst_n alone
      - presetn alone
    * - running pass, sequencer, stream readies, wb_valid, seq_done
-     - cleared at once, the pass is lost
+     - cleared at the second clk edge after rst_n falls, the pass is lost
      - not reset, a running pass finishes and pulses seq_done without PASS_DONE
    * - command queue, both sides
      - cleared
@@ -175,7 +177,7 @@ Either reset can be applied alone, with the effects in the table.
      - PSLVERR while CORE_RESET reads 1
      - not possible during the reset
    * - stores and transfer tables
-     - kept, with every write made before rst_n fell
+     - kept, with every write whose bank edge is at or before the second clk edge after rst_n falls
      - kept
 
 The core sees ``presetn`` at the second rising edge of clk after it falls.

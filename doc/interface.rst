@@ -145,6 +145,7 @@ APB signals are on ``pclk`` and follow the APB protocol with wait states (``prea
 
 All outputs of the top are driven from registers.
 The stream readies are 0 while the core is in reset and while no pass of their kind runs.
+Once ld_ready or src_ready has risen in a pass, it stays 1 until the pass's last beat is taken, whatever the gaps in the stream.
 
 Stream formats
 --------------
@@ -329,7 +330,7 @@ Bits that are not named by a field read as 0 and are ignored on writes.
      - STATUS
      - RO
      - see fields
-     - bit 0 CORE_RESET (core held in reset), bit 1 QUEUE_EMPTY, bit 2 QUEUE_FULL, bits 8:4 QUEUE_LEVEL (entries written and not yet taken, as seen on pclk)
+     - bit 0 CORE_RESET (core held in reset), bit 1 QUEUE_EMPTY, bit 2 QUEUE_FULL, bits 8:4 QUEUE_LEVEL (entries written and not yet taken, as seen on pclk). QUEUE_EMPTY is QUEUE_LEVEL = 0 and QUEUE_FULL is QUEUE_LEVEL = 16, in the same read.
    * - 0x008
      - IRQ_STATUS
      - RW1C
@@ -381,6 +382,7 @@ Queued writes
 
 A write to a queued register enters a 16-entry command queue that crosses from pclk to clk.
 The core takes entries in order.
+The core takes at most one entry per clk cycle, each at the first edge at which it is at the head of the queue and allowed.
 A parameter write (CONST_ALPHA, LUMA_WEIGHTS, BACKDROP_COLOR) takes effect when the core takes it, and a pass uses the parameters that are in effect when it starts.
 A COMMAND entry is taken only when the previous pass has drained.
 Any entry that follows a COMMAND therefore takes effect after that pass has started, and parameter writes can be taken while it runs.
@@ -444,14 +446,16 @@ APB timing
 ~~~~~~~~~~
 
 An access without wait states takes two pclk cycles, and ``pready``, ``pslverr`` and ``prdata`` come from registers.
-The outcome of an access and its effect (a register write, a queue entry or a status clear) are decided together in its last cycle.
+The outcome of an access and its effect (a register write, a queue entry or a status clear) are decided together in its last cycle and take effect at the pclk edge that sets pready, so that they are seen from the completing edge.
 ``prdata`` is 0 on an error response and in all cycles other than the completing cycle of a read.
 A write to a queued register always takes two wait states.
 Its outcome is decided two cycles after its setup phase, by which time a core reset that fell before the access has passed the synchronizer.
 A queued write that starts after ``rst_n`` falls therefore completes with PSLVERR.
-A queued entry reaches the core two to three clk cycles after the pclk edge that accepts it.
+The core can take a queued entry three to five clk cycles after the pclk edge that sets pready for its write.
 QUEUE_LEVEL counts the entry until the pclk side sees it taken, which is two to three pclk cycles after the core takes it.
 PASS_DONE, CMD_ERROR and STREAM_ERROR reach IRQ_STATUS three to four pclk cycles after the event in the core, and DONE_COUNT and ``irq`` change on the same edge.
+The clock of a CMD_ERROR event is the clk edge after the one that takes its COMMAND, and a COMMAND is taken only once the previous pass has drained.
+The clock of a STREAM_ERROR event is the clk edge after the transfer of the beat whose last flag disagrees.
 The core sends at most one event of each kind every four clk cycles, and events of one kind closer together than that are merged.
 This loses nothing, because a pass lasts far longer than four clk cycles and the error bits only record that an event occurred.
 
@@ -470,7 +474,7 @@ Access outcomes
    * - write to a queued register in progress when rst_n falls
      - either outcome, and an entry accepted with OKAY is discarded with the queue
    * - any access in the first three pclk cycles after presetn is released, or after CORE_RESET falls
-     - three wait states, until the state of the other domain is known, then as usual. Events in those cycles are not raised.
+     - wait states until those three cycles have passed, then as usual, so that after presetn no access completes before the seventh rising edge of pclk after the rise. Events in those cycles are not raised.
    * - COMMAND written while a pass runs
      - queued, and started when that pass and all commands before it have drained
    * - LOAD queued while a WRITEBACK is stalled by wb_ready
@@ -493,14 +497,16 @@ Access outcomes
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and is released through a two-stage synchronizer in the domain that it resets.
-The other domain sees that reset only through a two-stage synchronizer, and a reset of one domain therefore cannot change a register of the other domain asynchronously.
-Each reset pin must be held low for at least five pclk cycles (100 ns), so that the other domain clears its end of the queue and of the event toggles before the release.
+presetn is asserted asynchronously and is released through a two-stage synchronizer in the pclk domain.
+rst_n passes a two-stage synchronizer in the clk domain in both directions, so the core sees it fall and rise at the second rising edge of clk after the pin does, and the core and the planes clear just after that edge.
+No SRAM input therefore changes between clk edges because of a reset.
+Each domain sees the other's reset only through a two-stage synchronizer, so a reset of one domain cannot change a register of the other domain asynchronously.
+Each reset pin must be held low for at least five pclk cycles (100 ns) with both clocks running, so that the other domain clears its end of the queue and of the event toggles before the release.
 The core sees presetn at the second rising edge of clk after it falls.
 Entries that the core takes up to that edge remain taken, and the rest are cleared without being taken.
 A COMMAND that would have started at the third edge or later therefore does not run.
 A pass that was running in any clock while presetn was seen on clk raises no PASS_DONE when it completes.
-Its CMD_ERROR and STREAM_ERROR events are reported once presetn is no longer seen.
+Its CMD_ERROR and STREAM_ERROR events are raised as usual once presetn is no longer seen on clk, and those that occur while it is seen are lost.
 
 The pclk domain leaves reset at the second rising edge of pclk after presetn rises, and no access completes in the three cycles that follow.
 An access then takes its usual two cycles.
@@ -513,7 +519,7 @@ For example, an access whose setup phase is at the first rising edge of pclk aft
      - rst_n alone
      - presetn alone
    * - sequencer, running pass, parameters, stream readies, wb_valid, seq_done
-     - cleared at once, with the readies and wb_valid at 0, and the pass is lost
+     - cleared at the edge where the core sees rst_n, with the readies and wb_valid at 0 from then on, and the pass is lost
      - not reset. A running pass finishes and pulses seq_done, but raises no PASS_DONE and adds no DONE_COUNT.
    * - command queue, both sides, and its pointer synchronizers
      - cleared. The pclk side is cleared through the synchronized copy of rst_n and holds clear until it is released.
@@ -525,17 +531,19 @@ For example, an access whose setup phase is at the first rising edge of pclk aft
      - PSLVERR while CORE_RESET reads 1
      - not possible during the reset
    * - level, alpha and mask stores, transfer tables
-     - contents kept, with all writes made before rst_n fell
+     - contents kept, with every write whose bank edge is at or before the edge where the core sees rst_n
      - kept
 
-A pass cut short by rst_n makes no store write after rst_n falls, and the writes whose bank edge came before the fall stand.
+A pass cut short by rst_n runs as usual up to and including the edge where the core sees rst_n, and makes no store or table write after that edge.
+Every write whose bank edge is at or before that edge stands whole, including a write that is registered at the macro port when rst_n falls.
+A beat transferred at that edge is lost with the pass.
 The clocks of these writes are given in the specification, section Slot schedule.
-A CONTENT pass cut short thus leaves the color of each source beat whose E13 came before the fall, and the alpha of each beat whose E6 came before it.
-A LOAD cut just after an alpha beat leaves the beats of the new tile up to that beat in level 0.
-The four alpha words of that beat, which drain at E0+2 and E0+3, keep their earlier contents.
+A CONTENT pass cut short thus leaves the color of each source beat whose E13 is at or before that edge, and the alpha of each beat whose E6 is.
+A LOAD cut short leaves each color beat whose E0+4 is at or before that edge, and each alpha word whose drain edge (E0+2 or E0+3) is.
+A TABLE_WRITE stands if the edge after the one that takes it is at or before that edge.
 A WRITEBACK queued after the reset without a new LOAD returns level 0 as it stands.
-In test mode rst_n reaches the core without passing through its synchronizer.
-A reset applied while clk is held therefore cuts a pass in the same way without any clk edge.
+In test mode rst_n bypasses the synchronizer and clears the core's registers at once, and it is applied only while clk is held.
+A pass is then cut at the fall, the writes whose bank edge came before it stand, and a write registered at a macro port is not made.
 
 Plane partition ports
 ---------------------

@@ -308,7 +308,7 @@ All times below are link edges.
      - captured at T+2, in the top's operand queue at T+3
    * - alpha write of a beat
      - T+5
-     - from the alpha port register, loaded at T+4
+     - half word in CONTENT, whole word on the half-1 beat of a paced pass, from the alpha port register loaded at T+4
 
 A read issued at T would meet the plane write of a beat issued at T-9, or the alpha write of a beat issued at T-4, on the same bank.
 The sequencer keeps the bank of each beat issued in the last nine clocks and issues no read into such a slot, so writes never move.
@@ -346,7 +346,9 @@ A paced beat issued at T uses words read at T-4 or earlier.
      - One slot per beat from S+1. A color beat is a READ_OUT at T and an alpha read of its group at T+4, with the output register at T+7. First transfer at S+9.
      - at the wb_last transfer (S+328 at full rate)
 
-A COMMAND is taken at the edge where the previous pass's seq_done rises, and one clock later after WRITEBACK.
+A ready and seq_done are given at the edge that loads them, so seq_done is sampled 1 one edge later.
+A transfer is given at the edge where it takes place.
+A COMMAND is taken at the edge that loads the previous pass's seq_done, and one clock later after WRITEBACK.
 A WRITEBACK beat that finds the output and skid registers both full is dropped, and the reads restart from it once the slots in flight have drained.
 
 Source port and latency
@@ -476,8 +478,9 @@ The clocks are asynchronous, and these are the only crossings:
 
 Each synchronizer is a two-flop wrapper.
 
-Each reset is asserted asynchronously in its own domain and released through a reset synchronizer.
-The other domain sees it through a two-flop synchronizer, so both of its edges are synchronous there.
+presetn is asserted asynchronously in the pclk domain and released through a reset synchronizer.
+rst_n is asserted and released through a two-flop synchronizer in the clk domain, so the core and the planes enter reset just after a clk edge and no SRAM input changes between clk edges.
+Each domain sees the other's reset through a two-flop synchronizer, so both of its edges are synchronous there.
 The synchronized reset clears that domain's end of the queue and of the event toggles synchronously.
 While the clk domain is in reset, or while the pclk domain sees it so, all stream readies are 0 and a queued APB write completes with PSLVERR and no effect.
 After either reset is released, APB accesses get wait states for three pclk cycles, until the synchronized state of the other domain is known.

@@ -28,11 +28,11 @@ Runs
    * - maskedge
      - an antialiased mask edge over BC
    * - core_reset
-     - rst_n alone in mid-traffic, passes cut by the reset and written back without a reload, access in the first cycle after the reset
+     - rst_n alone in mid-traffic, seen by the core at the second clk edge after the fall, passes cut by the reset and written back without a reload (a LOAD cut after an alpha beat keeps words 0 and 1 of that beat, one cut after a color beat loses that beat), access in the first cycle after the reset
    * - apb_reset
-     - presetn alone in mid-traffic and behind a running pass, exact wait states after the release
+     - presetn alone in mid-traffic and behind a running pass, exact wait states after the release, a LOAD and a CONTENT whose first disagreeing last flag is lost with presetn and whose second one raises STREAM_ERROR
    * - apb_errors
-     - PSLVERR cases, queue full, IRQ_STATUS and IRQ_ENABLE, TABLE_WRITE queued behind a MASK, wrong last flags
+     - PSLVERR cases, queue full, IRQ_STATUS and IRQ_ENABLE, TABLE_WRITE queued behind a MASK, wrong last flags, two disagreeing last flags in one LOAD and in one CONTENT, each raising STREAM_ERROR after the host cleared the first
 
 Each run counts one ``seq_done`` for each queued pass and checks that no stream ready is 1 while the core is in reset.
 In each CONTENT pass at full source rate, the testbench checks that ``src_ready`` stays 1 from its rise to the last beat.

@@ -56,6 +56,7 @@ module compositor_tb;
   localparam logic [15:0] MARKER_WAIT_EMPTY = 16'hFFFB;
   localparam logic [15:0] MARKER_EXPECT_FULL = 16'hFFFA;
   localparam logic [15:0] MARKER_BAD_LAST = 16'hFFF9;
+  localparam logic [15:0] MARKER_WAIT_BEAT = 16'hFFF8;
 
   // DUT PORTS
   logic         clk;
@@ -195,6 +196,7 @@ module compositor_tb;
   int           core_reset_offset;
   bit           core_reset_done;
   bit           core_reset_held;
+  int           core_reset_wait;             // clk edges left before the core sees rst_n
   int           load_stall_beat;
   int           credits;
   bit           reject_next_write;
@@ -514,7 +516,15 @@ module compositor_tb;
     if (idle_clocks > PROGRESS_LIMIT)
       fail($sformatf("no stream transfer or pass for %0d clocks (pass %0d, load %0d, source %0d, writeback %0d)",
                      PROGRESS_LIMIT, pass_index, load_pointer, source_pointer, writeback_pointer));
-    if (!rst_n) begin
+    if (!rst_n && core_reset_wait > 0) begin
+      // the pass is cut at the edge where the core sees rst_n, so no stream moves until then
+      core_reset_wait--;
+      ld_valid = 0;
+      ld_last = 0;
+      src_valid = 0;
+      src_last = 0;
+      wb_ready = 0;
+    end else if (!rst_n) begin
       if (reset_checks_armed && reset_low_seen && (ld_ready || src_ready || wb_valid || seq_done))
         fail($sformatf("while rst_n is low: ld_ready %b src_ready %b wb_valid %b seq_done %b",
                        ld_ready, src_ready, wb_valid, seq_done));
@@ -526,7 +536,7 @@ module compositor_tb;
       wb_ready = 0;
     end else if (core_reset_due(clock)) begin
       // In test mode rst_n reaches the core without its synchronizer, so with clk held the
-      // reset passes without a single clk edge.
+      // reset passes without a single clk edge. Otherwise the core sees it at the second edge.
       if (core_reset_held) begin
         test_mode = 1;
         clk_hold = 1;
@@ -536,7 +546,17 @@ module compositor_tb;
       core_reset_done = 1;
       reset_low_seen = 0;
       skip_lost_pass();
-      offer_in_reset();
+      if (core_reset_held) begin
+        core_reset_wait = 0;
+        offer_in_reset();
+      end else begin
+        core_reset_wait = 1;
+        ld_valid = 0;
+        ld_last = 0;
+        src_valid = 0;
+        src_last = 0;
+        wb_ready = 0;
+      end
     end else begin
       reset_low_seen = 0;
       if (seq_done) begin
@@ -549,12 +569,13 @@ module compositor_tb;
     end
   end
 
-  // readies are cleared asynchronously
+  // The readies are cleared at the second rising edge of clk after rst_n falls, and at once in test mode.
   always @(negedge rst_n) begin
     if (reset_checks_armed) begin
+      if (!test_mode) repeat (2) @(posedge clk);
       #0.5;
       if (ld_ready || src_ready || wb_valid || seq_done)
-        fail($sformatf("0.5 ns after rst_n fell: ld_ready %b src_ready %b wb_valid %b seq_done %b",
+        fail($sformatf("0.5 ns after the core saw rst_n: ld_ready %b src_ready %b wb_valid %b seq_done %b",
                        ld_ready, src_ready, wb_valid, seq_done));
     end
   end
@@ -775,7 +796,10 @@ module compositor_tb;
     if (reference == AFTER_LAST_SOURCE) begin
       do @(negedge clk); while (!reset_due(reference, trigger, offset, cycle + 1));
     end else begin
-      while (source_pointer < trigger) @(negedge pclk);
+      if (reference == AFTER_LOAD_BEAT)
+        while (load_pointer < trigger) @(negedge pclk);
+      else
+        while (source_pointer < trigger) @(negedge pclk);
       @(posedge pclk);
       #1;
     end
@@ -805,9 +829,9 @@ module compositor_tb;
     read_expect(ADDRESS_DONE_COUNT, 32'd0, "DONE_COUNT after presetn");
     read_expect(ADDRESS_STATUS, STATUS_IDLE, "STATUS after presetn");
 
+    // The case checks IRQ_STATUS next, since the pass may raise an error after presetn.
     while (seq_count < running_pass) @(negedge pclk);
     repeat (10) @(negedge pclk);
-    read_expect(ADDRESS_IRQ_STATUS, 32'd0, "IRQ_STATUS after the pass that ran through presetn");
     read_expect(ADDRESS_DONE_COUNT, 32'd0, "DONE_COUNT after the pass that ran through presetn");
   endtask
 
@@ -891,6 +915,11 @@ module compositor_tb;
         MARKER_HOLD_WRITEBACK: writeback_hold = data[0];
         MARKER_WAIT_EMPTY: wait_queue_empty();
         MARKER_EXPECT_FULL: expect_full();
+        MARKER_WAIT_BEAT:
+          if (data[31:28] == 1)
+            while (load_pointer < int'(data[15:0])) @(negedge pclk);
+          else
+            while (source_pointer < int'(data[15:0])) @(negedge pclk);
         MARKER_BAD_LAST:
           if (bad_load_count == BAD_LAST_DEPTH || bad_source_count == BAD_LAST_DEPTH)
             fail("too many inverted last flags in one case");
@@ -995,6 +1024,7 @@ module compositor_tb;
     core_reset_offset = 0;
     core_reset_done = 0;
     core_reset_held = 0;
+    core_reset_wait = 0;
     clk_hold = 0;
     load_stall_beat = -1;
     credits = 0;

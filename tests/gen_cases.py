@@ -19,6 +19,7 @@ MARKER_HOLD_WRITEBACK = 0xFFFC  # data: 1 holds wb_ready low, 0 releases it
 MARKER_WAIT_EMPTY = 0xFFFB      # wait for QUEUE_EMPTY
 MARKER_EXPECT_FULL = 0xFFFA     # QUEUE_FULL must read 1, next write gets PSLVERR
 MARKER_BAD_LAST = 0xFFF9        # data: stream in 31:28, beat in 15:0 whose last flag is inverted
+MARKER_WAIT_BEAT = 0xFFF8       # data: stream in 31:28, beats in 15:0 to be transferred
 
 RESET_CORE = 1
 RESET_APB = 2
@@ -44,6 +45,9 @@ CONTENT_DRAIN = 13              # the next pass starts where seq_done rises, at 
 GROUP_END_FIRST_BEAT = 6
 PACED_COLOR_WRITE = 12
 PACED_ALPHA_WRITE = 5
+LOAD_COLOR_WRITE = 4
+LOAD_ALPHA_WRITE_LOW = 2        # alpha words 0 and 1
+LOAD_ALPHA_WRITE_HIGH = 3       # alpha words 2 and 3
 
 
 class Case:
@@ -164,6 +168,9 @@ class Case:
     def bad_last(self, stream, beat):
         self.line(MARKER_BAD_LAST, (stream << 28) | beat)
 
+    def wait_beat(self, stream, beats):
+        self.line(MARKER_WAIT_BEAT, (stream << 28) | beats)
+
     # files
     # The meta file holds the counts and then one line per pass, its op with the flags above.
     def write(self):
@@ -185,25 +192,35 @@ class Case:
 
 
 # CUTS
-# Pixel counts whose color and alpha reached the stores before rst_n fell.
-def load_cut(written_beats):
-    runs, beat = divmod(written_beats, 5)
-    return 32 * runs + 8 * beat, 32 * runs
+# Pixel counts whose color and alpha reached the stores before the core saw rst_n. rst_n falls in the
+# clock after the last transfer, and the writes of the seen edges that follow it still stand.
+SEEN_EDGES = 2                  # the core sees rst_n at the second rising edge of clk after it falls
+SEEN_EDGES_HELD = 0             # in test mode with clk held
 
 
-def content_cut(taken_beats):
+def load_cut(last_beat, seen):
+    # the load stalls before its last beat, so every earlier beat has drained
+    runs, beat = divmod(last_beat, 5)
+    if beat < 4:
+        color = 32 * runs + 8 * beat + (8 if seen >= LOAD_COLOR_WRITE else 0)
+        return color, 32 * runs
+    alpha = 32 * runs + (16 if seen >= LOAD_ALPHA_WRITE_LOW else 0) + (16 if seen >= LOAD_ALPHA_WRITE_HIGH else 0)
+    return 32 * runs + 32, alpha
+
+
+def content_cut(taken_beats, seen):
     # beats at full rate, so beat i is transferred taken_beats - 1 - i clocks before the reset
-    return (4 * max(0, taken_beats - CONTENT_COLOR_WRITE),
-            4 * max(0, taken_beats - CONTENT_ALPHA_WRITE))
+    return (4 * max(0, taken_beats - CONTENT_COLOR_WRITE + seen),
+            4 * max(0, taken_beats - CONTENT_ALPHA_WRITE + seen))
 
 
-def group_end_cut(offset):
+def group_end_cut(offset, seen):
     # rst_n falls before the edge offset clocks after the last source transfer of the CONTENT ahead,
     # and a group's whole words are written from its half-1 beat
     first_beat = CONTENT_DRAIN + GROUP_END_FIRST_BEAT
 
     def groups(write):
-        last = (offset - 1 - write - first_beat - 1) // 2
+        last = (offset + seen - 1 - write - first_beat - 1) // 2
         return max(0, min(cm.GROUPS, last + 1))
 
     return 8 * groups(PACED_COLOR_WRITE), 8 * groups(PACED_ALPHA_WRITE)
@@ -474,7 +491,8 @@ def core_reset():
 
     # masked CONTENT cut with coverage reads in flight, between the color writes of a group's halves
     taken = 200
-    case.cut(cm.content_command(0, cm.MODE_OVERLAY, mask_level=0), random_source(case.rng), *content_cut(taken))
+    case.cut(cm.content_command(0, cm.MODE_OVERLAY, mask_level=0), random_source(case.rng),
+             *content_cut(taken, SEEN_EDGES))
     case.command(cm.writeback_command(), discarded=True)
     case.reset(RESET_CORE, len(case.source) - cm.SOURCE_BEATS + taken)
     case.model.reset_core()
@@ -483,18 +501,26 @@ def core_reset():
     case.writeback_tile()
     case.content(0, cm.MODE_NORMAL, mask_level=0)
 
-    # LOAD cut just after an alpha beat, before its words are written
-    written = 5 * 40 + 4
-    case.cut(cm.load_command(), random_tile(case.rng), *load_cut(written))
-    case.reset(RESET_CORE, len(case.load) - cm.LOAD_BEATS + written + 1, reference=AFTER_LOAD_BEAT)
+    # LOAD cut just after an alpha beat, so that its words 0 and 1 are written and words 2 and 3 are not
+    last_beat = 5 * 40 + 4
+    case.cut(cm.load_command(), random_tile(case.rng), *load_cut(last_beat, SEEN_EDGES))
+    case.reset(RESET_CORE, len(case.load) - cm.LOAD_BEATS + last_beat + 1, reference=AFTER_LOAD_BEAT)
+    case.model.reset_core()
+    case.writeback_tile()
+
+    # LOAD cut just after a color beat, which is not written
+    last_beat = 5 * 50 + 2
+    case.cut(cm.load_command(), random_tile(case.rng), *load_cut(last_beat, SEEN_EDGES))
+    case.reset(RESET_CORE, len(case.load) - cm.LOAD_BEATS + last_beat + 1, reference=AFTER_LOAD_BEAT)
     case.model.reset_core()
     case.writeback_tile()
 
     # masked GROUP_END cut between the bank edges of the two halves of group 101
     case.group_begin(1, cm.FORM_ISOLATED)
     case.content(1, cm.MODE_MULTIPLY)
-    offset = CONTENT_DRAIN + GROUP_END_FIRST_BEAT + 2 * 101 + 1 + PACED_COLOR_WRITE
-    case.cut(cm.group_end_command(1, isolated=1, mode=cm.MODE_SCREEN, mask_level=0), None, *group_end_cut(offset))
+    offset = CONTENT_DRAIN + GROUP_END_FIRST_BEAT + 2 * 101 + 1 + PACED_COLOR_WRITE - SEEN_EDGES
+    case.cut(cm.group_end_command(1, isolated=1, mode=cm.MODE_SCREEN, mask_level=0), None,
+             *group_end_cut(offset, SEEN_EDGES))
     case.command(cm.writeback_command(), discarded=True)
     case.reset(RESET_CORE, len(case.source), reference=AFTER_LAST_SOURCE, offset=offset)
     case.model.reset_core()
@@ -502,15 +528,16 @@ def core_reset():
 
     # The same cuts in test mode with clk held through the reset. Valids that lost their reset would
     # survive it, because no clk edge follows their cleared inputs.
-    written = 5 * 30 + 4
-    case.cut(cm.load_command(), random_tile(case.rng), *load_cut(written))
-    case.reset(RESET_CORE_HELD, len(case.load) - cm.LOAD_BEATS + written + 1, reference=AFTER_LOAD_BEAT)
+    last_beat = 5 * 30 + 4
+    case.cut(cm.load_command(), random_tile(case.rng), *load_cut(last_beat, SEEN_EDGES_HELD))
+    case.reset(RESET_CORE_HELD, len(case.load) - cm.LOAD_BEATS + last_beat + 1, reference=AFTER_LOAD_BEAT)
     case.model.reset_core()
     case.writeback_tile()
 
     # an odd count puts a coverage read in the capture stage of the mask store when rst_n falls
     taken = 301
-    case.cut(cm.content_command(0, cm.MODE_DARKEN, mask_level=0), random_source(case.rng), *content_cut(taken))
+    case.cut(cm.content_command(0, cm.MODE_DARKEN, mask_level=0), random_source(case.rng),
+             *content_cut(taken, SEEN_EDGES_HELD))
     case.command(cm.writeback_command(), discarded=True)
     case.reset(RESET_CORE_HELD, len(case.source) - cm.SOURCE_BEATS + taken)
     case.model.reset_core()
@@ -538,6 +565,7 @@ def apb_reset():
     case.content(0, cm.MODE_SOFT_LIGHT, flags=PASS_UNREPORTED)
     case.command(cm.writeback_command(), discarded=True)
     case.reset(RESET_APB, len(case.source) - 312)
+    case.check_irq(0)
 
     # parameters survive presetn
     case.irq_enable(cm.IRQ_PASS_DONE)
@@ -554,8 +582,27 @@ def apb_reset():
     case.command(cm.writeback_command(), discarded=True)
     case.discarded_register(cm.ADDRESS_CONST_ALPHA, 0x40)
     case.reset(RESET_APB, len(case.source), reference=AFTER_LAST_SOURCE, offset=CONTENT_DRAIN - 2)
+    case.check_irq(0)
     case.irq_enable(cm.IRQ_PASS_DONE)
     case.content(0, cm.MODE_HARD_LIGHT)
+    case.writeback_tile()
+    case.wait()
+    case.check_irq(cm.IRQ_PASS_DONE)
+
+    # A LOAD with disagreeing last flags on beats 100 and 320, and presetn seen on clk around beat
+    # 100. The first event is lost with presetn, and the second is raised.
+    case.bad_last(STREAM_LOAD, len(case.load) + 99)
+    case.bad_last(STREAM_LOAD, len(case.load) + 319)
+    case.command(cm.load_command(), random_tile(case.rng), flags=PASS_UNREPORTED)
+    case.reset(RESET_APB, len(case.load) - cm.LOAD_BEATS + 90, reference=AFTER_LOAD_BEAT)
+    case.check_irq(cm.IRQ_STREAM_ERROR)
+
+    # the same with a CONTENT, on beats 50 and 512
+    case.bad_last(STREAM_SOURCE, len(case.source) + 49)
+    case.bad_last(STREAM_SOURCE, len(case.source) + 511)
+    case.content(0, cm.MODE_NORMAL, flags=PASS_UNREPORTED)
+    case.reset(RESET_APB, len(case.source) - cm.SOURCE_BEATS + 42)
+    case.check_irq(cm.IRQ_STREAM_ERROR)
     case.writeback_tile()
     case.wait()
     case.check_irq(cm.IRQ_PASS_DONE)
@@ -602,6 +649,26 @@ def apb_errors():
     case.content(1, cm.MODE_NORMAL)
     case.group_end(1, isolated=1, mode=cm.MODE_DARKEN)
     case.writeback_tile()
+    case.wait()
+    case.check_irq(cm.IRQ_PASS_DONE | cm.IRQ_STREAM_ERROR)
+
+    # Two disagreeing last flags in one LOAD, on beats 40 and 320, each raise STREAM_ERROR. The host
+    # clears the first event before the second beat.
+    case.irq_enable(cm.IRQ_STREAM_ERROR)
+    case.bad_last(STREAM_LOAD, len(case.load) + 39)
+    case.bad_last(STREAM_LOAD, len(case.load) + 319)
+    case.load_tile()
+    case.wait_beat(STREAM_LOAD, len(case.load) - cm.LOAD_BEATS + 48)
+    case.check_irq(cm.IRQ_STREAM_ERROR)
+    case.wait()
+    case.check_irq(cm.IRQ_PASS_DONE | cm.IRQ_STREAM_ERROR)
+
+    # the same with a CONTENT, on beats 50 and 512
+    case.bad_last(STREAM_SOURCE, len(case.source) + 49)
+    case.bad_last(STREAM_SOURCE, len(case.source) + 511)
+    case.content(0, cm.MODE_NORMAL)
+    case.wait_beat(STREAM_SOURCE, len(case.source) - cm.SOURCE_BEATS + 60)
+    case.check_irq(cm.IRQ_STREAM_ERROR)
     case.wait()
     case.check_irq(cm.IRQ_PASS_DONE | cm.IRQ_STREAM_ERROR)
     return case
