@@ -104,6 +104,7 @@ own-checks: plane-abstract compositor-finish handoff-compositor
 	@status=0; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory reset-check || status=1; \
+	$(MAKE) --no-print-directory sram-pins-check || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory target-check || status=1; \
 	$(MAKE) --no-print-directory pin-order-check || status=1; \

@@ -11,6 +11,7 @@ They touched these parts of the design:
 - the luminosity lanes (rows L)
 - the top floorplan's repeater bay and column width (rows F)
 - the plane's outline (rows O)
+- the core reset, the SRAM port registers and the stream error events (rows S)
 
 Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
 Bench runs are named by their plusargs in the top-level testbench (``+test=NAME``).
@@ -164,3 +165,18 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
      - minor
      - The comments give the new figures.
      - read of the flow's floorplan scripts
+   * - S1
+     - rst_n falls 0.1 ns before the edge that writes a queued TABLE_WRITE. The asynchronously cleared write request drops the table's A_MEN and A_WEN, raises A_REN and switches A_ADDR from the entry's index to a lane's luminosity inside the macro's setup window, so the byte may land at an index that the host never addressed and no error is raised. The port enables of the alpha, mask and plane banks were cleared the same way.
+     - serious
+     - The core reset passes the two-flop synchronizer in both directions, so the core and the planes clear just after the second clk edge after the fall and every SRAM input changes only at a clk edge. A write registered at a macro port completes. Compositor interface, section Resets, gives the writes that a cut pass leaves.
+     - ``make sram-pins-check`` (fails on the earlier RTL), bench run core_reset (fails on the earlier RTL at writeback beat 116), and the clear-to-SRAM paths of ``make flat-timing``
+   * - S2
+     - A LOAD with disagreeing last flags on beats 40 and 320 raises STREAM_ERROR for beat 40 only, after the host has cleared it. When the first disagreeing beat falls while presetn is seen, the pass raises none. The same holds for CONTENT.
+     - serious
+     - Every disagreeing last flag raises the event, merged only as section APB timing of the compositor interface states.
+     - bench runs apb_errors and apb_reset (both fail on the earlier RTL)
+   * - S3
+     - The written reason for the queue-entry exception said that an entry is written a full pclk cycle before its write pointer changes, but both load at the same pclk edge.
+     - minor
+     - The reason given is that the core selects an entry only after its pointer has passed both synchronizer stages and ``write_seen``, at least three clk edges later.
+     - read of the functional constraints against the command queue RTL

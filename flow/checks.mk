@@ -5,7 +5,7 @@ CHECKS_PLANE_RESULTS := $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/plane/base
 CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/compositor/flow/results/ihp-sg13g2/compositor/base
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: scan-check reset-check flat-timing target-check
+.PHONY: scan-check reset-check sram-pins-check flat-timing target-check
 
 # SIMULATION
 # Every check of a target runs, and the target fails if any of them failed.
@@ -22,6 +22,9 @@ reset-check:
 	    $(CHECKS_ROOT)/tests/reset/run.sh $$level || status=1; \
 	done; \
 	exit $$status
+
+sram-pins-check:
+	@$(CHECKS_ROOT)/tests/sram_pins/run.sh
 
 # FLAT TIMING
 # One sta session for each mode and corner, on the hand-off views of both levels.

@@ -167,4 +167,34 @@ puts [format "flat_timing: %s %s %s %s WNS %.3f ns TNS %.3f ns" $design $mode $c
 if {$worst < 0} {
     stop "$design $mode $corner: negative $check slack"
 }
+
+# RESET TO SRAM PINS
+# The core reset falls just after a clk edge, and the clears that it makes must reach every SRAM input
+# within the cycle and after the macro's hold time. The timer follows no clear-to-output arc unless
+# told to, so these paths are timed here on their own.
+if {$mode eq "func"} {
+    set clears [get_pins -hierarchical -quiet -filter "direction == input" */RESET_B]
+    set sram_pins {}
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_1P_*"] {
+        foreach name {A_MEN A_WEN A_REN A_ADDR* A_DIN* A_BM*} {
+            set sram_pins [concat $sram_pins [get_pins -quiet [get_full_name $cell]/$name]]
+        }
+    }
+    if {![llength $clears] || ![llength $sram_pins]} {
+        stop "$design $mode $corner: [llength $clears] clear pins and [llength $sram_pins] SRAM input pins found"
+    }
+    set sta_preset_clear_arcs_enabled 1
+    set paths [find_timing_paths -path_delay $side -through $clears -to $sram_pins -sort_by_slack]
+    if {![llength $paths]} {
+        stop "$design $mode $corner: no path from a clear to an SRAM input"
+    }
+    set reset_worst [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+    puts "\nflat_timing: worst $check path from a clear to an SRAM input, $design $mode $corner"
+    report_checks -path_delay $side -through $clears -to $sram_pins -fields {slew cap fanout} -digits 3
+    puts [format "flat_timing: %s %s %s %s clear to SRAM input %.3f ns, %d SRAM input pins" \
+        $design $mode $corner $check $reset_worst [llength $sram_pins]]
+    if {$reset_worst < 0} {
+        stop "$design $mode $corner: negative $check slack from a clear to an SRAM input"
+    }
+}
 puts "flat_timing: PASS $design $mode $corner $check"
