@@ -42,8 +42,7 @@ Coverage
 
 The sign-off coverage check counts all testbench runs together, at each level.
 Because the runs reach all lines and branches of both levels, no exclusion is listed.
-The figures for the top are from ``signoff run --only coverage,mutants`` on the RTL with the gated weight links and the weight assertion (the commit that added them).
-The figures for the plane are from CI on commit dc2cb19, because the RTL of the plane has not changed since then.
+The figures are from CI on commit 89a147b, the first with the in-step core reset and the STREAM_ERROR mend.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +51,8 @@ The figures for the plane are from CI on commit dc2cb19, because the RTL of the 
      - lines
      - branches
    * - compositor
-     - 875 of 875
-     - 359 of 359
+     - 873 of 873
+     - 358 of 358
    * - plane (``dut.u_plane_c``)
      - 253 of 253
      - 85 of 85
@@ -94,7 +93,7 @@ The testbench therefore does not show that a pass with new weights can follow a 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes at both levels.
+The sign-off mutant check passes at both levels: in CI on commit 89a147b the top caught 26 of 30 and 20 of 20 control mutants, and the plane 29 of 30 and 19 of 20.
 The survivors of its draw listed below remain.
 For each of them no behaviour at the ports can differ, and no test can therefore catch it.
 
