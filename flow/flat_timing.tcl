@@ -188,7 +188,7 @@ if {$mode eq "func"} {
     if {![llength $paths]} {
         stop "$design $mode $corner: no path from a clear to an SRAM input"
     }
-    set reset_worst [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+    set reset_worst [get_property [lindex $paths 0] slack]
     puts "\nflat_timing: worst $check path from a clear to an SRAM input, $design $mode $corner"
     report_checks -path_delay $side -through $clears -to $sram_pins -fields {slew cap fanout} -digits 3
     puts [format "flat_timing: %s %s %s %s clear to SRAM input %.3f ns, %d SRAM input pins" \
