@@ -168,8 +168,8 @@ Bench runs are named by their plusargs in the top-level testbench (``+test=NAME`
    * - S1
      - rst_n falls 0.1 ns before the edge that writes a queued TABLE_WRITE. The asynchronously cleared write request drops the table's A_MEN and A_WEN, raises A_REN and switches A_ADDR from the entry's index to a lane's luminosity inside the macro's setup window, so the byte may land at an index that the host never addressed and no error is raised. The port enables of the alpha, mask and plane banks were cleared the same way.
      - serious
-     - The core reset passes the two-flop synchronizer in both directions, so the core and the planes clear just after the second clk edge after the fall and every SRAM input changes only at a clk edge. A write registered at a macro port completes. Compositor interface, section Resets, gives the writes that a cut pass leaves.
-     - ``make sram-pins-check`` (fails on the earlier RTL), bench run core_reset (fails on the earlier RTL at writeback beat 116), and the clear-to-SRAM paths of ``make flat-timing``
+     - The core reset passes the two-flop synchronizer in both directions, so the core and the planes clear just after the second clk edge after the fall. The registers that drive the SRAMs' enables and writes take the reset at the next edge through a timed path, so every SRAM input changes only at a clk edge and an access registered at the macro ports is made whole. A first version cleared those registers asynchronously, and the plane's reset tree, built for recovery alone, then brought the clear of its bank enables 0.49 ns late to the macros' setup at the next edge (run R13). Compositor interface, section Resets, gives the writes that a cut pass leaves.
+     - ``make sram-pins-check`` (fails on the RTL before the in-step reset), bench run core_reset, and ``make flat-timing``, which fails on any path from a clear pin to an SRAM input (seen to fail on the plane of R13)
    * - S2
      - A LOAD with disagreeing last flags on beats 40 and 320 raises STREAM_ERROR for beat 40 only, after the host has cleared it. When the first disagreeing beat falls while presetn is seen, the pass raises none. The same holds for CONTENT.
      - serious

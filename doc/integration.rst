@@ -177,7 +177,7 @@ Either reset can be applied alone, with the effects in the table.
      - PSLVERR while CORE_RESET reads 1
      - not possible during the reset
    * - stores and transfer tables
-     - kept, with every write whose bank edge is at or before the second clk edge after rst_n falls
+     - kept, with every write whose bank edge is at or before the third clk edge after rst_n falls
      - kept
 
 The core sees ``presetn`` at the second rising edge of clk after it falls.

@@ -499,7 +499,7 @@ Resets
 
 presetn is asserted asynchronously and is released through a two-stage synchronizer in the pclk domain.
 rst_n passes a two-stage synchronizer in the clk domain in both directions, so the core sees it fall and rise at the second rising edge of clk after the pin does, and the core and the planes clear just after that edge.
-No SRAM input therefore changes between clk edges because of a reset.
+The registers that drive the SRAMs' enables take the reset at the next edge, so no SRAM input changes between clk edges because of a reset.
 Each domain sees the other's reset only through a two-stage synchronizer, so a reset of one domain cannot change a register of the other domain asynchronously.
 Each reset pin must be held low for at least five pclk cycles (100 ns) with both clocks running, so that the other domain clears its end of the queue and of the event toggles before the release.
 The core sees presetn at the second rising edge of clk after it falls.
@@ -531,19 +531,20 @@ For example, an access whose setup phase is at the first rising edge of pclk aft
      - PSLVERR while CORE_RESET reads 1
      - not possible during the reset
    * - level, alpha and mask stores, transfer tables
-     - contents kept, with every write whose bank edge is at or before the edge where the core sees rst_n
+     - contents kept, with every write whose bank edge is at or before the edge after the one where the core sees rst_n
      - kept
 
-A pass cut short by rst_n runs as usual up to and including the edge where the core sees rst_n, and makes no store or table write after that edge.
-Every write whose bank edge is at or before that edge stands whole, including a write that is registered at the macro port when rst_n falls.
-A beat transferred at that edge is lost with the pass.
+A pass cut short by rst_n runs as usual up to and including the edge where the core sees rst_n.
+An access registered at the macro ports at that edge is made whole at the next edge, and no store or table is accessed after that.
+The writes that stand are therefore those whose bank edge is at or before the edge after the one where the core sees rst_n, which is the third rising edge of clk after the fall.
+A beat transferred at the edge where the core sees rst_n is lost with the pass.
 The clocks of these writes are given in the specification, section Slot schedule.
-A CONTENT pass cut short thus leaves the color of each source beat whose E13 is at or before that edge, and the alpha of each beat whose E6 is.
+A CONTENT pass cut short thus leaves the color of each source beat whose E13 is at or before that third edge, and the alpha of each beat whose E6 is.
 A LOAD cut short leaves each color beat whose E0+4 is at or before that edge, and each alpha word whose drain edge (E0+2 or E0+3) is.
 A TABLE_WRITE stands if the edge after the one that takes it is at or before that edge.
 A WRITEBACK queued after the reset without a new LOAD returns level 0 as it stands.
-In test mode rst_n bypasses the synchronizer and clears the core's registers at once, and it is applied only while clk is held.
-A pass is then cut at the fall, the writes whose bank edge came before it stand, and a write registered at a macro port is not made.
+In test mode rst_n bypasses the synchronizer and clears the core's registers at once, except those that drive the SRAMs' enables, and it is applied only while clk is held.
+A pass is then cut at the fall, and an access registered at the macro ports is made at the first rising edge of clk after it.
 
 Plane partition ports
 ---------------------

@@ -169,9 +169,9 @@ if {$worst < 0} {
 }
 
 # RESET TO SRAM PINS
-# The core reset falls just after a clk edge, and the clears that it makes must reach every SRAM input
-# within the cycle and after the macro's hold time. The timer follows no clear-to-output arc unless
-# told to, so these paths are timed here on their own.
+# Every SRAM input must come from registers that take the reset at a clock edge, so no path may run
+# from a clear pin through its clear-to-output arc to an SRAM input. The timer follows no such arc
+# unless told to, so any that remains is timed here.
 if {$mode eq "func"} {
     set clears [get_pins -hierarchical -quiet -filter "direction == input" */RESET_B]
     set sram_pins {}
@@ -185,16 +185,13 @@ if {$mode eq "func"} {
     }
     set sta_preset_clear_arcs_enabled 1
     set paths [find_timing_paths -path_delay $side -through $clears -to $sram_pins -sort_by_slack]
-    if {![llength $paths]} {
-        stop "$design $mode $corner: no path from a clear to an SRAM input"
+    if {[llength $paths]} {
+        set reset_worst [get_property [lindex $paths 0] slack]
+        puts "\nflat_timing: worst $check path from a clear to an SRAM input, $design $mode $corner"
+        report_checks -path_delay $side -through $clears -to $sram_pins -fields {slew cap fanout} -digits 3
+        stop [format "%s %s %s: a path from a clear to one of the %d SRAM inputs, at %.3f ns of %s slack" \
+            $design $mode $corner [llength $sram_pins] $reset_worst $check]
     }
-    set reset_worst [get_property [lindex $paths 0] slack]
-    puts "\nflat_timing: worst $check path from a clear to an SRAM input, $design $mode $corner"
-    report_checks -path_delay $side -through $clears -to $sram_pins -fields {slew cap fanout} -digits 3
-    puts [format "flat_timing: %s %s %s %s clear to SRAM input %.3f ns, %d SRAM input pins" \
-        $design $mode $corner $check $reset_worst [llength $sram_pins]]
-    if {$reset_worst < 0} {
-        stop "$design $mode $corner: negative $check slack from a clear to an SRAM input"
-    }
+    puts "flat_timing: $design $mode $corner no path from [llength $clears] clear pins to [llength $sram_pins] SRAM inputs"
 }
 puts "flat_timing: PASS $design $mode $corner $check"

@@ -53,17 +53,20 @@ module alpha_store (
             wire b_here    = read_b_valid & (read_b_bank == b);
             wire writing   = beat_here | load_write_valid;
 
+            // The bank's enable and write take the core reset at a clock edge, so that they change
+            // only at edges. An access already registered when the core sees the reset is made.
+            always @(posedge clk) begin
+                port_enable[b] <= (writing | a_here | b_here) & rst_n;
+                port_write[b]  <= writing & rst_n;
+            end
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    port_enable[b] <= 1'b0;
-                    port_write[b]  <= 1'b0;
-                    read_to_a[b]   <= 1'b0;
-                    read_to_b[b]   <= 1'b0;
+                    read_to_a[b] <= 1'b0;
+                    read_to_b[b] <= 1'b0;
                 end else begin
-                    port_enable[b] <= writing | a_here | b_here;
-                    port_write[b]  <= writing;
-                    read_to_a[b]   <= ~writing & a_here;
-                    read_to_b[b]   <= ~writing & ~a_here & b_here;
+                    read_to_a[b] <= ~writing & a_here;
+                    read_to_b[b] <= ~writing & ~a_here & b_here;
                 end
             end
 

@@ -95,19 +95,20 @@ module luminosity_unit (
         end
     end
 
-    // TABLE WRITE REGISTER
+    // TABLE PORT REGISTERS
+    // The registers that drive the tables' enables and address select take the core reset at a clock
+    // edge, with a timed path, so that no table input changes between edges. A lookup or write already
+    // registered when the core sees the reset is made at the next edge.
     reg         write_pending;
+    reg         table_read;
     reg  [16:0] entry;
     wire        entry_clk;
 
     clock_gate u_entry_gate (.clk(clk), .enable(table_write), .scan_en(scan_en), .gated_clk(entry_clk));
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_pending <= 1'b0;
-        end else begin
-            write_pending <= table_write;
-        end
+    always @(posedge clk) begin
+        write_pending <= table_write & rst_n;
+        table_read    <= lookup_valid[1] & rst_n;
     end
 
     always @(posedge entry_clk) begin
@@ -128,7 +129,7 @@ module luminosity_unit (
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_table
             sram_256x16 u_table (
                 .clk        (clk),
-                .enable     (write_pending | lookup_valid[2]),
+                .enable     (write_pending | table_read),
                 .write      (write_pending),
                 .address    (write_pending ? entry[7:0] : luminosity[8*lane +: 8]),
                 .write_data ({entry[15:8], entry[15:8]}),

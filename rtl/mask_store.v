@@ -25,16 +25,19 @@ module mask_store (
     wire [63:0] read_data;
     wire        capture_clk;
 
+    // The bank's enable and write take the core reset at a clock edge, so that they change only at
+    // edges. An access already registered when the core sees the reset is made.
+    always @(posedge clk) begin
+        port_enable <= (read_valid | write_valid) & rst_n;
+        port_write  <= write_valid & rst_n;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            port_enable   <= 1'b0;
-            port_write    <= 1'b0;
             port_read     <= 1'b0;
             sram_read     <= 1'b0;
             capture_valid <= 1'b0;
         end else begin
-            port_enable   <= read_valid | write_valid;
-            port_write    <= write_valid;
             port_read     <= read_valid & ~write_valid;
             sram_read     <= port_read;
             capture_valid <= sram_read;

@@ -63,12 +63,10 @@ module plane_store (
                 .gated_clk (data_clk)
             );
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    port_enable <= 1'b0;
-                else
-                    port_enable <= access;
-            end
+            // The bank's enable takes the reset at a clock edge, so that it changes only at edges.
+            // An access already registered when the reset is seen is made.
+            always @(posedge clk)
+                port_enable <= access & rst_n;
 
             always @(posedge address_clk) begin
                 port_write <= beat_hit || command_write;

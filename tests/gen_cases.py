@@ -192,10 +192,10 @@ class Case:
 
 
 # CUTS
-# Pixel counts whose color and alpha reached the stores before the core saw rst_n. rst_n falls in the
-# clock after the last transfer, and the writes of the seen edges that follow it still stand.
-SEEN_EDGES = 2                  # the core sees rst_n at the second rising edge of clk after it falls
-SEEN_EDGES_HELD = 0             # in test mode with clk held
+# Pixel counts whose color and alpha reached the stores in a cut pass. rst_n falls in the clock after
+# the last transfer, and each write whose bank edge is at most this many edges later stands.
+SEEN_EDGES = 3                  # the core sees rst_n at the second edge, and a registered write is made at the third
+SEEN_EDGES_HELD = 1             # in test mode with clk held, a registered write is made at the first edge after it
 
 
 def load_cut(last_beat, seen):
@@ -501,14 +501,14 @@ def core_reset():
     case.writeback_tile()
     case.content(0, cm.MODE_NORMAL, mask_level=0)
 
-    # LOAD cut just after an alpha beat, so that its words 0 and 1 are written and words 2 and 3 are not
+    # LOAD cut just after an alpha beat, whose four words are written by the last edge that stands
     last_beat = 5 * 40 + 4
     case.cut(cm.load_command(), random_tile(case.rng), *load_cut(last_beat, SEEN_EDGES))
     case.reset(RESET_CORE, len(case.load) - cm.LOAD_BEATS + last_beat + 1, reference=AFTER_LOAD_BEAT)
     case.model.reset_core()
     case.writeback_tile()
 
-    # LOAD cut just after a color beat, which is not written
+    # LOAD cut just after a color beat, which is written one edge too late
     last_beat = 5 * 50 + 2
     case.cut(cm.load_command(), random_tile(case.rng), *load_cut(last_beat, SEEN_EDGES))
     case.reset(RESET_CORE, len(case.load) - cm.LOAD_BEATS + last_beat + 1, reference=AFTER_LOAD_BEAT)

@@ -7,7 +7,7 @@ module sram_probe #(
 ) (
     input wire                    clk,
     input wire                    checking,
-    input wire                    core_held,
+    input wire                    access_barred,
     input wire                    reset_pin,
     input wire                    enable,
     input wire                    write,
@@ -64,8 +64,8 @@ module sram_probe #(
     // The macro model's own write expression, so that unwritten bits stay unknown on both sides.
     always @(posedge clk) begin
         if (checking) begin
-            if (core_held && enable !== 1'b0)
-                fail($sformatf("enable is %b at the rising clk edge at %.3f ns, with the core in reset", enable,
+            if (access_barred && enable !== 1'b0)
+                fail($sformatf("enable is %b at the rising clk edge at %.3f ns, after the access that the reset lets complete", enable,
                                $realtime));
             if (enable !== 1'b0 && enable !== 1'b1)
                 fail($sformatf("enable is %b at %.3f ns", enable, $realtime));
@@ -80,7 +80,7 @@ module sram_probe #(
         if (enable === 1'b1 && write === 1'b1) begin
             shadow[address] <= (shadow[address] & ~write_mask) | (write_data & write_mask);
             writes++;
-            late_writes += !reset_pin && !core_held;
+            late_writes += !reset_pin && !access_barred;
         end else if (enable === 1'b1) begin
             reads++;
         end
@@ -194,18 +194,22 @@ module sram_pins_tb;
 
     // CORE RESET MODEL
     // The core sees rst_n at the second rising clk edge after it changes (Compositor interface, section
-    // Resets). core_held is 1 after that edge R, up to and including the second edge after the release.
+    // Resets), and an access registered at that edge R is made at the next one. access_barred is 1 from
+    // the second edge after R up to and including the third edge after the release.
     logic sync_first = 1'b0;
     logic sync_second = 1'b0;
     int   edge_count = 0;
 
+    logic sync_third = 1'b0;
+
     always @(posedge clk) begin
         sync_first  <= rst_n;
         sync_second <= sync_first;
+        sync_third  <= sync_second;
         edge_count  <= edge_count + 1;
     end
 
-    wire core_held = !sync_second;
+    wire access_barred = !sync_third;
 
     // SRAM PROBES
     bit checking = 1'b0;
@@ -218,7 +222,7 @@ module sram_pins_tb;
     ) probe ( \
         .clk        (clk), \
         .checking   (checking), \
-        .core_held  (core_held), \
+        .access_barred (access_barred), \
         .reset_pin  (rst_n), \
         .enable     (path.enable), \
         .write      (path.write), \
@@ -586,7 +590,7 @@ module sram_pins_tb;
             fail($sformatf("the tables took different numbers of TABLE_WRITE entries before reset %0d: %0d %0d %0d %0d",
                            resets + 1, table_next[0], table_next[1], table_next[2], table_next[3]));
         waiting = tables_waiting();
-        cut = waiting > 0 && last_table_edge >= r_count - 2 && last_table_edge <= r_count;
+        cut = waiting > 0 && last_table_edge >= r_count - 1 && last_table_edge <= r_count + 1;
         tables_cut += cut;
         tables_discarded += waiting;
         for (int k = 0; k < 4; k++)
@@ -676,7 +680,7 @@ module sram_pins_tb;
 
         $display("sram_pins: %0d rounds started, %0d APB writes refused and repeated, beats %0d load %0d source %0d writeback",
                  rounds, apb_refused, load_beats, source_beats, writeback_beats);
-        $display("sram_pins: %0d SRAM writes at rising clk edges after a fall of rst_n and up to its edge R", late_writes);
+        $display("sram_pins: %0d SRAM writes at rising clk edges after a fall of rst_n and up to the edge after its edge R", late_writes);
         $display("sram_pins: resets reaching their target: table %0d, load %0d, content %0d, mask %0d, writeback %0d, any %0d",
                  target_hits[TARGET_TABLE], target_hits[TARGET_LOAD], target_hits[TARGET_CONTENT],
                  target_hits[TARGET_MASK], target_hits[TARGET_WRITEBACK], target_hits[TARGET_ANY]);
