@@ -425,11 +425,11 @@ That check and the top floorplan check (``no 1024x64 macro``) passed in the own 
 Sign-off status
 ---------------
 
-The plane gives SIGNOFF PASS from a fresh clone, and the top is not signed off.
-``make signoff`` on a fresh clone of b035271 (run R12) gave SIGNOFF PASS for the plane and SIGNOFF FAIL for the top on the rebuilt check alone.
-The top's Liberty views of R12 held the same values as the committed views, but the two timing groups of each reset pin, against ``clk`` and ``pclk``, stood in the other order.
-Since commit 4244b27 the hand-off puts each pin's timing groups in the order of their related pins, and R12's views then equal the committed ones.
-On R12's build folder, the hand-off and a whole sign-off of the top at that commit gave SIGNOFF PASS with R12's figures, but a fresh-clone run of it has not been made (Release runs, section Run R12).
+Neither level of the present RTL is signed off.
+The core reset, the reset of the registers that drive the SRAMs' enables, and the STREAM_ERROR events changed at both levels after run R12, and both levels must be laid out and signed off again.
+The views under views/ and the figures in these notes are those of R12, on the RTL of b035271.
+``make signoff`` on a fresh clone of b035271 (run R12) gave SIGNOFF PASS for the plane and failed the top on the rebuilt check alone, on the order of the reset pins' timing groups, which the hand-off now sorts (Release runs, section Run R12).
+Run R13 laid out the plane of the first reset change and found a path from the clear of its bank enables to the macros 0.492 ns too slow, which the present RTL removes (Release runs, section Run R13).
 
 .. list-table::
    :header-rows: 1
@@ -445,13 +445,13 @@ On R12's build folder, the hand-off and a whole sign-off of the top at that comm
      - SIGNOFF PASS, 31 checks passed
      - +0.693 ns (func)
      - +0.092 ns
-     - none
+     - layout and sign-off of the present RTL
    * - compositor
      - R12
      - SIGNOFF FAIL, 31 checks passed, rebuilt failed
      - +0.172 ns (func), +2.359 ns (shift)
      - +0.104 ns
-     - the order of the reset pins' timing groups in the Liberty views
+     - the order of the reset pins' timing groups in the Liberty views (mended in the hand-off), and layout and sign-off of the present RTL
 
 On R12 the top's sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.47 mW), IR drop (0.072% on VDD, 0.067% on VSS), the outline goal and the record.
 The thinnest margin of the electrical limits is the load of ``place13252/X``, 295.6 fF against 300 fF at slow.

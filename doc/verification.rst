@@ -42,7 +42,7 @@ Coverage
 
 The sign-off coverage check counts all testbench runs together, at each level.
 Because the runs reach all lines and branches of both levels, no exclusion is listed.
-The figures are from CI on commit 89a147b, the first with the in-step core reset and the STREAM_ERROR mend.
+The figures are from CI on commit 1f4d715.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +51,11 @@ The figures are from CI on commit 89a147b, the first with the in-step core reset
      - lines
      - branches
    * - compositor
-     - 873 of 873
-     - 358 of 358
+     - 867 of 867
+     - 354 of 354
    * - plane (``dut.u_plane_c``)
-     - 253 of 253
-     - 85 of 85
+     - 251 of 251
+     - 83 of 83
 
 CI runs the check at both levels on each landing.
 
@@ -93,7 +93,7 @@ The testbench therefore does not show that a pass with new weights can follow a 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes at both levels: in CI on commit 89a147b the top caught 26 of 30 and 20 of 20 control mutants, and the plane 29 of 30 and 19 of 20.
+The sign-off mutant check passes at both levels: in CI on commit 1f4d715 the top caught 26 of 30 and 20 of 20 control mutants, and the plane 29 of 30 and 19 of 20.
 The survivors of its draw listed below remain.
 For each of them no behaviour at the ports can differ, and no test can therefore catch it.
 

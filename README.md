@@ -4,47 +4,47 @@ This block composites PDF transparency groups and soft masks into one 64 x 32-pi
 The raster engine loads a tile and streams source objects into it over 256-bit and 160-bit valid/ready streams, and the result is streamed back, while a host queues the passes over APB.
 It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four copies of one hardened partition, `plane` (one for each colorant), with 15 SRAM macros.
 
-![top after routing and repair (run R12)](runs/compositor_release.png)
+![top after routing and repair (run R12, RTL of b035271)](runs/compositor_release.png)
 
-**The plane gives SIGNOFF PASS from a fresh clone. The top is not signed off.**
-`make signoff` on a fresh clone of b035271 with an empty build folder (run R12, 4 hours) gave SIGNOFF PASS for `plane` and SIGNOFF FAIL for `compositor` on one check, `rebuilt`.
-Every other check of the top passed, among them setup (+0.172 ns), hold (+0.104 ns), electrical limits, DRC, LVS, power and IR drop, and every own check passed.
-The top's Liberty views held the same values as the committed ones, but the timer wrote the two timing groups of each reset pin (against `clk` and `pclk`) in the other order.
-Since 4244b27 the hand-off puts each pin's timing groups in the order of their related pins, which makes R12's views equal to the committed ones.
-On R12's build folder, the hand-off and a whole sign-off of the top at 4244b27 then gave SIGNOFF PASS for `compositor` with R12's figures, but that is not a run from a fresh clone.
-The release note and the `v1.0` tag wait for a fresh-clone run of 4244b27 or later (`runs/release.rst`, Run R12).
+**Neither level of the present RTL is signed off.**
+The RTL changed after run R12, the last whole run (`make signoff` on a fresh clone of b035271, which gave SIGNOFF PASS for `plane` and failed `compositor` on the order of two Liberty timing groups alone).
+The core reset is now asserted in step with clk, the registers that drive the SRAMs' enables and writes take it at a clock edge, and STREAM_ERROR is raised for every last flag that disagrees with the beat count.
+Both levels must therefore be laid out and signed off again.
+Run R13, a fresh clone of 9d131a2 with only the first of these changes, laid out the plane, and the flat timing check then showed that the plane's asynchronously cleared bank enables reached the macros 0.492 ns after their setup time at the next edge; 1f4d715 mends that in the RTL.
+Run R14, `make signoff` on a fresh clone of 1f4d715, was started and had not finished when this was written (`runs/release.rst`, Runs R13 and R14).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
 
-Every figure below comes from run R12, `make signoff` on a fresh clone of b035271 (`runs/release.rst`, Run R12), unless the row names another run.
-Figures from the testbench are from the bench, coverage and mutant checks of that run's sign-off, and figures from layout from its sign-off reports and own checks.
+Layout figures come from run R12 on the RTL of b035271 (`runs/release.rst`, Run R12), the last run whose top reached sign-off, and are not yet renewed for the present RTL.
+Figures from the testbench come from CI on 1f4d715, the present RTL.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.693 ns at slow, hold +0.092 ns at fast, in both modes; SIGNOFF PASS | R12 | b035271 |
 | core clock, top | 117 MHz | setup +0.172 ns at slow, hold +0.104 ns at fast; shift +2.359 ns and +0.104 ns; flat timing +0.159 ns and +0.073 ns; SIGNOFF FAIL on `rebuilt` alone | R12 | b035271 |
-| tile without nesting | at most 1,200 clocks | 1,179 | R12, both levels | b035271 |
-| content-pass latency | at most 18 clocks | 13, also with source gaps | R12, both levels | b035271 |
-| plane cells | about 16,000 | 18,772 (flow synthesis) | R12 | b035271 |
-| top cells | about 15,000 | 34,402 (flow synthesis), see Status | R12 | b035271 |
+| tile without nesting | at most 1,200 clocks | 1,179 | CI, both levels | 1f4d715 |
+| content-pass latency | at most 18 clocks | 13, also with source gaps | CI, both levels | 1f4d715 |
+| plane cells | about 16,000 | 18,777 (flow synthesis) | R14 | 1f4d715 |
+| top cells | about 15,000 | 33,953 (flow synthesis), see Status | R13 | 9d131a2 |
 | plane utilization | 52% at the start | 52.3% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | R12 | b035271 |
 | top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um), target check passes | R12 | b035271 |
 | channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R12 | b035271 |
 | static IR drop, plane | 1.5% of the 2.5% per rail | 0.056% (VDD) and 0.038% (VSS) at sign-off | R12 | b035271 |
 | static IR drop, top | 1.0% of the 2.5% per rail | 0.072% (VDD) and 0.067% (VSS) at sign-off | R12 | b035271 |
 | power on the workload at typical | none stated | plane 37.56 mW, top with four planes 203.47 mW | R12 | b035271 |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | R12, both levels | b035271 |
-| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20 | R12, both levels | b035271 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, both levels | 1f4d715 |
+| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 29 of 30 and 19 of 20, every survivor one listed in the verification notes | CI, both levels | 1f4d715 |
 
 ## Status
 
-- Open: one `make signoff` from a fresh clone that passes at both levels. R12 passed the plane and failed the top only on the order of two Liberty timing groups, which 4244b27 fixes. Every other figure of R12 is in the table above.
-- R12 ran on a new machine and repeated R9's top: the same repair figures in both rounds, the same 210 antenna diodes, and sign-off figures equal to R9's to the last digit reported. The plane's views were byte for byte those in views/plane for the fifth time.
+- Open: layout and sign-off of both levels of the present RTL, from one `make signoff` on a fresh clone. The hand-off views under views/ are still those of R12 (RTL of b035271), so the `rebuilt` check fails until the views of a new run are committed.
+- Open: `flat-timing` stands in signoff/pending with R13's figure. The check fails on any path from a register's clear pin to an SRAM input, and it failed on R13's plane at -0.492 ns. The present RTL has no such path, which a layout of it has yet to show.
+- On this machine the flow's tools run with a different Python first in their path, and the plane's unchanged RTL synthesized to 18,774 cells in R13 against R12's 18,772. Its routing took 7,679 s and its repair 2,309 s, against 3,310 s and 928 s in R12, and R12's figures may not repeat.
 - The top's repair on the routed database took 4,774 s of R12's 4 hours. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
 - The thinnest margins of R12 are the output load of `place13252/X` (295.6 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.498 ns against 0.595 ns).
-- The top synthesizes to 34,402 cells against the estimate of 15,000 with lanes at 4, and the four planes and the top to 109,490 against about 79,000. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
-- RTL freeze is declared at commit dc2cb19. Commit 67f7aa9 changed the top's RTL for two reasons from global-route timing reports, and commit 31f3426 gave the luminosity lanes a register after their products, because the four products and their sum did not fit one clock.
+- The top synthesizes to 33,953 cells in R13 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
+- RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
 - A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
@@ -56,7 +56,7 @@ Figures from the testbench are from the bench, coverage and mutant checks of tha
 | rtl/ | Verilog of both levels, one module per file |
 | tb/ | the top-level testbench, which also tests the plane where it stands (instance dut.u_plane_c) |
 | model/ | the bit-exact reference model of every pass, with its own tests |
-| tests/ | the case generator and its generated cases, unit benches, the scan shift and four-state reset simulations, and the CI script |
+| tests/ | the case generator and its generated cases, unit benches, the scan shift, four-state reset and SRAM pin simulations, and the CI script |
 | constraints/ | SDC of both levels, one file for each mode (func and shift) |
 | flow/ | run-time platform set-up, the OpenROAD-flow-scripts configuration and Tcl hooks of each level, the repair stage, the flat timing script and the target checks |
 | signoff/ | sign-off configuration of each level, the limits of the specification and the pending list |
@@ -75,11 +75,11 @@ The project needs these tools installed, and builds from its own checkout with t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, generated cases up to date, unit benches, the four-state reset simulation, `signoff --only lock,design,bench,coverage,mutants` on both levels, the plane through global placement with its floorplan, scan and view checks, and `signoff --early` on both levels |
+| `make ci` | the test command of continuous integration: model tests, generated cases up to date, unit benches, the four-state reset simulation, the SRAM pin check, `signoff --only lock,design,bench,coverage,mutants` on both levels, the plane through global placement with its floorplan, scan and view checks, and `signoff --early` on both levels |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks at both levels |
 | `make plane-abstract` | the plane from RTL to GDS and its views for the top, one stage at a time (through the repair on the routed database and a names stage), each stage rerun only when the content of its inputs changes |
 | `make compositor-finish` | the top from RTL to GDS one stage at a time (synthesis, floorplan, placement, tree, global route, detailed route, repair on the routed database, final report and GDS), each stage rerun only when the content of its inputs changes |
-| `make scan-check`, `make reset-check`, `make flat-timing`, `make target-check` | the project's own checks: scan shift through every chain, four-state reset, flat timing across the hierarchy on the hand-off views, and the targets that `signoff` does not measure |
+| `make scan-check`, `make reset-check`, `make sram-pins-check`, `make flat-timing`, `make target-check` | the project's own checks: scan shift through every chain, four-state reset, SRAM inputs under resets at random phases, flat timing across the hierarchy on the hand-off views (with any clear-to-SRAM path), and the targets that `signoff` does not measure |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level (the plane's beside the top's flow) and every own check; it fails unless each level gives SIGNOFF PASS, and each stage's wall time goes to `build/stage_times.tsv` |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, a standalone SDC for each mode, read back against the project's SDC) |
 | `make handoff-views` | copies the LEF, Liberty and SDC views into `views/`, which `signoff` holds equal to the built ones |
