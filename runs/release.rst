@@ -727,3 +727,77 @@ A whole sign-off of the top of 4244b27 on R12's build folder, after that hand-of
 
 with R12's figures.
 This is not a run from a fresh clone, and it does not release the design. The next release run is ``make signoff`` on a fresh clone of 4244b27 or a later commit.
+
+Run R13: fresh clone of 9d131a2, stopped in the top's clock tree
+------------------------------------------------------------------
+
+R13 is ``make signoff`` on a fresh clone of 9d131a2, the first commit with the core reset asserted in step with clk and STREAM_ERROR raised for every disagreeing last flag, in ``/work/rel13`` with an empty build folder and an empty ``HOME``, on a new machine.
+It started at 20:46 on 2026-12-24.
+The testbench and cases of later commits were pulled into the clone before its sign-off stages began, and no flow input changed with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R12 wall time (s)
+     - R13 wall time (s)
+   * - plane: platform, synthesis, floorplan
+     - 29
+     - 56
+   * - plane: placement
+     - 92
+     - 251
+   * - plane: clock tree
+     - 49
+     - 111
+   * - plane: routing
+     - 3,310
+     - 7,679
+   * - plane: repair on the routed database
+     - 928
+     - 2,309
+   * - plane: names, finish, views
+     - 87
+     - 234
+   * - top: synthesis, floorplan
+     - 44
+     - 115
+   * - top: placement
+     - 189
+     - 509
+
+Other runs shared the machine with R13 (CI, simulations and, from 23:55, R14), which slowed every stage.
+The plane's RTL is the same as R12's, and sign-off counted the same 18,772 cells after synthesis.
+Its layout came out close to R12's but not equal: 382,680 um2 of cells against 382,554, and 1.2026 m of wire against 1.2022.
+The first detailed route of the plane took 3,624 s, and the two antenna rounds that followed (35 and 6 diodes) ended with 5 shorts on Metal5 between signal nets of the store and the supply straps over bank 0::
+
+   violation type: Short
+   	srcs: net:u_store/_0015_ net:VSS
+   	bbox = (130.4600, 720.5600) - (130.6600, 722.5600) on Layer Metal5
+
+The repair stage's detailed route then reached 0 violations.
+R12's route log is lost with its machine, so whether R12 held the same shorts is not known.
+
+The flat timing check's new part, which times every path from a clear pin to an SRAM input with the timer's clear-to-output arcs enabled, was run on the plane alone with its hand-off views of R13 (``FLAT_DESIGN=plane``)::
+
+   flat_timing: plane func slow setup clear to SRAM input -0.492 ns, 280 SRAM input pins
+   flat_timing: plane func fast hold clear to SRAM input 0.693 ns, 280 SRAM input pins
+
+The worst path runs from ``rst_n`` at its port budget of 3.5 ns through four ``sg13g2_buf_1`` stages of the plane's reset tree (2.47 ns, with up to 1.2 ns of slew), the clear of ``u_store/g_bank[0].port_enable`` (0.89 ns) and ``A_MEN`` of bank 0, 0.492 ns after the macro's setup time at the next edge.
+The flow times no such path, so it built the reset tree for recovery alone, and sign-off does not time it either.
+With the core reset asserted just after a clk edge, a bank enable cleared so late can still change inside the macro's setup window.
+In 1f4d715 the registers that drive every SRAM's enable and write take the reset at a clock edge through a timed path instead, so no path runs from a clear to an SRAM input, and the check now fails on any such path.
+The top's flow of R13 was stopped in its clock tree at 23:55, since its RTL was then out of date.
+
+The plane's sign-off, beside the top's flow and on 3 threads, ended at 00:48 on 2026-12-25::
+
+   SIGNOFF PASS plane: 31 passed; not applicable: frozen, levels, faults
+
+Its views were byte for byte those in views/plane, and its figures within the record's tolerance of runs/signoff.csv: setup +0.693 ns at slow, hold +0.092 ns at fast, power 37.56 mW, DRC clean in 3,504 s and LVS in 858 s.
+This signs off the plane of the RTL before 1f4d715, not the present one.
+
+Run R14: fresh clone of 1f4d715
+-------------------------------
+
+R14 is ``make signoff`` on a fresh clone of 1f4d715 in ``/work/rel14``, with an empty build folder and an empty ``HOME``, started at 23:55 on 2026-12-24.
+R14_STATE

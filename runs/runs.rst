@@ -519,3 +519,23 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 0 (sign-off DRC)
      - 761,716 um2 (sign-off)
      - release.rst
+   * - R13
+     - plane and compositor
+     - make signoff from a fresh clone of 9d131a2 on a new machine; plane SIGNOFF PASS with views equal to R12's; flat timing on the plane alone finds a clear-to-SRAM path at -0.492 ns; the top stopped in its clock tree once 1f4d715 changed the RTL
+     - +0.693 (plane sign-off, func)
+     - 0.0 (sign-off)
+     - +0.092 (plane sign-off, fast)
+     - 
+     - 0 (plane sign-off DRC)
+     - 382,680 um2 (plane sign-off)
+     - release.rst
+   * - R14
+     - plane and compositor
+     - make signoff from a fresh clone of 1f4d715
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst

@@ -10,7 +10,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 The RTL changed after run R12, the last whole run (`make signoff` on a fresh clone of b035271, which gave SIGNOFF PASS for `plane` and failed `compositor` on the order of two Liberty timing groups alone).
 The core reset is now asserted in step with clk, the registers that drive the SRAMs' enables and writes take it at a clock edge, and STREAM_ERROR is raised for every last flag that disagrees with the beat count.
 Both levels must therefore be laid out and signed off again.
-Run R13, a fresh clone of 9d131a2 with only the first of these changes, laid out the plane, and the flat timing check then showed that the plane's asynchronously cleared bank enables reached the macros 0.492 ns after their setup time at the next edge; 1f4d715 mends that in the RTL.
+Run R13, a fresh clone of 9d131a2, which has the in-step reset and the STREAM_ERROR change but still cleared the SRAM enables asynchronously, laid out the plane. The flat timing check then showed that the plane's bank enables were cleared 0.492 ns after the macros' setup time at the next edge, and 1f4d715 mends that in the RTL.
 Run R14, `make signoff` on a fresh clone of 1f4d715, was started and had not finished when this was written (`runs/release.rst`, Runs R13 and R14).
 Only SIGNOFF PASS signs the design off.
 
@@ -25,8 +25,8 @@ Figures from the testbench come from CI on 1f4d715, the present RTL.
 | core clock, top | 117 MHz | setup +0.172 ns at slow, hold +0.104 ns at fast; shift +2.359 ns and +0.104 ns; flat timing +0.159 ns and +0.073 ns; SIGNOFF FAIL on `rebuilt` alone | R12 | b035271 |
 | tile without nesting | at most 1,200 clocks | 1,179 | CI, both levels | 1f4d715 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | CI, both levels | 1f4d715 |
-| plane cells | about 16,000 | 18,777 (flow synthesis) | R14 | 1f4d715 |
-| top cells | about 15,000 | 33,953 (flow synthesis), see Status | R13 | 9d131a2 |
+| plane cells | about 16,000 | 18,772 (sign-off count of the flow synthesis); the present RTL adds 3 cells in the flow's synthesis report | R13; R14 | 9d131a2; 1f4d715 |
+| top cells | about 15,000 | 34,402 (flow synthesis), see Status | R12 | b035271 |
 | plane utilization | 52% at the start | 52.3% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | R12 | b035271 |
 | top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um), target check passes | R12 | b035271 |
 | channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R12 | b035271 |
@@ -40,10 +40,10 @@ Figures from the testbench come from CI on 1f4d715, the present RTL.
 
 - Open: layout and sign-off of both levels of the present RTL, from one `make signoff` on a fresh clone. The hand-off views under views/ are still those of R12 (RTL of b035271), so the `rebuilt` check fails until the views of a new run are committed.
 - Open: `flat-timing` stands in signoff/pending with R13's figure. The check fails on any path from a register's clear pin to an SRAM input, and it failed on R13's plane at -0.492 ns. The present RTL has no such path, which a layout of it has yet to show.
-- On this machine the flow's tools run with a different Python first in their path, and the plane's unchanged RTL synthesized to 18,774 cells in R13 against R12's 18,772. Its routing took 7,679 s and its repair 2,309 s, against 3,310 s and 928 s in R12, and R12's figures may not repeat.
+- R13 laid out the plane of 9d131a2, whose plane RTL equals R12's, and its own sign-off gave SIGNOFF PASS with views equal to views/plane (setup +0.693 ns, hold +0.092 ns). That plane is not the present one.
 - The top's repair on the routed database took 4,774 s of R12's 4 hours. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
 - The thinnest margins of R12 are the output load of `place13252/X` (295.6 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.498 ns against 0.595 ns).
-- The top synthesizes to 33,953 cells in R13 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
+- The top synthesized to 34,402 cells in R12 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
