@@ -150,8 +150,8 @@ Resets
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain.
 Both enter on the west edge, are active low and are asynchronous to the clocks.
-presetn is asserted at once and released through a two-stage synchronizer.
-rst_n is asserted and released through a two-stage synchronizer, so the core sees it at the second rising edge of clk after the pin changes.
+``presetn`` is asserted at once and released through a two-stage synchronizer.
+``rst_n`` is asserted and released through a two-stage synchronizer, so the core sees it at the second rising edge of clk after the pin changes.
 Each is seen in the other domain through a two-flop synchronizer.
 The ``rst_n`` pins of the planes are driven from the core reset synchronizer of the top, and the integrator does not drive a plane reset.
 

@@ -478,8 +478,8 @@ The clocks are asynchronous, and these are the only crossings:
 
 Each synchronizer is a two-flop wrapper.
 
-presetn is asserted asynchronously in the pclk domain and released through a reset synchronizer.
-rst_n is asserted and released through a two-flop synchronizer in the clk domain, so the core and the planes enter reset just after a clk edge.
+``presetn`` is asserted asynchronously in the pclk domain and released through a reset synchronizer.
+``rst_n`` is asserted and released through a two-flop synchronizer in the clk domain, so the core and the planes enter reset just after a clk edge.
 The registers that drive the SRAMs' enables and writes take that reset at the next edge through a timed path, and no SRAM input changes between clk edges.
 Each domain sees the other's reset through a two-flop synchronizer, so both of its edges are synchronous there.
 The synchronized reset clears that domain's end of the queue and of the event toggles synchronously.
