@@ -800,4 +800,7 @@ Run R14: fresh clone of 1f4d715
 -------------------------------
 
 R14 is ``make signoff`` on a fresh clone of 1f4d715 in ``/work/rel14``, with an empty build folder and an empty ``HOME``, started at 23:55 on 2026-12-24.
-R14_STATE
+Its plane stages took 2 s (platform), 16 s (synthesis), 32 s (floorplan), 404 s (placement), 104 s (clock tree) and 2,920 s (routing), and the route ended with 0 violations.
+The repair stage's first detailed route also reached 0 violations, and its antenna check then found 28 nets over the limit, whose diodes sent the plane into a further detailed route.
+That route was in progress at 01:40 on 2026-12-25, when the session's work was landed, which stops the run.
+No view, sign-off or own check of the present RTL therefore exists yet, and the top of the present RTL has not been synthesized in a run.

@@ -531,11 +531,11 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - release.rst
    * - R14
      - plane and compositor
-     - make signoff from a fresh clone of 1f4d715
+     - make signoff from a fresh clone of 1f4d715; plane routed with 0 violations, stopped in the plane's repair stage when the session's work was landed
      - 
      - 
      - 
      - 
-     - 
+     - 0 (plane, routing stage)
      - 
      - release.rst

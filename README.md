@@ -11,7 +11,7 @@ The RTL changed after run R12, the last whole run (`make signoff` on a fresh clo
 The core reset is now asserted in step with clk, the registers that drive the SRAMs' enables and writes take it at a clock edge, and STREAM_ERROR is raised for every last flag that disagrees with the beat count.
 Both levels must therefore be laid out and signed off again.
 Run R13, a fresh clone of 9d131a2, which has the in-step reset and the STREAM_ERROR change but still cleared the SRAM enables asynchronously, laid out the plane. The flat timing check then showed that the plane's bank enables were cleared 0.492 ns after the macros' setup time at the next edge, and 1f4d715 mends that in the RTL.
-Run R14, `make signoff` on a fresh clone of 1f4d715, was started and had not finished when this was written (`runs/release.rst`, Runs R13 and R14).
+Run R14, `make signoff` on a fresh clone of 1f4d715, routed the plane with no violations and was stopped in the plane's repair stage (`runs/release.rst`, Runs R13 and R14).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
