@@ -52,7 +52,8 @@ COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,global_route.tcl channel_repeaters.tcl)
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl weak_drivers.tcl antenna.tcl) $(COMPOSITOR_ROOT)/flow/eco_repair.tcl
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl weak_drivers.tcl) \
+    $(COMPOSITOR_ROOT)/flow/eco_repair.tcl $(COMPOSITOR_ROOT)/flow/antenna.tcl
 # The run settings go into the first stage's hash, so that every stage after it follows them
 COMPOSITOR_SETTINGS.synth = no address randomization, paths under $(COMPOSITOR_MOUNT), global placement on 1 thread, \
     $(COMPOSITOR_CORES) threads, $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
@@ -153,13 +154,13 @@ $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/extract.tcl \
 	        RUN_LOG_NAME_STEM=$${output}_extract run || exit 1; \
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb \
-	        MAX_REPAIR_ANTENNAS_ITER_DRT=0 RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/eco.tcl \
+	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/eco.tcl \
 	        RUN_LOG_NAME_STEM=$$output run || exit 1; \
 	done
 	output=$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))); \
 	for round in $(COMPOSITOR_ANTENNA_ROUNDS); do \
 	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_OUTPUT=$$output.odb ANTENNA_ROUND=$$round \
-	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/antenna.tcl RUN_LOG_NAME_STEM=$${output}_antenna_$$round run || exit 1; \
+	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/../antenna.tcl RUN_LOG_NAME_STEM=$${output}_antenna_$$round run || exit 1; \
 	    if [ "$$(cat $(COMPOSITOR_RESULTS)/$${output}_antenna_$$round.txt)" = 0 ]; then break; fi; \
 	done
 	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))).odb $(COMPOSITOR_RESULTS)/5_route.odb

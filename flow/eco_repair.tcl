@@ -333,7 +333,8 @@ proc add_antenna_diodes {block label} {
 
 # ROUTING OF THE CHANGED NETS
 # The wires of every changed net are removed, the changes are global-routed and the whole design is
-# detail-routed. Antenna violations then get diodes, each round routing only the nets that took them.
+# detail-routed. The antenna rounds that follow (antenna.tcl) each run in an openroad session of their
+# own, since a second detailed route in one session routes the whole design again from its guides.
 proc route_changes {block before label what} {
     global_route -start_incremental
     set changed 0
@@ -350,12 +351,6 @@ proc route_changes {block before label what} {
     set route_arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_$label.log \
         -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_arguments
-    for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-        if {[add_antenna_diodes $block ${label}_$round] == 0} {
-            break
-        }
-        detailed_route {*}$route_arguments
-    }
     check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log
     if {![design_is_routed]} {
         error "eco: $what has unrouted nets after the repair"

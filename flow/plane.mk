@@ -33,8 +33,9 @@ PLANE_FLOORPLAN_HASH := $(call plane_hash,$(PLANE_SYNTH_HASH),$(addprefix $(PLAN
 PLANE_PLACE_HASH := $(call plane_hash,$(PLANE_FLOORPLAN_HASH),$(addprefix $(PLANE_FLOW)/,global_place.tcl place_checks.tcl))
 PLANE_CTS_HASH := $(call plane_hash,$(PLANE_PLACE_HASH),$(PLANE_FLOW)/cts_prepare.tcl $(PLANE_FLOW)/cts.tcl)
 PLANE_ROUTE_HASH := $(call plane_hash,$(PLANE_CTS_HASH),$(PLANE_FLOW)/fastroute.tcl)
-PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH),$(PLANE_FLOW)/extract.tcl $(PLANE_FLOW)/eco.tcl \
-	$(PLANE_ROOT)/flow/eco_repair.tcl)
+PLANE_ANTENNA_ROUNDS = 1 2 3 4 5
+PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH) $(PLANE_ANTENNA_ROUNDS),$(PLANE_FLOW)/extract.tcl \
+	$(PLANE_FLOW)/eco.tcl $(PLANE_ROOT)/flow/eco_repair.tcl $(PLANE_ROOT)/flow/antenna.tcl)
 PLANE_NAMES_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/names.tcl)
 PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_NAMES_HASH),$(PLANE_FLOW)/config.mk)
 PLANE_ABSTRACT_HASH := $(call plane_hash,$(PLANE_FINISH_HASH),$(PLANE_FLOW)/abstract.tcl)
@@ -98,12 +99,20 @@ $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH): | $(PLANE_STAMPS)/cts-$(PLANE_CTS_HAS
 	touch $@
 	@$(call stage_end,plane,route)
 
-# The repair on the routed database reads the router's 5_2_route.odb and writes its own, so it can run again
+# The repair on the routed database reads the router's 5_2_route.odb and writes its own, so it can run again.
+# Its antenna rounds each run in a session of their own, as at the top. In run R14 the repair's session
+# routed the whole plane again after its first 70 diodes (60,346 markers at the start), took 3 h 44 min
+# over it, and left 64 nets over the antenna limit. A round that places no diode ends them.
 $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH): | $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH)
 	@$(stage_start)
 	rm -f $(@D)/eco-*
 	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) RUN_SCRIPT=$(PLANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) RUN_SCRIPT=$(PLANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	for round in $(PLANE_ANTENNA_ROUNDS); do \
+	    $(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) ECO_OUTPUT=5_4_eco.odb ANTENNA_ROUND=$$round \
+	        RUN_SCRIPT=$(PLANE_ROOT)/flow/antenna.tcl RUN_LOG_NAME_STEM=5_4_eco_antenna_$$round run || exit 1; \
+	    if [ "$$(cat $(PLANE_RESULTS)/5_4_eco_antenna_$$round.txt)" = 0 ]; then break; fi; \
+	done
 	cp $(PLANE_RESULTS)/5_4_eco.odb $(PLANE_RESULTS)/5_route.odb
 	touch $@
 	@$(call stage_end,plane,eco)
