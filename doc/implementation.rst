@@ -148,7 +148,7 @@ Repairs judged by wire load left new misses in each round of the top's runs C15 
 - After each setup repair, each rebuffer cell whose only load is another buffer is removed. The setup repair had strung 21 and 5 sg13g2_buf_1 in series on the lane 0 alpha path, which read -1.28 ns at sign-off (run C25).
 - One detailed route of the changed nets closes the repair. At the top the whole repair then runs a second round on the extraction of the first round's detailed route. In run R8 the first round's estimates read setup +0.179 ns and sign-off read -0.084 ns, through an xor2_1 whose wire the detailed route had made 58.7 fF. In run R9 the second round found setup -0.043 ns on that extraction, buffered the same xor2_1 (0.711 ns of slew) and changed 196 nets, against 1,200 in the first round.
 - Each antenna violation left after it gets a sg13g2_antennanp beside each gate of the violating net, the diodes are legalized with all other cells locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
-- At the top each antenna round runs in a separate openroad session, because a second detailed route in one session started over the whole design (63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first). The plane's rounds run in its repair session, where they converged (28 nets, then 2, then none in run P13).
+- Each antenna round runs in a separate openroad session at both levels, because a second detailed route in one session started over the whole design. At the top that gave 63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first route. In the plane it gave 60,346 markers after 70 diodes on 28 nets in run R14, where the route took 3 h 44 min and left 64 nets over the antenna limit.
 
 The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).
 It also buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
