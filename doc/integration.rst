@@ -5,7 +5,8 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P13, which runs R1, R3, R6 and R12 rebuilt with views byte for byte equal and the same sign-off figures.
+Figures for the plane are from run P13, which runs R1, R3, R6 and R12 rebuilt with views byte for byte equal and the same sign-off figures, on the RTL before 1f4d715.
+The plane of the present RTL was laid out and signed off in run R14, whose views are committed, and its sign-off figures are given in section Sign-off status. The other plane figures of these notes have not yet been measured again on it.
 Figures for the top are from run R12, ``make signoff`` on a fresh clone of commit b035271, in which every check of the top passed except the rebuilt check (Release runs, section Run R12).
 The committed views of the top are those of run R9, whose values R12 repeated.
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
@@ -425,11 +426,12 @@ That check and the top floorplan check (``no 1024x64 macro``) passed in the own 
 Sign-off status
 ---------------
 
-Neither level of the present RTL is signed off.
-The core reset, the reset of the registers that drive the SRAMs' enables, and the STREAM_ERROR events changed at both levels after run R12, and both levels must be laid out and signed off again.
-The views under views/ and the figures in these notes are those of R12, on the RTL of b035271.
-``make signoff`` on a fresh clone of b035271 (run R12) gave SIGNOFF PASS for the plane and failed the top on the rebuilt check alone, on the order of the reset pins' timing groups, which the hand-off now sorts (Release runs, section Run R12).
-Run R13 laid out the plane of the first reset change and found a path from the clear of its bank enables to the macros 0.492 ns too slow, which the present RTL removes (Release runs, section Run R13).
+The plane of the present RTL is signed off, and the top is not.
+The core reset, the reset of the registers that drive the SRAMs' enables, and the STREAM_ERROR events changed at both levels after run R12, and both levels had to be laid out and signed off again.
+Run R14, ``make signoff`` on a fresh clone of 1f4d715 later moved to f5f6169, laid out the plane, and the plane's sign-off passed with the views now under views/plane (Release runs, section Run R14).
+The top of R14 had not finished its detailed route when this status was written, so the top's figures and views are still those of R12, on the RTL of b035271.
+``make signoff`` on a fresh clone of b035271 (run R12) failed the top on the rebuilt check alone, on the order of the reset pins' timing groups, which the hand-off now sorts (Release runs, section Run R12).
+Run R13 laid out the plane of the first reset change and found a path from the clear of its bank enables to the macros 0.492 ns too slow, which the present RTL removes. On R14's plane the flat timing check finds no such path (Release runs, sections Run R13 and Run R14).
 
 .. list-table::
    :header-rows: 1
@@ -441,25 +443,25 @@ Run R13 laid out the plane of the first reset change and found a path from the c
      - hold at fast
      - open items
    * - plane
-     - R12 (P13 rebuilt)
-     - SIGNOFF PASS, 31 checks passed
-     - +0.693 ns (func)
-     - +0.092 ns
-     - layout and sign-off of the present RTL
+     - R14
+     - SIGNOFF PASS, 30 checks passed, record renewed
+     - +0.489 ns (func)
+     - +0.089 ns
+     - none at the plane
    * - compositor
      - R12
      - SIGNOFF FAIL, 31 checks passed, rebuilt failed
      - +0.172 ns (func), +2.359 ns (shift)
      - +0.104 ns
-     - the order of the reset pins' timing groups in the Liberty views (mended in the hand-off), and layout and sign-off of the present RTL
+     - layout and sign-off of the present RTL, and flat timing across the hierarchy
 
 On R12 the top's sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.47 mW), IR drop (0.072% on VDD, 0.067% on VSS), the outline goal and the record.
 The thinnest margin of the electrical limits is the load of ``place13252/X``, 295.6 fF against 300 fF at slow.
 The worst SRAM input slew at slow is 0.498 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
 The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R12.
-Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), and ``levels`` at the plane (it holds no hardened block).
+Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the plane's sign-off of R14, which renewed the plane's figures in runs/signoff.csv.
 
 These were not measured, or not judged:
 
-- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R12.
+- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R14.
 - A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.

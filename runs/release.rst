@@ -796,11 +796,106 @@ The plane's sign-off, beside the top's flow and on 3 threads, ended at 00:48 on 
 Its views were byte for byte those in views/plane, and its figures within the record's tolerance of runs/signoff.csv: setup +0.693 ns at slow, hold +0.092 ns at fast, power 37.56 mW, DRC clean in 3,504 s and LVS in 858 s.
 This signs off the plane of the RTL before 1f4d715, not the present one.
 
-Run R14: fresh clone of 1f4d715
--------------------------------
+Run R14: fresh clone of 1f4d715, plane repaired again at 78184b0
+------------------------------------------------------------------
 
 R14 is ``make signoff`` on a fresh clone of 1f4d715 in ``/work/rel14``, with an empty build folder and an empty ``HOME``, started at 23:55 on 2026-12-24.
-Its plane stages took 2 s (platform), 16 s (synthesis), 32 s (floorplan), 404 s (placement), 104 s (clock tree) and 2,920 s (routing), and the route ended with 0 violations.
-The repair stage's first detailed route also reached 0 violations, and its antenna check then found 28 nets over the limit, whose diodes sent the plane into a further detailed route.
-That route was in progress at 01:40 on 2026-12-25, when the session's work was landed, which stops the run.
-No view, sign-off or own check of the present RTL therefore exists yet, and the top of the present RTL has not been synthesized in a run.
+The clone was later moved to the commits named below, none of which changed a flow input ahead of the plane's repair, so each ``make signoff`` resumed from the stages already stamped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plane stage
+     - wall time (s)
+   * - platform, synthesis, floorplan
+     - 50
+   * - placement
+     - 404
+   * - clock tree
+     - 104
+   * - routing
+     - 2,920, 0 violations
+   * - repair on the routed database (at 78184b0)
+     - 1,301
+   * - names, finish, views
+     - 166
+
+The route ended with 0 violations.
+The repair's first detailed route also reached 0, and its antenna check then found 28 nets over the limit.
+In the repair's openroad session the detailed route of their 70 diodes started over the whole plane from its guides, as a second detailed route in one session does::
+
+   [INFO FLW-0913] 70 antenna diodes placed on 28 nets (28 violations)
+   [INFO DRT-0199]   Number of violations = 60346.
+
+It reached 0 violations after 19 iterations and 3 h 44 min, the last ones on one thread, and the antenna check then found 64 nets over the limit, more than before, so a third route of the whole plane began.
+The run was stopped there at 06:30 on 2026-12-25, since it was not converging.
+The top's repair had already run each antenna round in an openroad session of its own for the same cause (run C25), and the plane's had not, because its rounds had converged up to run R13.
+
+Commit 78184b0 gives the plane the top's scheme, with one round script for both levels.
+The repair itself was unchanged, and R14's ``make signoff`` resumed from the plane's routed database.
+The repair's four passes went from setup -0.099 ns and hold +0.028 ns on the extracted route to +0.492 ns and +0.050 ns on their own estimates, and changed 451 nets.
+Its detailed route reached 0 violations, the first antenna round (70 diodes on the same 28 nets) routed only their nets, from 676 markers to none in six iterations, and the second found no violation::
+
+   [INFO FLW-0913] 70 antenna diodes placed on 28 nets (28 violations)
+   [INFO DRT-0199]   Number of violations = 676.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The whole repair stage then took 1,301 s.
+The plane's views differ from R12's in every timing value and in the reset pin's arcs, whose fan-out now reaches the data pins of the bank enables, and the LEF is unchanged.
+They are committed in f5f6169, and ``make signoff``'s own sign-off of the plane was stopped at its start, since it would have judged the old views.
+Its layout picture is runs/plane_release.png.
+
+The flat timing check on the plane alone, with its hand-off views (``FLAT_DESIGN=plane``), finds no path from a clear to an SRAM input::
+
+   flat_timing: plane func slow setup WNS 0.487 ns TNS 0.000 ns
+   flat_timing: plane func slow no path from 2529 clear pins to 280 SRAM inputs
+   flat_timing: plane func fast hold WNS 0.084 ns TNS 0.000 ns
+   flat_timing: plane func fast no path from 2529 clear pins to 280 SRAM inputs
+
+The plane's sign-off then ran alone on 6 threads beside the top's flow, with ``--record``, from 06:57 to 07:32::
+
+   signoff run signoff/plane.toml --out build/signoff/plane -j 6 --record
+   SIGNOFF PASS plane: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13 (RTL of 9d131a2)
+     - R14 (RTL of 1f4d715)
+   * - setup at slow, func
+     - +0.693 ns
+     - +0.489 ns
+   * - hold at fast, func
+     - +0.092 ns
+     - +0.089 ns
+   * - cells after synthesis
+     - 18,772
+     - 18,775
+   * - cell area
+     - 382,680 um2
+     - 384,076 um2
+   * - wire
+     - 1.2026 m
+     - 1.2045 m
+   * - power on the workload at typical
+     - 37.56 mW
+     - 37.49 mW
+   * - static IR drop, worst rail
+     - 0.056%
+     - 0.051%
+   * - DRC
+     - 0 in 3,504 s
+     - 0 in 2,143 s
+
+Setup moved by more than the record's tolerance of 2% of the period, so the run renewed the plane's rows of runs/signoff.csv, and the record check did not compare them.
+The worst setup path at slow ends at ``g_lane[0].u_lane/u_mix/mix_sum_3[15]``, in the mix lane, and not on the new reset paths.
+This signs off the plane of the present RTL.
+
+The top's flow of R14 started once the plane's views were written, and the work was landed while it ran.
+Its stages took 37 s (synthesis), 46 s (floorplan), 387 s (placement), 225 s (clock tree) and 455 s (global route), and global route read setup -0.01 ns and TNS -0.02 ns on its estimates, with no overflow.
+Its detailed route was in progress at 07:35 on 2026-12-25.
+The top's repair, finish, views, its sign-off and the project's own checks (scan shift, four-state reset, flat timing across the hierarchy, targets, south pin order) of the present RTL have therefore not run.
+The views under views/compositor are still R12's, so the top's rebuilt check will fail until the views of this run are committed.

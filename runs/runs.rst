@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-24.
+Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-25.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from the project's flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -531,11 +531,11 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - release.rst
    * - R14
      - plane and compositor
-     - make signoff from a fresh clone of 1f4d715; plane routed with 0 violations, stopped in the plane's repair stage when the session's work was landed
-     - 
-     - 
-     - 
-     - 
-     - 0 (plane, routing stage)
-     - 
+     - make signoff from a fresh clone of 1f4d715; the plane's repair stopped after 3 h 44 min in a whole-plane reroute of its first antenna round, then rerun at 78184b0 with each round in a session of its own (1,301 s); plane SIGNOFF PASS with --record; the top was in its detailed route when the work was landed
+     - +0.489 (plane sign-off, func); -0.01 (top, global route)
+     - 0.0 (plane sign-off); -0.02 (top, global route)
+     - +0.089 (plane sign-off, fast)
+     - none (top, global route)
+     - 0 (plane sign-off DRC)
+     - 384,076 um2 (plane sign-off)
      - release.rst

@@ -17,15 +17,15 @@ compositor,timed_endpoints,25280
 compositor,wire_length_um,3.32286e+06
 plane,bench_latency_cycles,13
 plane,bench_tile_cycles,1179
-plane,cell_area_um2,382554
+plane,cell_area_um2,384076
 plane,core_area_um2,1.10907e+06
 plane,die_area_um2,1.13303e+06
 plane,excepted_endpoints,0
 plane,exceptions,2
-plane,hold_slack_ns,0.094298
+plane,hold_slack_ns,0.089015
 plane,period_ns,8.547
-plane,power_mw,37.5612
-plane,setup_slack_ns,0.682726
-plane,synth_cells,18772
-plane,timed_endpoints,10956
-plane,wire_length_um,1.2022e+06
+plane,power_mw,37.4942
+plane,setup_slack_ns,0.48866
+plane,synth_cells,18775
+plane,timed_endpoints,10952
+plane,wire_length_um,1.20448e+06

@@ -6,41 +6,42 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 
 ![top after routing and repair (run R12, RTL of b035271)](runs/compositor_release.png)
 
-**Neither level of the present RTL is signed off.**
-The RTL changed after run R12, the last whole run (`make signoff` on a fresh clone of b035271, which gave SIGNOFF PASS for `plane` and failed `compositor` on the order of two Liberty timing groups alone).
+**The plane of the present RTL is signed off, and the top is not.**
+The RTL changed after run R12, the last run whose top reached sign-off (`make signoff` on a fresh clone of b035271, which gave SIGNOFF PASS for `plane` and failed `compositor` on the order of two Liberty timing groups alone).
 The core reset is now asserted in step with clk, the registers that drive the SRAMs' enables and writes take it at a clock edge, and STREAM_ERROR is raised for every last flag that disagrees with the beat count.
-Both levels must therefore be laid out and signed off again.
-Run R13, a fresh clone of 9d131a2, which has the in-step reset and the STREAM_ERROR change but still cleared the SRAM enables asynchronously, laid out the plane. The flat timing check then showed that the plane's bank enables were cleared 0.492 ns after the macros' setup time at the next edge, and 1f4d715 mends that in the RTL.
-Run R14, `make signoff` on a fresh clone of 1f4d715, routed the plane with no violations and was stopped in the plane's repair stage (`runs/release.rst`, Runs R13 and R14).
+Run R14, `make signoff` on a fresh clone of 1f4d715 moved to f5f6169, laid out the plane of the present RTL, and its sign-off gave `SIGNOFF PASS plane: 30 passed` with the views committed under views/plane.
+The plane's repair first spent 3 h 44 min in a reroute of the whole plane after its first antenna round and was stopped. Commit 78184b0 runs each antenna round in a session of its own, and the repair then took 1,301 s.
+The top of R14 was in its detailed route when this work was landed, so its repair, views, sign-off and the own checks across the hierarchy have not run (`runs/release.rst`, Run R14).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
 
-Layout figures come from run R12 on the RTL of b035271 (`runs/release.rst`, Run R12), the last run whose top reached sign-off, and are not yet renewed for the present RTL.
-Figures from the testbench come from CI on 1f4d715, the present RTL.
+Plane figures come from run R14 on the present RTL (`runs/release.rst`, Run R14).
+Top layout figures come from run R12 on the RTL of b035271 (Run R12), the last run whose top reached sign-off, and are not yet renewed for the present RTL.
+Figures from the testbench come from CI on 1f4d715, whose RTL is the present one.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.693 ns at slow, hold +0.092 ns at fast, in both modes; SIGNOFF PASS | R12 | b035271 |
+| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.489 ns at slow, hold +0.089 ns at fast, in both modes; SIGNOFF PASS | R14 | f5f6169 |
 | core clock, top | 117 MHz | setup +0.172 ns at slow, hold +0.104 ns at fast; shift +2.359 ns and +0.104 ns; flat timing +0.159 ns and +0.073 ns; SIGNOFF FAIL on `rebuilt` alone | R12 | b035271 |
 | tile without nesting | at most 1,200 clocks | 1,179 | CI, both levels | 1f4d715 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | CI, both levels | 1f4d715 |
-| plane cells | about 16,000 | 18,772 (sign-off count of the flow synthesis); the present RTL adds 3 cells in the flow's synthesis report | R13; R14 | 9d131a2; 1f4d715 |
+| plane cells | about 16,000 | 18,775 (sign-off count of the flow synthesis) | R14 | f5f6169 |
 | top cells | about 15,000 | 34,402 (flow synthesis), see Status | R12 | b035271 |
-| plane utilization | 52% at the start | 52.3% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | R12 | b035271 |
+| plane utilization | 52% at the start | 52.3% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | R14 | f5f6169 |
 | top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um), target check passes | R12 | b035271 |
 | channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R12 | b035271 |
-| static IR drop, plane | 1.5% of the 2.5% per rail | 0.056% (VDD) and 0.038% (VSS) at sign-off | R12 | b035271 |
+| static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.034% (VSS) at sign-off | R14 | f5f6169 |
 | static IR drop, top | 1.0% of the 2.5% per rail | 0.072% (VDD) and 0.067% (VSS) at sign-off | R12 | b035271 |
-| power on the workload at typical | none stated | plane 37.56 mW, top with four planes 203.47 mW | R12 | b035271 |
+| power on the workload at typical | none stated | plane 37.49 mW (R14, f5f6169); top with four planes 203.47 mW (R12, b035271) | R14, R12 | f5f6169, b035271 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, both levels | 1f4d715 |
 | mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 29 of 30 and 19 of 20, every survivor one listed in the verification notes | CI, both levels | 1f4d715 |
 
 ## Status
 
-- Open: layout and sign-off of both levels of the present RTL, from one `make signoff` on a fresh clone. The hand-off views under views/ are still those of R12 (RTL of b035271), so the `rebuilt` check fails until the views of a new run are committed.
-- Open: `flat-timing` stands in signoff/pending with R13's figure. The check fails on any path from a register's clear pin to an SRAM input, and it failed on R13's plane at -0.492 ns. The present RTL has no such path, which a layout of it has yet to show.
-- R13 laid out the plane of 9d131a2, whose plane RTL equals R12's, and its own sign-off gave SIGNOFF PASS with views equal to views/plane (setup +0.693 ns, hold +0.092 ns). That plane is not the present one.
+- Open: layout and sign-off of the top of the present RTL. A `make signoff` in the same build folder resumes from its stamped stages. The top's views under views/compositor are still those of R12 (RTL of b035271), so its `rebuilt` check fails until the views of the new run are committed.
+- Open: `flat-timing` stands in signoff/pending. On the plane of R14 alone it finds no path from a clear pin to an SRAM input (setup +0.487 ns at slow, hold +0.084 ns at fast), where R13's plane had one at -0.492 ns. The check across the hierarchy waits for the top.
+- The plane's sign-off of R14 ran with `--record`, since its setup slack moved from +0.693 ns to +0.489 ns, more than the record's 2% of the period. The worst path is in the mix lane, not on the new reset paths.
 - The top's repair on the routed database took 4,774 s of R12's 4 hours. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
 - The thinnest margins of R12 are the output load of `place13252/X` (295.6 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.498 ns against 0.595 ns).
 - The top synthesized to 34,402 cells in R12 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
