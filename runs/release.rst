@@ -800,7 +800,7 @@ Run R14: fresh clone of 1f4d715, plane repaired again at 78184b0
 ------------------------------------------------------------------
 
 R14 is ``make signoff`` on a fresh clone of 1f4d715 in ``/work/rel14``, with an empty build folder and an empty ``HOME``, started at 23:55 on 2026-12-24.
-The clone was later moved to the commits named below, none of which changed a flow input ahead of the plane's repair, so each ``make signoff`` resumed from the stages already stamped.
+The clone was later moved to 78184b0 and f5f6169. Neither changed an input of a stage ahead of the plane's repair, so each ``make signoff`` resumed from the stages already stamped.
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +820,7 @@ The clone was later moved to the commits named below, none of which changed a fl
    * - names, finish, views
      - 166
 
-The route ended with 0 violations.
-The repair's first detailed route also reached 0, and its antenna check then found 28 nets over the limit.
+The repair's first detailed route reached 0 violations, and its antenna check then found 28 nets over the limit.
 In the repair's openroad session the detailed route of their 70 diodes started over the whole plane from its guides, as a second detailed route in one session does::
 
    [INFO FLW-0913] 70 antenna diodes placed on 28 nets (28 violations)
@@ -843,7 +842,7 @@ Its detailed route reached 0 violations, the first antenna round (70 diodes on t
    [INFO ANT-0002] Found 0 net violations.
 
 The whole repair stage then took 1,301 s.
-The plane's views differ from R12's in every timing value and in the reset pin's arcs, whose fan-out now reaches the data pins of the bank enables, and the LEF is unchanged.
+The plane's Liberty views differ from R12's in every timing value, and the reset pin now has setup and hold constraints for its falling edge too, since it reaches the data pins of the bank enables. The LEF is unchanged.
 They are committed in f5f6169, and ``make signoff``'s own sign-off of the plane was stopped at its start, since it would have judged the old views.
 Its layout picture is runs/plane_release.png.
 
