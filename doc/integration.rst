@@ -429,7 +429,7 @@ Sign-off status
 The plane of the present RTL is signed off, and the top is not.
 The core reset, the reset of the registers that drive the SRAMs' enables, and the STREAM_ERROR events changed at both levels after run R12, and both levels had to be laid out and signed off again.
 Run R14, ``make signoff`` on a fresh clone of 1f4d715 later moved to f5f6169, laid out the plane, and the plane's sign-off passed with the views now under views/plane (Release runs, section Run R14).
-The top of R14 had not finished its detailed route when this status was written, so the top's figures and views are still those of R12, on the RTL of b035271.
+The top of R14 had finished its detailed route but not its repair when this status was written, so the top's figures and views are still those of R12, on the RTL of b035271.
 ``make signoff`` on a fresh clone of b035271 (run R12) failed the top on the rebuilt check alone, on the order of the reset pins' timing groups, which the hand-off now sorts (Release runs, section Run R12).
 Run R13 laid out the plane of the first reset change and found a path from the clear of its bank enables to the macros 0.492 ns too slow, which the present RTL removes. On R14's plane the flat timing check finds no such path (Release runs, sections Run R13 and Run R14).
 

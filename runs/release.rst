@@ -895,6 +895,6 @@ This signs off the plane of the present RTL.
 
 The top's flow of R14 started once the plane's views were written, and the work was landed while it ran.
 Its stages took 37 s (synthesis), 46 s (floorplan), 387 s (placement), 225 s (clock tree) and 455 s (global route), and global route read setup -0.01 ns and TNS -0.02 ns on its estimates, with no overflow.
-Its detailed route was in progress at 07:35 on 2026-12-25.
+Its detailed route took 3,128 s and ended with 0 violations at 08:05 on 2026-12-25, and its repair on the routed database was in progress when the work was landed.
 The top's repair, finish, views, its sign-off and the project's own checks (scan shift, four-state reset, flat timing across the hierarchy, targets, south pin order) of the present RTL have therefore not run.
 The views under views/compositor are still R12's, so the top's rebuilt check will fail until the views of this run are committed.

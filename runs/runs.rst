@@ -531,11 +531,11 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - release.rst
    * - R14
      - plane and compositor
-     - make signoff from a fresh clone of 1f4d715; the plane's repair stopped after 3 h 44 min in a whole-plane reroute of its first antenna round, then rerun at 78184b0 with each round in a session of its own (1,301 s); plane SIGNOFF PASS with --record; the top was in its detailed route when the work was landed
+     - make signoff from a fresh clone of 1f4d715; the plane's repair stopped after 3 h 44 min in a whole-plane reroute of its first antenna round, then rerun at 78184b0 with each round in a session of its own (1,301 s); plane SIGNOFF PASS with --record; the top routed with 0 violations in 3,128 s and was in its repair when the work was landed
      - +0.489 (plane sign-off, func); -0.01 (top, global route)
      - 0.0 (plane sign-off); -0.02 (top, global route)
      - +0.089 (plane sign-off, fast)
      - none (top, global route)
-     - 0 (plane sign-off DRC)
+     - 0 (plane sign-off DRC); 0 (top, detailed route)
      - 384,076 um2 (plane sign-off)
      - release.rst

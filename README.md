@@ -11,7 +11,7 @@ The RTL changed after run R12, the last run whose top reached sign-off (`make si
 The core reset is now asserted in step with clk, the registers that drive the SRAMs' enables and writes take it at a clock edge, and STREAM_ERROR is raised for every last flag that disagrees with the beat count.
 Run R14, `make signoff` on a fresh clone of 1f4d715 moved to f5f6169, laid out the plane of the present RTL, and its sign-off gave `SIGNOFF PASS plane: 30 passed` with the views committed under views/plane.
 The plane's repair first spent 3 h 44 min in a reroute of the whole plane after its first antenna round and was stopped. Commit 78184b0 runs each antenna round in a session of its own, and the repair then took 1,301 s.
-The top of R14 was in its detailed route when this work was landed, so its repair, views, sign-off and the own checks across the hierarchy have not run (`runs/release.rst`, Run R14).
+The top of R14 routed with 0 violations and was in its repair when this work was landed, so its repair, views, sign-off and the own checks across the hierarchy have not run (`runs/release.rst`, Run R14).
 Only SIGNOFF PASS signs the design off.
 
 ## Targets
