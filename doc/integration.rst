@@ -182,7 +182,7 @@ Either reset can be applied alone, with the effects in the table.
      - kept
 
 The core sees ``presetn`` at the second rising edge of clk after it falls.
-The pclk domain leaves reset at the second rising edge of pclk after ``presetn`` rises, and an access then gets three wait states until the state of the other domain is known.
+The pclk domain leaves reset at the second rising edge of pclk after ``presetn`` rises, and no access completes in the three cycles that follow.
 The full rules are in Compositor interface, section Resets.
 
 In the functional constraints each reset pin is timed from the clock of its domain with an input delay of 0.

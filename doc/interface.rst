@@ -472,7 +472,7 @@ Access outcomes
    * - write to a queued register that starts after rst_n falls, or while CORE_RESET reads 1
      - PSLVERR, no effect
    * - write to a queued register in progress when rst_n falls
-     - either outcome, and an entry accepted with OKAY is discarded with the queue
+     - either outcome. An entry accepted with OKAY stands if the core takes it at or before the edge where the core sees rst_n, and is otherwise discarded with the queue.
    * - any access in the first three pclk cycles after presetn is released, or after CORE_RESET falls
      - wait states until those three cycles have passed, then as usual, so that after presetn no access completes before the seventh rising edge of pclk after the rise. Events in those cycles are not raised.
    * - COMMAND written while a pass runs
