@@ -58,12 +58,14 @@ COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
 COMPOSITOR_SETTINGS.synth = no address randomization, paths under $(COMPOSITOR_MOUNT), global placement on 1 thread, \
     $(COMPOSITOR_CORES) threads, $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
 COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
-COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/eco.hash \
+COMPOSITOR_INPUTS.closure = $(COMPOSITOR_STAMPS)/eco.hash
+COMPOSITOR_SETTINGS.closure = $(COMPOSITOR_CLOSURE_ROUND) $(COMPOSITOR_ANTENNA_ROUNDS)
+COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/closure.hash \
     $(COMPOSITOR_PLANE_GDS) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
 
 .PHONY: compositor-synth compositor-floorplan compositor-place compositor-cts compositor-route compositor-finish \
-    compositor-grt compositor-eco compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
+    compositor-grt compositor-eco compositor-closure compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
 compositor-synth: $(COMPOSITOR_STAMPS)/synth.done
 compositor-floorplan: $(COMPOSITOR_STAMPS)/floorplan.done
 compositor-place: $(COMPOSITOR_STAMPS)/place.done
@@ -71,6 +73,7 @@ compositor-cts: $(COMPOSITOR_STAMPS)/cts.done
 compositor-grt: $(COMPOSITOR_STAMPS)/grt.done
 compositor-route: $(COMPOSITOR_STAMPS)/route.done
 compositor-eco: $(COMPOSITOR_STAMPS)/eco.done
+compositor-closure: $(COMPOSITOR_STAMPS)/closure.done
 compositor-finish: $(COMPOSITOR_STAMPS)/finish.done
 
 # STAGES
@@ -92,7 +95,8 @@ $(COMPOSITOR_STAMPS)/cts.hash: $(COMPOSITOR_STAMPS)/place.hash
 $(COMPOSITOR_STAMPS)/grt.hash: $(COMPOSITOR_STAMPS)/cts.hash
 $(COMPOSITOR_STAMPS)/route.hash: $(COMPOSITOR_STAMPS)/grt.hash
 $(COMPOSITOR_STAMPS)/eco.hash: $(COMPOSITOR_STAMPS)/route.hash
-$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/eco.hash
+$(COMPOSITOR_STAMPS)/closure.hash: $(COMPOSITOR_STAMPS)/eco.hash
+$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/closure.hash
 
 $(COMPOSITOR_STAMPS)/synth.done: $(COMPOSITOR_STAMPS)/synth.hash
 	@$(stage_start)
@@ -147,27 +151,41 @@ $(COMPOSITOR_STAMPS)/route.done: $(COMPOSITOR_STAMPS)/route.hash $(COMPOSITOR_ST
 # the repair's 790 nets in the first). A round that places no diode ends them.
 COMPOSITOR_ECO_ROUNDS = 5_2_route:5_4_eco 5_4_eco:5_5_eco
 COMPOSITOR_ANTENNA_ROUNDS = 1 2 3 4 5
+compositor_eco_round = \
+	$(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$(1).odb RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/extract.tcl \
+	    RUN_LOG_NAME_STEM=$(2)_extract run || exit 1; \
+	$(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$(1).odb ECO_OUTPUT=$(2).odb \
+	    RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/eco.tcl RUN_LOG_NAME_STEM=$(2) run || exit 1
+compositor_antenna_rounds = \
+	for round in $(COMPOSITOR_ANTENNA_ROUNDS); do \
+	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_OUTPUT=$(1).odb ANTENNA_ROUND=$$round \
+	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/../antenna.tcl RUN_LOG_NAME_STEM=$(1)_antenna_$$round run || exit 1; \
+	    if [ "$$(cat $(COMPOSITOR_RESULTS)/$(1)_antenna_$$round.txt)" = 0 ]; then break; fi; \
+	done
 $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
 	@$(stage_start)
 	for round in $(COMPOSITOR_ECO_ROUNDS); do \
-	    input=$${round%:*}; output=$${round#*:}; \
-	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/extract.tcl \
-	        RUN_LOG_NAME_STEM=$${output}_extract run || exit 1; \
-	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb \
-	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/eco.tcl \
-	        RUN_LOG_NAME_STEM=$$output run || exit 1; \
+	    $(call compositor_eco_round,$${round%:*},$${round#*:}); \
 	done
-	output=$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))); \
-	for round in $(COMPOSITOR_ANTENNA_ROUNDS); do \
-	    $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_OUTPUT=$$output.odb ANTENNA_ROUND=$$round \
-	        RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/../antenna.tcl RUN_LOG_NAME_STEM=$${output}_antenna_$$round run || exit 1; \
-	    if [ "$$(cat $(COMPOSITOR_RESULTS)/$${output}_antenna_$$round.txt)" = 0 ]; then break; fi; \
-	done
-	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))).odb $(COMPOSITOR_RESULTS)/5_route.odb
+	$(call compositor_antenna_rounds,$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))))
 	touch $@
 	@$(call stage_end,compositor,eco)
 
-$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/eco.done
+# CLOSURE ON THE ROUTED DATABASE
+# One more repair round on the extraction of the antenna-repaired database. The second round times the
+# nets that it changes on placement estimates, and in run R14 it split the 230 fF net of a sg13g2_buf_1
+# with a buffer beyond the alpha banks. The detailed route took that net around them (200 fF of wire),
+# and sign-off read -0.116 ns through it where the round's estimates read +0.176 ns.
+COMPOSITOR_CLOSURE_ROUND = 5_5_eco:5_6_eco
+$(COMPOSITOR_STAMPS)/closure.done: $(COMPOSITOR_STAMPS)/closure.hash $(COMPOSITOR_STAMPS)/eco.done
+	@$(stage_start)
+	$(call compositor_eco_round,$(firstword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))),$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))))
+	$(call compositor_antenna_rounds,$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))))
+	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))).odb $(COMPOSITOR_RESULTS)/5_route.odb
+	touch $@
+	@$(call stage_end,compositor,closure)
+
+$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/closure.done
 	@$(stage_start)
 	$(COMPOSITOR_ORFS) do-finish do-gds
 	touch $@
