@@ -7,8 +7,8 @@ The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
 Figures for the plane are from run P13, which runs R1, R3, R6 and R12 rebuilt with views byte for byte equal and the same sign-off figures, on the RTL before 1f4d715.
 The plane of the present RTL was laid out and signed off in run R14, whose views are committed, and its sign-off figures are given in section Sign-off status. The other plane figures of these notes have not yet been measured again on it.
-Figures for the top are from run R12, ``make signoff`` on a fresh clone of commit b035271, in which every check of the top passed except the rebuilt check (Release runs, section Run R12).
-The committed views of the top are those of run R9, whose values R12 repeated.
+The top of the present RTL was laid out in run R14, whose views after the top's closure stage are committed, and the clock arrivals below are read from its final database. Its sign-off has not run to the end (section Sign-off status).
+The other figures for the top are from run R12, ``make signoff`` on a fresh clone of commit b035271, in which every check of the top passed except the rebuilt check (Release runs, section Run R12).
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
 The outlines, pins and supply straps were read from the final databases of P13 and R12, the clock arrivals from the corner report on the final database of R12, and the other figures from the sign-off reports of P13 and R12 and from the project's own checks of R12, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
 
@@ -84,66 +84,67 @@ The clock trees are built inside each level.
 The integrator drives the two pins and accounts for the insertion delay of the block given below.
 No clock latency outside the pins is assumed by the constraints.
 
-The table gives the latest clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R12 with extracted parasitics.
-For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.980 ns at slow and 0.967 ns at fast, run P13).
-That view is timed on the flow's own extraction of P13 at every corner.
-The hand-off timing view of P13, timed on the extraction scaled for each corner, states 2.108 ns at slow and 0.834 ns at fast, so through it the plane registers would read 0.128 ns later at slow and 0.133 ns earlier at fast than in the table.
+The table gives the clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R14 with extracted parasitics.
+For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.569 ns at slow and 0.816 ns at fast, run R14).
+That view is timed on the flow's own extraction of R14's plane at every corner.
+The hand-off timing view of R14's plane, timed on the extraction scaled for each corner, states 1.645 ns at slow and 0.722 ns at fast, so through it the plane registers would read 0.077 ns later at slow and 0.095 ns earlier at fast than in the table.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks (R12)
+   * - sinks (R14)
      - count
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
    * - top registers on clk
-     - 4,774
-     - 3.638 / 3.976 / 4.305
-     - 1.680 / 1.852 / 2.071
+     - 4,773
+     - 3.214 / 3.478 / 3.743
+     - 1.489 / 1.610 / 1.802
    * - plane clock pins
      - 4
-     - 1.594 / 1.651 / 1.707
-     - 0.788 / 0.814 / 0.847
+     - 1.670 / 1.693 / 1.740
+     - 0.825 / 0.836 / 0.850
    * - plane registers through the view
      - 4
-     - 3.574 / 3.631 / 3.687
-     - 1.754 / 1.780 / 1.813
+     - 3.238 / 3.262 / 3.309
+     - 1.641 / 1.652 / 1.666
    * - SRAM clock pins
      - 7
-     - 2.907 / 2.944 / 2.986
-     - 1.317 / 1.361 / 1.409
+     - 2.464 / 2.490 / 2.534
+     - 1.127 / 1.153 / 1.197
    * - top registers on pclk
      - 647
-     - 1.775 / 1.890 / 1.973
-     - 0.825 / 0.885 / 0.924
+     - 1.797 / 1.885 / 1.977
+     - 0.833 / 0.869 / 0.910
 
-The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (1.03 ns between the means at slow, R12).
-The sign-off clock check reports the following figures for the same tree.
+The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (0.99 ns between the means at slow, R14).
+The sign-off clock check reports the following figures, for the plane of R14 and the top of R12.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plane (P13)
+     - plane (R14)
      - compositor (R12)
    * - mean clock latency at slow
-     - 1.653 ns
+     - 1.619 ns
      - 3.879 ns
    * - clock skew at slow
-     - 0.888 ns
+     - 0.407 ns
      - 0.679 ns
    * - skew of the port registers on clk at slow, limit 0.5 ns
-     - 0.152 ns
+     - 0.240 ns
      - 0.229 ns
    * - skew of the port registers on pclk at slow, limit 0.6 ns
      -
      - 0.112 ns
    * - worst clock slew at typical, limit 150 ps
-     - 120.7 ps
+     - 84.0 ps
      - 90.1 ps
 
-The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R12) and from the sign-off reports of P13 and R12.
-The finishing report of the flow gives a setup skew of 2.90 ns on clk (R12).
+The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R14) and from the sign-off reports of R14's plane and R12's top.
+The top's clock check passed in R14's interrupted sign-off, whose report was lost with its machine.
+The finishing report of the flow gives a setup skew of 2.31 ns on clk (R14).
 That report counts the planes at their clock pins without their internal latency, and its figure is therefore not a skew between registers.
 
 Resets
@@ -429,7 +430,7 @@ Sign-off status
 The plane of the present RTL is signed off, and the top is not.
 The core reset, the reset of the registers that drive the SRAMs' enables, and the STREAM_ERROR events changed at both levels after run R12, and both levels had to be laid out and signed off again.
 Run R14, ``make signoff`` on a fresh clone of 1f4d715 later moved to f5f6169, laid out the plane, and the plane's sign-off passed with the views now under views/plane (Release runs, section Run R14).
-The top of R14 had finished its detailed route but not its repair when this status was written, so the top's figures and views are still those of R12, on the RTL of b035271.
+The top of R14 failed its first sign-off on one setup path alone (-0.116 ns, a ``sg13g2_buf_1`` on 200 fF of wire), and the top's closure stage repaired it. A second sign-off of the closed top had passed 22 checks, slack among them (setup +0.076 ns at slow, hold +0.094 ns at fast, shift +2.779 ns and +0.094 ns), when a machine restart ended it before DRC, LVS, IR drop and power. Run R15 rebuilds both levels from a clean checkout (Release runs, sections Run R14 and Run R15).
 ``make signoff`` on a fresh clone of b035271 (run R12) failed the top on the rebuilt check alone, on the order of the reset pins' timing groups, which the hand-off now sorts (Release runs, section Run R12).
 Run R13 laid out the plane of the first reset change and found a path from the clear of its bank enables to the macros 0.492 ns too slow, which the present RTL removes. On R14's plane the flat timing check finds no such path (Release runs, sections Run R13 and Run R14).
 
@@ -449,13 +450,13 @@ Run R13 laid out the plane of the first reset change and found a path from the c
      - +0.089 ns
      - none at the plane
    * - compositor
-     - R12
-     - SIGNOFF FAIL, 31 checks passed, rebuilt failed
-     - +0.172 ns (func), +2.359 ns (shift)
-     - +0.104 ns
-     - layout and sign-off of the present RTL, and flat timing across the hierarchy
+     - R14, second sign-off
+     - not complete, 22 checks passed before the run ended
+     - +0.076 ns (func), +2.779 ns (shift)
+     - +0.094 ns
+     - a complete sign-off of the present RTL, and flat timing across the hierarchy
 
-On R12 the top's sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.47 mW), IR drop (0.072% on VDD, 0.067% on VSS), the outline goal and the record.
+On R14 before the closure stage the top's sign-off passed every check but slack, with DRC clean in 4,366 s, power 202.64 mW and a worst IR drop of 0.078%. On R12 the top's sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.47 mW), IR drop (0.072% on VDD, 0.067% on VSS), the outline goal and the record.
 The thinnest margin of the electrical limits is the load of ``place13252/X``, 295.6 fF against 300 fF at slow.
 The worst SRAM input slew at slow is 0.498 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
 The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R12.

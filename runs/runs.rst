@@ -531,11 +531,21 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - release.rst
    * - R14
      - plane and compositor
-     - make signoff from a fresh clone of 1f4d715; the plane's repair stopped after 3 h 44 min in a whole-plane reroute of its first antenna round, then rerun at 78184b0 with each round in a session of its own (1,301 s); plane SIGNOFF PASS with --record; the top routed with 0 violations in 3,128 s and was in its repair when the work was landed
-     - +0.489 (plane sign-off, func); -0.01 (top, global route)
-     - 0.0 (plane sign-off); -0.02 (top, global route)
-     - +0.089 (plane sign-off, fast)
+     - make signoff from a fresh clone of 1f4d715; the plane's repair stopped after 3 h 44 min in a whole-plane reroute of its first antenna round, then rerun at 78184b0 with each round in a session of its own (1,301 s); plane SIGNOFF PASS with --record; the top's first sign-off SIGNOFF FAIL on one setup path (-0.116 ns), closed by the closure stage of 8a0a71f; its second sign-off had passed 22 checks, slack among them, when a machine restart ended it
+     - +0.489 (plane sign-off, func); +0.076 (top's second sign-off, func)
+     - 0.0 (plane sign-off); 0.0 (top's second sign-off)
+     - +0.089 (plane sign-off, fast); +0.094 (top's second sign-off, fast)
      - none (top, global route)
-     - 0 (plane sign-off DRC); 0 (top, detailed route)
+     - 0 (plane sign-off DRC); 0 (top's first sign-off DRC); 0 markers (top's closure stage)
      - 384,076 um2 (plane sign-off)
+     - release.rst
+   * - R15
+     - plane and compositor
+     - make signoff from a fresh clone of bbf3d60 on a new machine, in progress when the work was landed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - release.rst
