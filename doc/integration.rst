@@ -5,12 +5,10 @@ The compositor is delivered as two hardened levels.
 The partition ``plane`` is hardened once and placed four times inside the top level ``compositor``.
 The top also contains seven SRAMs, and the chip sees one block with 15 SRAMs.
 Each figure below names the run that produced it, as listed in the document Runs.
-Figures for the plane are from run P13, which runs R1, R3, R6 and R12 rebuilt with views byte for byte equal and the same sign-off figures, on the RTL before 1f4d715.
-The plane of the present RTL was laid out and signed off in run R14, whose views are committed, and its sign-off figures are given in section Sign-off status. The other plane figures of these notes have not yet been measured again on it.
-The top of the present RTL was laid out in run R14, whose views after the top's closure stage are committed, and the clock arrivals below are read from its final database. Its sign-off has not run to the end (section Sign-off status).
-The other figures for the top are from run R12, ``make signoff`` on a fresh clone of commit b035271, in which every check of the top passed except the rebuilt check (Release runs, section Run R12).
+Figures for both levels are from run R15, ``make signoff`` on a fresh clone of commit bbf3d60, in which both levels were signed off with the views committed under views/ (Release runs, section Run R15).
 From commit b3b0ca1 on, the plane has a fixed outline of 1,132.8 x 1,000.2 um and the top 3,319.2 x 2,082.8 um (1.594:1).
-The outlines, pins and supply straps were read from the final databases of P13 and R12, the clock arrivals from the corner report on the final database of R12, and the other figures from the sign-off reports of P13 and R12 and from the project's own checks of R12, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
+The LEF views of R15 are byte for byte those of runs P13 (plane) and R12 (top), so the outlines, pins and supply straps below were read from the final databases of those runs.
+The clock arrivals come from the corner report on the final database of R15, and the other figures from the sign-off reports of R15 and from the project's own checks of R15, among them the scan shift simulation and the flat timing check on the final netlists and views of both levels.
 
 Outlines and pins
 -----------------
@@ -65,16 +63,16 @@ The drops below come from the static analysis of the sign-off, with the activity
      - run
    * - plane
      - 1.5%
-     - 0.0556% (0.667 mV)
-     - 0.0375% (0.450 mV)
-     - P13
+     - 0.0509% (0.611 mV)
+     - 0.0343% (0.411 mV)
+     - R15
    * - compositor
      - 1.0%
-     - 0.0718% (0.862 mV)
-     - 0.0673% (0.808 mV)
-     - R12
+     - 0.0768% (0.922 mV)
+     - 0.0671% (0.805 mV)
+     - R15
 
-Power on the workload run at typical is 37.56 mW for one plane (P13), and sign-off gives 203.5 mW for the top (R12), in which each plane counts with the 37.56 mW of its own run.
+Power on the workload run at typical is 37.49 mW for one plane, and sign-off gives 202.7 mW for the top, in which each plane counts with the 37.49 mW of its own run (R15).
 
 Clocks
 ------
@@ -84,15 +82,15 @@ The clock trees are built inside each level.
 The integrator drives the two pins and accounts for the insertion delay of the block given below.
 No clock latency outside the pins is assumed by the constraints.
 
-The table gives the clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R14 with extracted parasitics.
-For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.569 ns at slow and 0.816 ns at fast, run R14).
-That view is timed on the flow's own extraction of R14's plane at every corner.
-The hand-off timing view of R14's plane, timed on the extraction scaled for each corner, states 1.645 ns at slow and 0.722 ns at fast, so through it the plane registers would read 0.077 ns later at slow and 0.095 ns earlier at fast than in the table.
+The table gives the clock arrival at each kind of sink, measured from the clock pin of the top on the final database of R15 with extracted parasitics. R15 rebuilt R14's layout, and its corner report gives the same figures.
+For the plane registers, the figure is the arrival at the plane clock pin plus the internal latency stated in the timing view of the plane that the top flow reads (``max_clock_tree_path``, mean of rise and fall, 1.569 ns at slow and 0.816 ns at fast, run R15).
+That view is timed on the flow's own extraction of the plane at every corner.
+The hand-off timing view of the plane, timed on the extraction scaled for each corner, states 1.645 ns at slow and 0.722 ns at fast, so through it the plane registers would read 0.077 ns later at slow and 0.095 ns earlier at fast than in the table.
 
 .. list-table::
    :header-rows: 1
 
-   * - sinks (R14)
+   * - sinks (R15)
      - count
      - slow, min / mean / max (ns)
      - fast, min / mean / max (ns)
@@ -117,34 +115,33 @@ The hand-off timing view of R14's plane, timed on the extraction scaled for each
      - 1.797 / 1.885 / 1.977
      - 0.833 / 0.869 / 0.910
 
-The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (0.99 ns between the means at slow, R14).
-The sign-off clock check reports the following figures, for the plane of R14 and the top of R12.
+The SRAMs are clocked about 1 ns ahead of their registers on purpose, to cover their input hold at slow (0.99 ns between the means at slow, R15).
+The sign-off clock check of R15 reports the following figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plane (R14)
-     - compositor (R12)
+     - plane
+     - compositor
    * - mean clock latency at slow
      - 1.619 ns
-     - 3.879 ns
+     - 3.407 ns
    * - clock skew at slow
      - 0.407 ns
-     - 0.679 ns
+     - 0.522 ns
    * - skew of the port registers on clk at slow, limit 0.5 ns
      - 0.240 ns
-     - 0.229 ns
+     - 0.262 ns
    * - skew of the port registers on pclk at slow, limit 0.6 ns
      -
-     - 0.112 ns
+     - 0.097 ns
    * - worst clock slew at typical, limit 150 ps
      - 84.0 ps
-     - 90.1 ps
+     - 106.2 ps
 
-The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R14) and from the sign-off reports of R14's plane and R12's top.
-The top's clock check passed in R14's interrupted sign-off, whose report was lost with its machine.
-The finishing report of the flow gives a setup skew of 2.31 ns on clk (R14).
+The figures above come from the corner report of the top-level flow (slow and fast, on the final database of R15) and from the sign-off reports of R15.
+The finishing report of the flow gives a setup skew of 2.31 ns on clk (R15).
 That report counts the planes at their clock pins without their internal latency, and its figure is therefore not a skew between registers.
 
 Resets
@@ -209,24 +206,24 @@ The lengths below were measured by the scan shift simulation of the project on t
      - clk
      - the plane's own flops
      - 1,264 and 1,265
-     - P13
+     - R15
    * - top 0 to 7
      - clk
      - one plane chain each, two for each plane
      - 1,264 or 1,265
-     - R12
+     - R15
    * - top 8, 9
      - clk
      - the top's clk flops
-     - 2,383 and 2,384
-     - R12
+     - 2,383 each
+     - R15
    * - top 10
      - pclk
      - the top's pclk flops
      - 637
-     - R12
+     - R15
 
-The top floorplan check traces the same chains through the final database of R12 and finds the same lengths, and the chains' lengths add up to the scan flops of the netlists (5,404 at the top and 2,529 in each plane).
+The scan shift check of R15 finds these lengths on the final netlists, and the chains' lengths add up to the scan flops of the netlists (5,403 at the top and 2,529 in each plane).
 The simulation gives each flop a clock-to-output delay of 0.1 ns.
 With the kit's zero-delay flop models, a flop behind a deeper branch of the top's clock tree took its chain neighbour's new value on the same edge, and chains 8 and 9 of C27 read 2,330 and 2,344 shifts.
 The check has given the flops that delay since commit 865dd03, and it now fails unless the chains' lengths add up to the scan flops.
@@ -255,8 +252,8 @@ The shift mode is timed with the case values below and with both clocks at 25 MH
 
 The functional values of ``scan_en`` and ``test_mode`` are applied at sign-off only, and the flow leaves them free so that the shift paths get hold repair.
 All shift-mode inputs and outputs have 10 ns outside the block.
-Shift mode passed setup and hold at all corners in the sign-off of R12, with +2.359 ns setup at slow and +0.104 ns hold at fast.
-Flat timing across the hierarchy, on the hand-off views of both levels in R12, gave +2.356 ns setup at slow and +0.073 ns hold at fast in shift mode, and +0.159 ns setup at slow and +0.073 ns hold at fast in the functional mode.
+Shift mode passed setup and hold at all corners in the sign-off of R15, with +2.779 ns setup at slow and +0.094 ns hold at fast.
+Flat timing across the hierarchy, on the hand-off views of both levels in R15, gave +2.775 ns setup at slow and +0.086 ns hold at fast in shift mode, and +0.083 ns setup at slow and +0.086 ns hold at fast in the functional mode.
 
 Port budgets
 ------------
@@ -359,9 +356,9 @@ The budgets of the top are those of the chip, and the logic that the integrator 
      - top func and shift SDC, top sign-off limits (max_delay_ns)
 
 In the constraints of both levels, each input is driven by ``sg13g2_buf_4`` and each output has a load of 15 fF.
-Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,028 of its 25,280 timed endpoints are excepted, as the sign-off of R12 counts them.
+Beyond its pins the top has 19 timing exceptions in the functional mode, among them three multicycle paths, and 1,026 of its 25,266 timed endpoints are excepted, as the sign-off of R15 counts them.
 The exceptions are the crossings, the bound on the reset pins and the pass-weight multicycle, and they are described in Implementation notes, section Timing exceptions.
-The functional hand-off constraints of R12 hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
+The functional hand-off constraints hold the pass-weight multicycle as ``set_multicycle_path -setup 2`` with ``-hold 1``, from the 32 pass-weight registers of the sequencer to clk, where the only registers that the weights reach are the luminosity lanes' pair registers.
 
 Hand-off views
 --------------
@@ -422,17 +419,15 @@ SRAMs
 The BIST pins of all macros are tied off and ``A_DLY`` is tied to 1.
 No RM_IHPSG13_1P_1024x64 is instantiated.
 The platform set-up leaves out the views of that macro, and the view check of ``make target-check`` fails on any netlist, LEF, DEF, database or GDS that names it.
-That check and the top floorplan check (``no 1024x64 macro``) passed in the own checks of R12, on the final results of both levels.
+That check and the top floorplan check (``no 1024x64 macro``) passed in the own checks of R15, on the final results of both levels.
 
 Sign-off status
 ---------------
 
-The plane of the present RTL is signed off, and the top is not.
-The core reset, the reset of the registers that drive the SRAMs' enables, and the STREAM_ERROR events changed at both levels after run R12, and both levels had to be laid out and signed off again.
-Run R14, ``make signoff`` on a fresh clone of 1f4d715 later moved to f5f6169, laid out the plane, and the plane's sign-off passed with the views now under views/plane (Release runs, section Run R14).
-The top of R14 failed its first sign-off on one setup path alone (-0.116 ns, a ``sg13g2_buf_1`` on 200 fF of wire), and the top's closure stage repaired it. A second sign-off of the closed top had passed 22 checks, slack among them (setup +0.076 ns at slow, hold +0.094 ns at fast, shift +2.779 ns and +0.094 ns), when a machine restart ended it before DRC, LVS, IR drop and power. Run R15 rebuilds both levels from a clean checkout (Release runs, sections Run R14 and Run R15).
-``make signoff`` on a fresh clone of b035271 (run R12) failed the top on the rebuilt check alone, on the order of the reset pins' timing groups, which the hand-off now sorts (Release runs, section Run R12).
-Run R13 laid out the plane of the first reset change and found a path from the clear of its bank enables to the macros 0.492 ns too slow, which the present RTL removes. On R14's plane the flat timing check finds no such path (Release runs, sections Run R13 and Run R14).
+Both levels of the present RTL are signed off.
+Run R15, ``make signoff`` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those committed, and sign-off gave SIGNOFF PASS for the plane.
+The top's sign-off in the same run failed the record check alone, on the count of excepted endpoints (1,026 against 1,028 recorded from R12), which the RTL of 1f4d715 changed.
+The top's sign-off was then run again on the same build with ``--record``, which renewed the top's rows of runs/signoff.csv (Release runs, section Run R15).
 
 .. list-table::
    :header-rows: 1
@@ -442,27 +437,24 @@ Run R13 laid out the plane of the first reset change and found a path from the c
      - verdict
      - setup at slow
      - hold at fast
-     - open items
    * - plane
-     - R14
-     - SIGNOFF PASS, 30 checks passed, record renewed
+     - R15
+     - SIGNOFF PASS, 31 checks passed
      - +0.489 ns (func)
      - +0.089 ns
-     - none at the plane
    * - compositor
-     - R14, second sign-off
-     - not complete, 22 checks passed before the run ended
+     - R15, with ``--record``
+     - SIGNOFF PASS
      - +0.076 ns (func), +2.779 ns (shift)
      - +0.094 ns
-     - a complete sign-off of the present RTL, and flat timing across the hierarchy
 
-On R14 before the closure stage the top's sign-off passed every check but slack, with DRC clean in 4,366 s, power 202.64 mW and a worst IR drop of 0.078%. On R12 the top's sign-off passed DRC, LVS, antennas, routing, equivalence, crossings, clocks, electrical limits, gate simulation, mutants, power (203.47 mW), IR drop (0.072% on VDD, 0.067% on VSS), the outline goal and the record.
-The thinnest margin of the electrical limits is the load of ``place13252/X``, 295.6 fF against 300 fF at slow.
-The worst SRAM input slew at slow is 0.498 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
-The project's scan shift, four-state reset, flat timing, target and south pin order checks passed in the own checks of R12.
-Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the plane's sign-off of R14, which renewed the plane's figures in runs/signoff.csv.
+The thinnest margin of the electrical limits at the top is the load of ``place12190/X``, 295.1 fF against 300 fF at slow.
+The worst SRAM input slew at slow is 0.474 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
+DRC took 1,677 s at the plane and 2,143 s at the top, and LVS 417 s and 727 s.
+The project's scan shift, four-state reset, SRAM pin, flat timing, target and south pin order checks passed in the own checks of R15.
+Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the top's run with ``--record``.
 
 These were not measured, or not judged:
 
-- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R14.
+- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R15.
 - A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.

@@ -93,7 +93,7 @@ The testbench therefore does not show that a pass with new weights can follow a 
 Mutant survivors
 ----------------
 
-The sign-off mutant check passes at both levels: in CI on commit 1f4d715 the top caught 26 of 30 and 20 of 20 control mutants, and the plane 29 of 30 and 19 of 20.
+The sign-off mutant check passes at both levels. In the sign-off of run R15 (commit bbf3d60) the top caught 26 of 30 and 20 of 20 control mutants, and the plane 30 of 30 and 19 of 20. The check set aside the plane's lane clock gate mutant there, which survived in CI on commit 1f4d715 (29 of 30).
 The survivors of its draw listed below remain.
 For each of them no behaviour at the ports can differ, and no test can therefore catch it.
 

@@ -4,48 +4,43 @@ This block composites PDF transparency groups and soft masks into one 64 x 32-pi
 The raster engine loads a tile and streams source objects into it over 256-bit and 160-bit valid/ready streams, and the result is streamed back, while a host queues the passes over APB.
 It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four copies of one hardened partition, `plane` (one for each colorant), with 15 SRAM macros.
 
-![top after routing and repair (run R14, RTL of 1f4d715, before its closure stage)](runs/compositor_release.png)
+![top after routing and repair (run R15, RTL of 1f4d715)](runs/compositor_release.png)
 
-**The plane of the present RTL is signed off, and the top is not.**
-The core reset is now asserted in step with clk, the registers that drive the SRAMs' enables and writes take it at a clock edge, and STREAM_ERROR is raised for every last flag that disagrees with the beat count.
-Run R14, `make signoff` on a fresh clone of 1f4d715 moved to f5f6169, laid out the plane of the present RTL, and its sign-off gave `SIGNOFF PASS plane: 30 passed` with the views committed under views/plane.
-The top of R14 then failed its first sign-off on one setup path alone (-0.116 ns), which the top's new closure stage repaired (+0.190 ns on its estimates).
-A second sign-off of the closed top had passed 22 checks, slack among them at +0.076 ns, when a machine restart ended it, and the build folder was lost with the machine.
-Run R15, `make signoff` on a fresh clone of bbf3d60, was rebuilding both levels when this work was landed (`runs/release.rst`, Runs R14 and R15).
-Only SIGNOFF PASS signs the design off.
+**Both levels are signed off.**
+Run R15, `make signoff` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those under views/.
+It gave `SIGNOFF PASS plane: 31 passed`, and every own check passed: scan shift through all chains, four-state reset, SRAM pins under random resets, flat timing across the hierarchy, targets and the south pin order.
+The top's sign-off failed the record check alone, on the count of excepted endpoints, which the RTL of 1f4d715 changed from R12's 1,028 to 1,026. Its sign-off on the same build with `--record` gave `SIGNOFF PASS compositor: 31 passed` and renewed the top's rows of runs/signoff.csv.
+The runs are described in `runs/release.rst`, Runs R14 and R15.
 
 ## Targets
 
-Plane figures come from run R14 on the present RTL (`runs/release.rst`, Run R14).
-Top timing figures come from the second sign-off of R14's top after its closure stage, which ended before DRC, LVS, IR drop and power. Top power, IR drop and cell figures come from R14's first sign-off of the top, before the closure stage, which passed every check but slack. Channel and aspect figures come from the floorplan, which is unchanged since run R12.
-Figures from the testbench come from CI on 1f4d715, whose RTL is the present one.
+Figures come from run R15 on the present RTL, the testbench figures from its sign-off of both levels.
+Channel and aspect figures come from the floorplan, which is unchanged since run R12.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.489 ns at slow, hold +0.089 ns at fast, in both modes; SIGNOFF PASS | R14 | f5f6169 |
-| core clock, top | 117 MHz | setup +0.076 ns at slow, hold +0.094 ns at fast; shift +2.779 ns and +0.094 ns; slack check passed, sign-off not complete; flat timing not yet run on the closed top | R14 | bbf3d60 |
-| tile without nesting | at most 1,200 clocks | 1,179 | CI, both levels | 1f4d715 |
-| content-pass latency | at most 18 clocks | 13, also with source gaps | CI, both levels | 1f4d715 |
-| plane cells | about 16,000 | 18,775 (sign-off count of the flow synthesis) | R14 | f5f6169 |
-| top cells | about 15,000 | 34,040 (sign-off count of the flow synthesis), see Status | R14 | 8a0a71f |
+| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.489 ns at slow, hold +0.089 ns at fast, in both modes; SIGNOFF PASS | R15 | bbf3d60 |
+| core clock, top | 117 MHz | setup +0.076 ns at slow, hold +0.094 ns at fast; shift +2.779 ns and +0.094 ns; flat timing +0.083 ns and +0.086 ns, shift +2.775 ns and +0.086 ns; SIGNOFF PASS | R15 | bbf3d60 |
+| tile without nesting | at most 1,200 clocks | 1,179 | R15, both levels | bbf3d60 |
+| content-pass latency | at most 18 clocks | 13, also with source gaps | R15, both levels | bbf3d60 |
+| plane cells | about 16,000 | 18,775 (sign-off count of the flow synthesis) | R15 | bbf3d60 |
+| top cells | about 15,000 | 34,040 (sign-off count of the flow synthesis), see Status | R15 | bbf3d60 |
 | plane utilization | 52% at the start | 52.3% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | R14 | f5f6169 |
 | top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um), target check passes | R12 | b035271 |
 | channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R12 | b035271 |
-| static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.034% (VSS) at sign-off | R14 | f5f6169 |
-| static IR drop, top | 1.0% of the 2.5% per rail | 0.078% on the worst rail at sign-off, before the closure stage | R14 | 8a0a71f |
-| power on the workload at typical | none stated | plane 37.49 mW (R14, f5f6169); top with four planes 202.64 mW (R14 before the closure stage, 8a0a71f) | R14 | f5f6169, 8a0a71f |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | CI, both levels | 1f4d715 |
-| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 29 of 30 and 19 of 20, every survivor one listed in the verification notes | CI, both levels | 1f4d715 |
+| static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.034% (VSS) at sign-off | R15 | bbf3d60 |
+| static IR drop, top | 1.0% of the 2.5% per rail | 0.077% (VDD) and 0.067% (VSS) at sign-off | R15 | bbf3d60 |
+| power on the workload at typical | none stated | plane 37.49 mW; top with four planes 202.67 mW | R15 | bbf3d60 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | R15, both levels | bbf3d60 |
+| mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20, every survivor one listed in the verification notes | R15, both levels | bbf3d60 |
 
 ## Status
 
-- Open: sign-off of the top of the present RTL. R14's closure stage reached setup +0.190 ns on its estimates, and the interrupted sign-off read +0.076 ns. The views under views/compositor are R14's after its closure stage, and R15 rebuilds them from a clean checkout.
-- Open: `flat-timing` stands in signoff/pending. On the plane of R14 alone it finds no path from a clear pin to an SRAM input (setup +0.487 ns at slow, hold +0.084 ns at fast). On R14's top before its closure stage it failed at func slow alone (-0.110 ns, where sign-off read -0.116 ns on the path that the closure stage repaired), and found no path from a clear pin to an SRAM input. It has not run on the closed top.
-- The plane's sign-off of R14 ran with `--record`, since its setup slack moved from +0.693 ns to +0.489 ns, more than the record's 2% of the period. The worst path is in the mix lane, not on the new reset paths.
-- The top's repair rounds time the nets that they change on placement estimates. The closure stage, which repairs once more on the extraction of the antenna-repaired database, adds about an hour to the top's flow (3,793 s in R14).
-- The top's repair on the routed database took 4,774 s of R12's 4 hours and 3,888 s in R14. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
-- The thinnest margins of R12 are the output load of `place13252/X` (295.6 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.498 ns against 0.595 ns).
-- The top synthesized to 34,402 cells in R12 and 34,040 in R14 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
+- No item stands in signoff/pending. The flat timing check across the hierarchy passes on R15 and finds no path from a clear pin to an SRAM input at either level (15,536 clear pins and 1,712 SRAM inputs at the top).
+- The top's repair rounds time the nets that they change on placement estimates. The closure stage repairs once more on the extraction of the antenna-repaired database, because R14's first sign-off of the top read setup -0.116 ns through one such net. It adds 1,683 s to the top's flow in R15.
+- The top's repair on the routed database took 4,774 s of R12's 4 hours, and 2,000 s in R15 on a faster machine. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
+- The thinnest margins of R15 are the output load of `place12190/X` (295.1 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.474 ns against 0.595 ns).
+- The top synthesized to 34,402 cells in R12 and 34,040 in R15 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
@@ -61,7 +56,7 @@ Figures from the testbench come from CI on 1f4d715, whose RTL is the present one
 | tests/ | the case generator and its generated cases, unit benches, the scan shift, four-state reset and SRAM pin simulations, and the CI script |
 | constraints/ | SDC of both levels, one file for each mode (func and shift) |
 | flow/ | run-time platform set-up, the OpenROAD-flow-scripts configuration and Tcl hooks of each level, the repair stage, the flat timing script and the target checks |
-| signoff/ | sign-off configuration of each level, the limits of the specification and the pending list |
+| signoff/ | sign-off configuration of each level and the limits of the specification |
 | doc/ | specification, interface, design review, implementation and verification notes |
 | runs/ | the table of runs, a record of each run that decided something, and layout pictures |
 
