@@ -427,7 +427,7 @@ Sign-off status
 Both levels of the present RTL are signed off.
 Run R15, ``make signoff`` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those committed, and sign-off gave SIGNOFF PASS for the plane.
 The top's sign-off in the same run failed the record check alone, on the count of excepted endpoints (1,026 against 1,028 recorded from R12), which the RTL of 1f4d715 changed.
-The top's sign-off was then run again on the same build with ``--record``, which renewed the top's rows of runs/signoff.csv (Release runs, section Run R15).
+The top's sign-off was then run again on the same build with ``--record``, which renewed the top's rows of runs/signoff.csv. ``make signoff`` on the same build at 795a5c9, with the renewed record, then gave SIGNOFF PASS at both levels, and every own check passed (Release runs, section Run R15).
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +443,8 @@ The top's sign-off was then run again on the same build with ``--record``, which
      - +0.489 ns (func)
      - +0.089 ns
    * - compositor
-     - R15, with ``--record``
-     - SIGNOFF PASS
+     - R15, at 795a5c9
+     - SIGNOFF PASS, 32 checks passed
      - +0.076 ns (func), +2.779 ns (shift)
      - +0.094 ns
 
@@ -452,7 +452,7 @@ The thinnest margin of the electrical limits at the top is the load of ``place12
 The worst SRAM input slew at slow is 0.474 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
 DRC took 1,677 s at the plane and 2,143 s at the top, and LVS 417 s and 727 s.
 The project's scan shift, four-state reset, SRAM pin, flat timing, target and south pin order checks passed in the own checks of R15.
-Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the top's run with ``--record``.
+Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the top's run with ``--record``, which the later run passed.
 
 These were not measured, or not judged:
 

@@ -541,7 +541,7 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - release.rst
    * - R15
      - plane and compositor
-     - make signoff from a fresh clone of bbf3d60 on a new machine, views byte for byte R14's; plane SIGNOFF PASS; top SIGNOFF FAIL on the record check alone (excepted endpoints 1,026 against R12's 1,028), every own check passes; the top's sign-off again with --record: SIGNOFF PASS compositor: 31 passed
+     - make signoff from a fresh clone of bbf3d60 on a new machine, views byte for byte R14's; plane SIGNOFF PASS; top SIGNOFF FAIL on the record check alone (excepted endpoints 1,026 against R12's 1,028), every own check passes; the top's sign-off again with --record: SIGNOFF PASS compositor: 31 passed; make signoff again on the same build at 795a5c9: SIGNOFF PASS at both levels, every own check passes
      - +0.489 (plane sign-off, func); +0.076 (top sign-off, func)
      - 0.0 (sign-off)
      - +0.089 (plane sign-off, fast); +0.094 (top sign-off, fast)

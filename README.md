@@ -10,6 +10,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 Run R15, `make signoff` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those under views/.
 It gave `SIGNOFF PASS plane: 31 passed`, and every own check passed: scan shift through all chains, four-state reset, SRAM pins under random resets, flat timing across the hierarchy, targets and the south pin order.
 The top's sign-off failed the record check alone, on the count of excepted endpoints, which the RTL of 1f4d715 changed from R12's 1,028 to 1,026. Its sign-off on the same build with `--record` gave `SIGNOFF PASS compositor: 31 passed` and renewed the top's rows of runs/signoff.csv.
+`make signoff` then ran again on the same build at 795a5c9, which carries the renewed record. It rebuilt no stage and gave `SIGNOFF PASS plane: 31 passed` and `SIGNOFF PASS compositor: 32 passed`, with every own check passing and the target exiting 0.
 The runs are described in `runs/release.rst`, Runs R14 and R15.
 
 ## Targets
