@@ -75,7 +75,7 @@ compositor-early: plane-abstract-placed
 # Every level from a clean checkout to GDS, the sign-off command on each level, then the project's own
 # checks. The plane's sign-off runs beside the top's flow, which needs only the plane's views. Every step
 # runs, and the target fails unless each level gives SIGNOFF PASS and every own check passes.
-.PHONY: signoff signoff-plane signoff-compositor own-checks
+.PHONY: signoff signoff-plane signoff-compositor own-checks antenna-gds
 PLANE_SIGNOFF_CORES ?= 3
 COMPOSITOR_SIGNOFF_CORES ?= 12
 
@@ -110,9 +110,13 @@ own-checks: plane-abstract compositor-finish handoff-compositor
 	$(MAKE) --no-print-directory pin-order-check || status=1; \
 	exit $$status
 
+# The GDS antenna check of the top runs beside the other checks, since it takes over half an hour.
+antenna-gds: compositor-finish
+	@$(MAKE) --no-print-directory antenna-check
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-plane signoff-compositor own-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-plane signoff-compositor own-checks antenna-gds || status=1; \
 	for level in plane compositor; do \
 	    tail -n 1 build/signoff/$$level.log | grep -q '^SIGNOFF PASS' || { echo "$$level: not signed off"; status=1; }; \
 	done; \

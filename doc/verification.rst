@@ -62,12 +62,14 @@ CI runs the check at both levels on each landing.
 Project checks
 --------------
 
-Four short project checks cover what the sign-off command does not trace.
+Five short project checks cover what the sign-off command does not trace.
 
 - ``make reset-check`` simulates the RTL of each level in Icarus with four-state values, from asserted resets and known inputs, and fails if a control output (``ld_ready``, ``src_ready``, ``wb_valid``, ``wb_last``, ``seq_done``, ``pready``, ``pslverr``, ``irq`` and ``scan_out`` at the top, ``rd_valid`` and ``scan_out`` in the plane) is unknown from the fifth pclk cycle of the reset until 400 clk cycles after its release. It runs in CI.
 - ``make sram-pins-check`` simulates the top's RTL in Icarus with random traffic on all streams and queued TABLE_WRITE bursts, and drops ``rst_n`` 24 times at a random phase of clk (seed 1), aimed in turn at table writes, LOAD and CONTENT beats, MASK writes and WRITEBACK beats. It fails when any input of the 15 SRAMs changes at a time other than a rising clk edge, when any SRAM is enabled at an edge later than the one after the edge where the core sees ``rst_n``, before the core leaves reset, when a table is written with anything but the host's TABLE_WRITE entries in order, or when a shadow of each macro's writes differs from the macro model after a reset. It also fails unless at least 20 resets ran, one of them cut a table burst, and every macro was read and written. It runs in CI. Because the macro model samples the same pins as the shadow, the content comparison mostly catches wiring and unknown addresses, and it does not prove that every write up to the edge where the core sees ``rst_n`` was made (the bench run core_reset checks that through the writeback data). A copy of the RTL whose bank enables were cleared asynchronously passes it, because the simulation has no delays, and only the flat timing check finds that fault. It drives no presetn and no test mode.
 - ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain, and when the chains' lengths do not add up to the scan flops of the netlists (each plane instance counted at the top). It prints the length of each chain. The check simulates a run-time copy of the kit's cell models in which each flop has a clock-to-output delay of 0.1 ns. The kit's flop models switch in zero time, and with them a flop behind a deeper branch of the clock tree takes its neighbour's new value on the same edge.
 - ``make flat-timing`` times the hand-off views of both levels flat, in one ``sta`` session for each mode and corner: the top's netlist with the plane's netlist in each of the four plane instances, the SPEF of the corner at both levels and the hand-off SDC of the mode. It fails on negative slack and on any driver whose loads are not all in its parasitics. In the functional mode it also fails on any path from a register's clear pin, through the clear-to-output arc that the timer follows only when told to, to an SRAM input. Every SRAM input must come from registers that take the reset at a clock edge. The check failed on the plane of run R13 alone (``FLAT_DESIGN=plane``, its hand-off views), whose bank enables were still cleared asynchronously: setup -0.492 ns at slow from ``rst_n``, at its port budget of 3.5 ns, through the plane's reset tree (2.47 ns of ``sg13g2_buf_1`` stages with up to 1.2 ns of slew) and the clear of ``u_store/g_bank[0].port_enable`` to ``A_MEN``.
+
+- ``make antenna-check`` reads the top's final GDS, with the planes and SRAMs inside, by a copy of the kit's antenna deck that the script derives at run time. The copy counts each layer's metal on a gate's net until a diode or a driver joins the net on that layer or below, and judges every gate by the limit of 200 without a diode. A ratio up to 220 on the metal rules stands and is listed, and any other marker fails the check, as do a klayout error, a missing report and a marker without its ratio. The router's own antenna check sees a macro only through its LEF, so it misses gates behind the plane's pins, metal inside the SRAMs and drivers that only a higher metal joins. It runs in ``make signoff`` beside the top's sign-off (``make antenna-gds``), and CI runs it on three generated gates (``make antenna-cases``).
 
 Each was seen to fail on a bad input:
 
@@ -76,6 +78,7 @@ Each was seen to fail on a bad input:
 - a plane netlist with one chain link cut, and another with an inverter in a chain
 - the kit's own zero-delay cell models with the top netlist of run C27 (chains 8 and 9 read 2,330 and 2,344, and the chains held 15,427 stages against 15,520 scan flops)
 - the negative slack that the plane had in an earlier run
+- a generated gate of 0.2 um2 under a Metal2 plate, at a ratio of 300.8 (``make antenna-cases``, which also passes a gate at 210.8 as within the allowance and a gate beside a diode)
 - the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26, where the flat timing of C26 on the flow's netlists and SPEF had read 158)
 
 Timing exception check

@@ -5,7 +5,7 @@ CHECKS_PLANE_RESULTS := $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/plane/base
 CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/compositor/flow/results/ihp-sg13g2/compositor/base
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: scan-check reset-check sram-pins-check flat-timing target-check
+.PHONY: scan-check reset-check sram-pins-check flat-timing target-check antenna-check antenna-cases
 
 # SIMULATION
 # Every check of a target runs, and the target fails if any of them failed.
@@ -56,3 +56,14 @@ target-check:
 	TARGET_LEVEL=compositor $(CHECKS_OPENROAD) $(CHECKS_ROOT)/flow/check_targets.tcl || status=1; \
 	$(CHECKS_ROOT)/flow/platform/check_views.sh $(CHECKS_TOP_RESULTS) || status=1; \
 	exit $$status
+
+# ANTENNAS IN THE GDS
+# The router's antenna check sees a macro only through its LEF, so the top's GDS, with the planes and
+# SRAMs inside, is read again by a stricter copy of the kit's antenna deck. It takes over half an hour.
+ANTENNA_THREADS ?= 2
+antenna-check:
+	@python3 $(CHECKS_ROOT)/flow/antenna_gds.py $(CHECKS_TOP_RESULTS)/6_final.gds compositor \
+	    $(CHECKS_WORK)/antenna_compositor --threads $(ANTENNA_THREADS)
+
+antenna-cases:
+	@$(CHECKS_ROOT)/tests/antenna/run.sh

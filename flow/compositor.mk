@@ -49,10 +49,10 @@ COMPOSITOR_INPUTS.place = $(COMPOSITOR_STAMPS)/floorplan.hash \
 COMPOSITOR_INPUTS.cts = $(COMPOSITOR_STAMPS)/place.hash \
     $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,cts_prepare.tcl cts.tcl)
 COMPOSITOR_INPUTS.grt = $(COMPOSITOR_STAMPS)/cts.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,global_route.tcl channel_repeaters.tcl)
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,global_route.tcl macro_diodes.tcl channel_repeaters.tcl)
 COMPOSITOR_INPUTS.route = $(COMPOSITOR_STAMPS)/grt.hash
 COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
-    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl weak_drivers.tcl) \
+    $(addprefix $(COMPOSITOR_ROOT)/flow/compositor/,extract.tcl eco.tcl macro_diodes.tcl weak_drivers.tcl) \
     $(COMPOSITOR_ROOT)/flow/eco_repair.tcl $(COMPOSITOR_ROOT)/flow/antenna.tcl
 # The run settings go into the first stage's hash, so that every stage after it follows them
 COMPOSITOR_SETTINGS.synth = no address randomization, paths under $(COMPOSITOR_MOUNT), global placement on 1 thread, \

@@ -55,6 +55,7 @@ run_step cases-check make --no-print-directory cases-check
 run_step unit-test make --no-print-directory unit-test SIGNOFF_CORES=2
 run_step reset-check make --no-print-directory reset-check
 run_step sram-pins-check make --no-print-directory sram-pins-check
+run_step antenna-cases make --no-print-directory antenna-cases
 
 # LAYOUT THROUGH PLACEMENT
 run_step plane-place make --no-print-directory plane-ci

@@ -53,6 +53,16 @@ mixed_parasitics $block $before $input placement
 # placed drove 340.5 fF at sign-off against 300 fF, after its net had been timed on estimates (run R4).
 set_max_capacitance 0.26 [current_design]
 repair_passes $block $before $masters $input 0.15 0.1
+
+# DIODES AT THE MACROS
+source [file join [file dirname [info script]] macro_diodes.tcl]
+set repaired [cell_masters $block]
+global_route -start_incremental
+if {[add_macro_diodes $block $output] > 0} {
+    global_connect
+    legalize_changes $block $repaired
+}
+global_route -end_incremental
 route_changes $block $before $output "the top"
 
 # FILL AND SUPPLY

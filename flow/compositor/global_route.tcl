@@ -2,52 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ANTENNA DIODES
-# The plane's abstract has no antenna values, so the router sees neither the gates behind its input
-# pins nor the diffusion behind its outputs. A diode goes beside each plane input pin, outside the
-# plane's halo, and beside each gate that a plane output drives. Detailed placement legalizes them.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set plane_halo [expr {round(5 * $dbu)}]
-set diodes 0
-
-proc add_diode { net x y } {
-  upvar diode_master diode_master diodes diodes
-  set diode [odb::dbInst_create [ord::get_db_block] $diode_master "plane_antenna_$diodes"]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-
-foreach plane [$block getInsts] {
-  if { [[$plane getMaster] getName] != "plane" } {
-    continue
-  }
-  set box [$plane getBBox]
-  foreach pin [$plane getITerms] {
-    set net [$pin getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    if { [$pin isInputSignal] } {
-      lassign [$pin getAvgXY] found x y
-      if { $x - [$box xMin] > [$box xMax] - $x } {
-        set x [expr {[$box xMax] + $plane_halo}]
-      } else {
-        set x [expr {[$box xMin] - $plane_halo - [$diode_master getWidth]}]
-      }
-      add_diode $net $x [expr {$y - [$diode_master getHeight] / 2}]
-    } elseif { [$pin isOutputSignal] } {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if { [$load isInputSignal] && ![[$gate getMaster] isBlock] } {
-          lassign [$gate getLocation] x y
-          add_diode $net [expr {$x + [[$gate getMaster] getWidth]}] $y
-        }
-      }
-    }
-  }
-}
-utl::info FLW 701 "Placed $diodes antenna diodes at the planes' pins and the gates they drive"
+source [file join [file dirname [info script]] macro_diodes.tcl]
+add_macro_diodes $block grt
 global_connect
 detailed_placement
 check_placement -verbose
