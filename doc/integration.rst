@@ -424,7 +424,10 @@ That check and the top floorplan check (``no 1024x64 macro``) passed in the own 
 Sign-off status
 ---------------
 
-Both levels of the present RTL are signed off.
+The plane is signed off, and the top is not signed off at this head.
+A stricter copy of the PDK antenna deck found gates behind the top's macro pins over the antenna limit in R15's GDS, and the top's flow has since changed its diodes (Release runs, section Run R16). No ``make signoff`` of the changed top has finished, and the top's views under views/ are still R15's.
+The figures below are R15's.
+
 Run R15, ``make signoff`` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those committed, and sign-off gave SIGNOFF PASS for the plane.
 The top's sign-off in the same run failed the record check alone, on the count of excepted endpoints (1,026 against 1,028 recorded from R12), which the RTL of 1f4d715 changed.
 The top's sign-off was then run again on the same build with ``--record``, which renewed the top's rows of runs/signoff.csv. ``make signoff`` on the same build at 795a5c9, with the renewed record, then gave SIGNOFF PASS at both levels, and every own check passed (Release runs, section Run R15).
@@ -457,4 +460,4 @@ Checks that did not apply: ``frozen`` at both levels (no ECO, so the configurati
 These were not measured, or not judged:
 
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R15.
-- A stricter copy of the PDK antenna deck, in which only a diode protects a gate, flags four gates in the GDS of C16 against the ratio limit of 200, three of them inside SRAMs. Sign-off and the router's antenna check pass them, and the cause is open.
+- A stricter copy of the PDK antenna deck, which counts each layer's metal until a diode or driver joins the net, found five gates behind macro pins over the ratio limit of 200 in the GDS of R15's layout (up to 380), which sign-off and the router's antenna check pass. The top is therefore not signed off at this head (signoff/pending, ``antenna-gds``), and the sign-off figures above describe R15's layout.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-25.
+Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-26.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from the project's flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -548,4 +548,24 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - none (top, global route)
      - 0 (sign-off DRC at both levels)
      - 384,080 um2 (plane sign-off); 755,080 um2 (top sign-off)
+     - release.rst
+   * - C28
+     - compositor
+     - global route of c9207d8's flow on the plane's views from its placed database (trial of the macro diodes): 1,455 diodes beside 1,239 macro inputs and 354 plane-driven gates, 323 of them legalized more than 50 um away; the first attempt crashed in the router's pin access during the repair after global routing (signal 11), the second completed in 650 s
+     - 
+     - 
+     - 
+     - none (global route)
+     - 
+     - 
+     - release.rst
+   * - R16
+     - plane and compositor
+     - make signoff from a fresh clone of c9207d8: plane SIGNOFF PASS, 31 passed; the top's global route placed 1,328 diodes and the repair rounds 126 and 37 more; stopped in the top's second repair round; the GDS antenna check on a layout of the first round (5_4_eco) found two plane inputs over the limit
+     - +0.489 (plane sign-off, func); -0.041 (top, global route); +0.151 and +0.156 (top, first and second repair rounds, on their estimates)
+     - -0.10 (top, global route)
+     - +0.089 (plane sign-off, fast); +0.030 (top, global route)
+     - none (top, global route)
+     - 0 (plane sign-off DRC); 0 markers (top, first repair round)
+     - 384,080 um2 (plane sign-off)
      - release.rst

@@ -6,12 +6,13 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 
 ![top after routing and repair (run R15, RTL of 1f4d715)](runs/compositor_release.png)
 
-**Both levels are signed off.**
-Run R15, `make signoff` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those under views/.
-It gave `SIGNOFF PASS plane: 31 passed`, and every own check passed: scan shift through all chains, four-state reset, SRAM pins under random resets, flat timing across the hierarchy, targets and the south pin order.
-The top's sign-off failed the record check alone, on the count of excepted endpoints, which the RTL of 1f4d715 changed from R12's 1,028 to 1,026. Its sign-off on the same build with `--record` gave `SIGNOFF PASS compositor: 31 passed` and renewed the top's rows of runs/signoff.csv.
-`make signoff` then ran again on the same build at 795a5c9, which carries the renewed record. It rebuilt no stage and gave `SIGNOFF PASS plane: 31 passed` and `SIGNOFF PASS compositor: 32 passed`, with every own check passing and the target exiting 0.
-The runs are described in `runs/release.rst`, Runs R14 and R15.
+**The plane is signed off. The top is not signed off at this head.**
+A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, read the top's GDS of commit 3200cce (run R15's layout) and found five gates behind macro pins over the ratio limit of 200, up to 380. `signoff` and the router's antenna check pass them, because they see a macro only through its LEF.
+`make signoff` now runs that deck on the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
+The top's flow now puts a diode beside every macro input and every plane-driven gate at global routing and again after each repair round.
+Run R16, `make signoff` on a fresh clone of c9207d8, gave `SIGNOFF PASS plane: 31 passed` with the plane's figures of R15. Its top was stopped in the second repair round on the routed database, and its layout after the first round still had two plane inputs over the limit (388.7 and 247.5 on Metal3), each with a diode within 22 um of its pin that the deck counts only above Metal3.
+The committed views of the top are still those of R15, which this head no longer rebuilds.
+R15, the last `make signoff` that passed at both levels, and R16 are described in `runs/release.rst`.
 
 ## Targets
 
@@ -45,7 +46,7 @@ Channel and aspect figures come from the floorplan, which is unchanged since run
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
-- A stricter copy of the kit's antenna deck, in which only a diode protects a gate, flagged four gates in C16's GDS against the ratio limit of 200 (three inside SRAMs, 232.7 at most, and one hold cell at 201.3). `signoff` and the router's antenna check pass them. They stay listed as a weakness, and no further copy of the deck was run.
+- The GDS antenna check fails on the layouts measured so far (signoff/pending). On R16's layout before its antenna rounds, `check_antennas` with gate areas added to the plane's input pins in a scratch copy of its LEF flagged the plane input at 388.7 as well, though not the one at 247.5. The plane's abstract without antenna values is therefore one blind spot of the router's check, and the layer at which a diode joins its net is another.
 
 ## Layout of the repository
 
