@@ -76,7 +76,7 @@ Top routing
 - TopMetal1 tracks are 3.28 um apart, its width plus spacing. With the technology's pitch of 2.28 um, two neighbouring tracks cannot both carry a wire, and the global router counted twice the tracks that the detailed router could use over the store stack (runs C12 and C13).
 - Clock nets take the default wiring rule. The tree builder's double spacing on its root nets could not be met at the command queue's sixteen gated clocks or between the clk and pclk pins (run C13).
 - Before global routing, a sg13g2_antennanp goes beside every macro input that no tie cell drives, outside the macro's halo, and beside every gate that a plane output drives. The plane's abstract states no antenna values, so the router sees neither the gates behind a plane's inputs nor the drivers behind its outputs. An SRAM input's own wire inside the macro takes up to 41% of the ratio limit. In run R16 this placed 1,328 diodes beside 1,239 macro inputs and 430 plane-driven gates, and the legalizer moved none more than 52.1 um.
-- The repair after global routing and each repair round on the routed database put hold delays ahead of macro inputs and buffers behind plane outputs, and split long nets. A GDS of commit 3200cce read by the stricter antenna deck (Verification notes, Project checks) broke the limit on three plane inputs whose nets the repair had split (380 at most, on Metal4), on one other plane input (231) and on an SRAM address (222). Each repair round on the routed database therefore gives a diode to every macro input and plane-driven gate that has none within reach, 150 um for a pin and 25 um for a gate, before its changes are routed. The rows beside the plane pins are crowded with link registers, and in the top's trial C28 the legalizer took 323 of 1,455 diodes more than 50 um from their pins.
+- The repair after global routing and each repair round on the routed database put hold delays ahead of macro inputs and buffers behind plane outputs, and split long nets. Each repair round on the routed database therefore gives a diode to every macro input and plane-driven gate that has none within reach, 150 um for a pin and 25 um for a gate, before its changes are routed. The rows beside the plane pins are crowded with link registers, and in the top's trial C28 the legalizer took 323 of 1,455 diodes more than 50 um from their pins. On run R16's layout after the repair stage and its antenna round, the stricter antenna deck (Verification notes, Project checks) found no SRAM input and no top-level gate over the limit, but two plane inputs whose diodes, 10 and 22 um from their pins, join the nets only above Metal3 (Release runs, section Run R16).
 
 Power
 -----

@@ -561,11 +561,11 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - release.rst
    * - R16
      - plane and compositor
-     - make signoff from a fresh clone of c9207d8: plane SIGNOFF PASS, 31 passed; the top's global route placed 1,328 diodes and the repair rounds 126 and 37 more; stopped in the top's second repair round; the GDS antenna check on a layout of the first round (5_4_eco) found two plane inputs over the limit
+     - make signoff from a fresh clone of c9207d8: plane SIGNOFF PASS, 31 passed; the top's global route placed 1,328 diodes and the repair rounds 126 and 37 more; the top's repair stage took 11,679 s and its antenna round left no violation; stopped in the top's closure stage; the GDS antenna check on the repair stage's layout found two plane inputs over the limit (388.7 and 247.5) and nothing else
      - +0.489 (plane sign-off, func); -0.041 (top, global route); +0.151 and +0.156 (top, first and second repair rounds, on their estimates)
      - -0.10 (top, global route)
      - +0.089 (plane sign-off, fast); +0.030 (top, global route)
      - none (top, global route)
-     - 0 (plane sign-off DRC); 0 markers (top, first repair round)
+     - 0 (plane sign-off DRC); 0 markers (top, after the repair stage's antenna round)
      - 384,080 um2 (plane sign-off)
      - release.rst

@@ -10,7 +10,7 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, read the top's GDS of commit 3200cce (run R15's layout) and found five gates behind macro pins over the ratio limit of 200, up to 380. `signoff` and the router's antenna check pass them, because they see a macro only through its LEF.
 `make signoff` now runs that deck on the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
 The top's flow now puts a diode beside every macro input and every plane-driven gate at global routing and again after each repair round.
-Run R16, `make signoff` on a fresh clone of c9207d8, gave `SIGNOFF PASS plane: 31 passed` with the plane's figures of R15. Its top was stopped in the second repair round on the routed database, and its layout after the first round still had two plane inputs over the limit (388.7 and 247.5 on Metal3), each with a diode within 22 um of its pin that the deck counts only above Metal3.
+Run R16, `make signoff` on a fresh clone of c9207d8, gave `SIGNOFF PASS plane: 31 passed` with the plane's figures of R15. Its top was stopped in the closure stage. The check on its layout after the repair stage and antenna round found no SRAM input and no top-level cell over the limit, but two plane inputs still over it (388.7 and 247.5 on Metal3), each with a diode within 22 um of its pin that the deck counts only above Metal3.
 The committed views of the top are still those of R15, which this head no longer rebuilds.
 R15, the last `make signoff` that passed at both levels, and R16 are described in `runs/release.rst`.
 
@@ -40,13 +40,13 @@ Channel and aspect figures come from the floorplan, which is unchanged since run
 
 - No item stands in signoff/pending. The flat timing check across the hierarchy passes on R15 and finds no path from a clear pin to an SRAM input at either level (15,536 clear pins and 1,712 SRAM inputs at the top).
 - The top's repair rounds time the nets that they change on placement estimates. The closure stage repairs once more on the extraction of the antenna-repaired database, because R14's first sign-off of the top read setup -0.116 ns through one such net. It adds 1,683 s to the top's flow in R15.
-- The top's repair on the routed database took 4,774 s of R12's 4 hours, and 2,000 s in R15 on a faster machine. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
+- The top's repair on the routed database took 4,774 s of R12's 4 hours, and 2,000 s in R15 on a faster machine. In R16, with the new diodes, it took 11,679 s, and the second round's detailed route held 4 to 14 shorts from its 20th iteration on. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
 - The thinnest margins of R15 are the output load of `place12190/X` (295.1 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.474 ns against 0.595 ns).
 - The top synthesized to 34,402 cells in R12 and 34,040 in R15 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
-- The GDS antenna check fails on the layouts measured so far (signoff/pending). On R16's layout before its antenna rounds, `check_antennas` with gate areas added to the plane's input pins in a scratch copy of its LEF flagged the plane input at 388.7 as well, though not the one at 247.5. The plane's abstract without antenna values is therefore one blind spot of the router's check, and the layer at which a diode joins its net is another.
+- The GDS antenna check fails on the layouts measured so far (signoff/pending). On R16's layout before its antenna round, `check_antennas` with gate areas added to the plane's input pins in a scratch copy of its LEF flagged the plane input at 388.7 as well, though not the one at 247.5. The plane's abstract without antenna values is therefore one blind spot of the router's check, and the layer at which a diode joins its net is another.
 
 ## Layout of the repository
 
