@@ -62,12 +62,14 @@ COMPOSITOR_INPUTS.drivers = $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_ROOT)/flo
 COMPOSITOR_INPUTS.closure = $(COMPOSITOR_STAMPS)/drivers.hash
 COMPOSITOR_SETTINGS.drivers = $(COMPOSITOR_DRIVERS)
 COMPOSITOR_SETTINGS.closure = $(COMPOSITOR_CLOSURE_ROUND) $(COMPOSITOR_ANTENNA_ROUNDS)
-COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/closure.hash \
+COMPOSITOR_INPUTS.timing = $(COMPOSITOR_STAMPS)/closure.hash $(COMPOSITOR_ROOT)/flow/compositor/timing_eco.tcl
+COMPOSITOR_SETTINGS.timing = $(COMPOSITOR_TIMING_ROUND) $(COMPOSITOR_ANTENNA_ROUNDS)
+COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/timing.hash \
     $(COMPOSITOR_PLANE_GDS) \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
 
 .PHONY: compositor-synth compositor-floorplan compositor-place compositor-cts compositor-route compositor-finish \
-    compositor-grt compositor-eco compositor-drivers compositor-closure compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
+    compositor-grt compositor-eco compositor-drivers compositor-closure compositor-timing compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
 compositor-synth: $(COMPOSITOR_STAMPS)/synth.done
 compositor-floorplan: $(COMPOSITOR_STAMPS)/floorplan.done
 compositor-place: $(COMPOSITOR_STAMPS)/place.done
@@ -77,6 +79,7 @@ compositor-route: $(COMPOSITOR_STAMPS)/route.done
 compositor-eco: $(COMPOSITOR_STAMPS)/eco.done
 compositor-drivers: $(COMPOSITOR_STAMPS)/drivers.done
 compositor-closure: $(COMPOSITOR_STAMPS)/closure.done
+compositor-timing: $(COMPOSITOR_STAMPS)/timing.done
 compositor-finish: $(COMPOSITOR_STAMPS)/finish.done
 
 # STAGES
@@ -100,7 +103,8 @@ $(COMPOSITOR_STAMPS)/route.hash: $(COMPOSITOR_STAMPS)/grt.hash
 $(COMPOSITOR_STAMPS)/eco.hash: $(COMPOSITOR_STAMPS)/route.hash
 $(COMPOSITOR_STAMPS)/drivers.hash: $(COMPOSITOR_STAMPS)/eco.hash
 $(COMPOSITOR_STAMPS)/closure.hash: $(COMPOSITOR_STAMPS)/drivers.hash
-$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/closure.hash
+$(COMPOSITOR_STAMPS)/timing.hash: $(COMPOSITOR_STAMPS)/closure.hash
+$(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/timing.hash
 
 $(COMPOSITOR_STAMPS)/synth.done: $(COMPOSITOR_STAMPS)/synth.hash
 	@$(stage_start)
@@ -197,9 +201,24 @@ $(COMPOSITOR_STAMPS)/closure.done: $(COMPOSITOR_STAMPS)/closure.hash $(COMPOSITO
 	@$(stage_start)
 	$(call compositor_eco_round,$(firstword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))),$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))))
 	$(call compositor_antenna_rounds,$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))))
-	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))).odb $(COMPOSITOR_RESULTS)/5_route.odb
 	touch $@
 	@$(call stage_end,compositor,closure)
+
+# TIMING ECO ON THE CLOSED DATABASE
+# Cells are resized on an extraction scaled as the hand-off views' is (timing_eco.tcl), and the resized
+# cells' nets are routed again, with antenna rounds of their own.
+COMPOSITOR_TIMING_ROUND = 5_6_eco:5_7_eco
+compositor_timing_run = $(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) \
+    ECO_INPUT=$(firstword $(subst :, ,$(COMPOSITOR_TIMING_ROUND))).odb ECO_OUTPUT=$(lastword $(subst :, ,$(COMPOSITOR_TIMING_ROUND))).odb \
+    RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/timing_eco.tcl TIMING_STEP=$(1) RUN_LOG_NAME_STEM=$(lastword $(subst :, ,$(COMPOSITOR_TIMING_ROUND)))_$(1) run
+$(COMPOSITOR_STAMPS)/timing.done: $(COMPOSITOR_STAMPS)/timing.hash $(COMPOSITOR_STAMPS)/closure.done
+	@$(stage_start)
+	$(call compositor_timing_run,extract)
+	$(call compositor_timing_run,repair)
+	$(call compositor_antenna_rounds,$(lastword $(subst :, ,$(COMPOSITOR_TIMING_ROUND))))
+	cp $(COMPOSITOR_RESULTS)/$(lastword $(subst :, ,$(COMPOSITOR_TIMING_ROUND))).odb $(COMPOSITOR_RESULTS)/5_route.odb
+	touch $@
+	@$(call stage_end,compositor,timing)
 
 $(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/closure.done
 	@$(stage_start)
