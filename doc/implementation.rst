@@ -77,6 +77,8 @@ Top routing
 - Clock nets take the default wiring rule. The tree builder's double spacing on its root nets could not be met at the command queue's sixteen gated clocks or between the clk and pclk pins (run C13).
 - Before global routing, a sg13g2_antennanp goes beside every macro input that no tie cell drives, outside the macro's halo, and beside every gate that a plane output drives. The plane's abstract states no antenna values, so the router sees neither the gates behind a plane's inputs nor the drivers behind its outputs. An SRAM input's own wire inside the macro takes up to 41% of the ratio limit. In run R16 this placed 1,328 diodes beside 1,239 macro inputs and 430 plane-driven gates, and the legalizer moved none more than 52.1 um.
 - The repair after global routing and each repair round on the routed database put hold delays ahead of macro inputs and buffers behind plane outputs, and split long nets. Each repair round on the routed database therefore gives a diode to every macro input and plane-driven gate that has none within reach, 150 um for a pin and 25 um for a gate, before its changes are routed. The rows beside the plane pins are crowded with link registers, and in the top's trial C28 the legalizer took 323 of 1,455 diodes more than 50 um from their pins. On run R16's layout after the repair stage and its antenna round, the stricter antenna deck (Verification notes, Project checks) found no SRAM input and no top-level gate over the limit, but two plane inputs whose diodes, 10 and 22 um from their pins, join the nets only above Metal3 (Release runs, section Run R16).
+- A diode protects the gates behind a pin only from the layer on which the router joins it to the net. After the repair stage, a stage of its own (``flow/compositor/plane_drivers.tcl``) therefore puts a sg13g2_buf_2 beside each plane input that no tie cell drives, outside the plane's halo, and makes it the pin's only driver. The long net then ends on a standard cell's gate, which the router's antenna check and the antenna rounds see, and the pin's own net is the wire from the buffer. The closure round that follows times the buffers and gives each pin's new net a diode. The buffers are not marked do-not-touch, because the repair's net split stops with RSZ-3006 on a net that such a cell loads; no repair step removes a buffer. In run R17 the stage placed 700 buffers, their outputs 9.0 to 82.2 um from their pins (median 32.4 um, 387 more than 30 um), and routed the 1,343 changed nets to no violation in 937 s.
+- The buffers do not protect a plane input whose buffer the router joins to the pin only above Metal3. In R17's final layout the stricter antenna deck found the hold cells behind two plane inputs over the limit on Metal3, at 251.9 behind ``u_plane_y/sd_data[61]`` and at 251.3 behind ``u_plane_m/wt_alpha_b[15]`` (Release runs, section Run R17). Their buffers stand 59 and 81 um from the pins, and the router joined each of them to the pin's wire only over Metal4 and Metal5. Behind each of these pins the plane routes straight to a hold cell, and for ``sd_data[61]`` the plane's own Metal2 and Metal3 wire (104 um of Metal3, 21.7 um2 by the plane database's wire shapes) is about 199 times the hold cell's gate area of 0.1092 um2, so any top-level metal that reaches the pin below the buffer's join takes it over the limit. The plane's own antenna check sees its ports without the top's metal, and nothing in the plane protects the gates behind its ports.
 
 Power
 -----
@@ -152,6 +154,7 @@ Repairs judged by wire load left new misses in each round of the top's runs C15 
 - Each antenna violation left after it gets a sg13g2_antennanp beside each gate of the violating net, the diodes are legalized with all other cells locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
 - Each antenna round runs in a separate openroad session at both levels, because a second detailed route in one session started over the whole design. At the top that gave 63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first route. In the plane it gave 60,346 markers after 70 diodes on 28 nets in run R14, where the route took 3 h 44 min and left 64 nets over the antenna limit.
 - At the top a closure stage then runs the whole repair once more, on the extraction of the antenna-repaired database, with antenna rounds of its own. The second round times the nets that it changes on placement estimates. In run R14 it split the 230 fF net of a sg13g2_buf_1 with a buffer beyond the alpha banks, the detailed route took the wire around them (200 fF), and sign-off read setup -0.116 ns through it where the round's estimates read +0.176 ns. The closure round read the same -0.116 ns on its own extraction, changed 213 nets and reached +0.190 ns on its estimates, and a sign-off of the closed top read +0.076 ns before a machine restart ended it.
+- A timing stage then extracts the closed top as the hand-off views are extracted, with resistance and capacitance scaled (1.12 at slow, 0.88 at fast), resizes cells only (``repair_timing`` with the moves sizeup and swap, and a hold repair at a margin of 0.05 ns), and routes the resized cells' nets again, with antenna rounds of its own (``flow/compositor/timing_eco.tcl``). The detailed routes of the closure round and of its antenna round change wires that the round did not time: in run R17 the hand-off extraction of the closed top read setup -0.332 ns at slow through a sg13g2_buf_1 that drove 250 fF (1.22 ns), where the closure round's estimates had read +0.180 ns. The stage resized 3 cells, which read +0.153 ns on the same extraction, and routed 6 nets again.
 
 The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).
 It also buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.

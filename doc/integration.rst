@@ -425,12 +425,14 @@ Sign-off status
 ---------------
 
 The plane is signed off, and the top is not signed off at this head.
-A stricter copy of the PDK antenna deck found gates behind the top's macro pins over the antenna limit in R15's GDS, and the top's flow has since changed its diodes (Release runs, section Run R16). No ``make signoff`` of the changed top has finished, and the top's views under views/ are still R15's.
-The figures below are R15's.
+A stricter copy of the PDK antenna deck finds two gates behind plane inputs over the antenna limit in the GDS of run R17's final layout, 251.9 and 251.3 against 200, which sign-off and the router's antenna check pass (Release runs, section Run R17).
+The top's own sign-off passes on that layout, and the top's views under views/ are R17's.
+The plane's figures below are R15's, and the top's are R17's.
 
 Run R15, ``make signoff`` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those committed, and sign-off gave SIGNOFF PASS for the plane.
-The top's sign-off in the same run failed the record check alone, on the count of excepted endpoints (1,026 against 1,028 recorded from R12), which the RTL of 1f4d715 changed.
-The top's sign-off was then run again on the same build with ``--record``, which renewed the top's rows of runs/signoff.csv. ``make signoff`` on the same build at 795a5c9, with the renewed record, then gave SIGNOFF PASS at both levels, and every own check passed (Release runs, section Run R15).
+The plane is unchanged since, and its sign-off passed again in R16 and on R17's build.
+Run R17 ran the top's drivers, closure, timing and finish stages of commits ee1a992 and 6a62e1c on R16's build, whose earlier stages have the same inputs.
+The top's sign-off on it ran with ``--record``, which renewed the top's rows of runs/signoff.csv, and gave SIGNOFF PASS. ``make signoff`` on the same build then gave SIGNOFF PASS at both levels (the top with 32 checks passed, the record check among them), and every own check passed except the GDS antenna check, so it failed.
 
 .. list-table::
    :header-rows: 1
@@ -446,18 +448,17 @@ The top's sign-off was then run again on the same build with ``--record``, which
      - +0.489 ns (func)
      - +0.089 ns
    * - compositor
-     - R15, at 795a5c9
+     - R17, at 6a62e1c
      - SIGNOFF PASS, 32 checks passed
-     - +0.076 ns (func), +2.779 ns (shift)
-     - +0.094 ns
+     - +0.115 ns (func), +2.897 ns (shift)
+     - +0.090 ns
 
-The thinnest margin of the electrical limits at the top is the load of ``place12190/X``, 295.1 fF against 300 fF at slow.
-The worst SRAM input slew at slow is 0.474 ns at ``A_DIN[34]`` of alpha bank 0, against 0.5952 ns.
-DRC took 1,677 s at the plane and 2,143 s at the top, and LVS 417 s and 727 s.
-The project's scan shift, four-state reset, SRAM pin, flat timing, target and south pin order checks passed in the own checks of R15.
-Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the top's run with ``--record``, which the later run passed.
+In R17 the worst slew at the top at slow is 0.4528 ns at ``A_BM[8]`` of alpha bank 0, against 0.5952 ns, and the worst load is 48.66 fF at ``A_DOUT[7]`` of luminosity table 1, against 64 fF.
+DRC took 1,677 s at the plane in R15 and 1,697 s at the top in R17, and LVS 417 s and 554 s.
+The project's scan shift, four-state reset, SRAM pin, flat timing, target and south pin order checks passed in the own checks of R17, and its GDS antenna check failed.
+Checks that did not apply: ``frozen`` at both levels (no ECO, so the configuration freezes nothing), ``faults`` at both levels (no fault is listed for a run), ``levels`` at the plane (it holds no hardened block), and ``record`` in the top's run with ``--record``, which the later run of R17 passed.
 
 These were not measured, or not judged:
 
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R15.
-- A stricter copy of the PDK antenna deck, which counts each layer's metal until a diode or driver joins the net, found five gates behind macro pins over the ratio limit of 200 in the GDS of R15's layout (up to 380), which sign-off and the router's antenna check pass. The top is therefore not signed off at this head (signoff/pending, ``antenna-gds``), and the sign-off figures above describe R15's layout.
+- A stricter copy of the PDK antenna deck, which counts each layer's metal until a diode or driver joins the net, finds two hold cells behind plane inputs over the ratio limit of 200 in the GDS of R17's layout (251.9 and 251.3 on Metal3), which sign-off and the router's antenna check pass. R15's layout had five gates over it, up to 380. The top is therefore not signed off at this head (signoff/pending, ``antenna-gds``).

@@ -569,3 +569,13 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 0 (plane sign-off DRC); 0 markers (top, after the repair stage's antenna round)
      - 384,080 um2 (plane sign-off)
      - release.rst
+   * - R17
+     - compositor (plane signed off again)
+     - R16's build with the drivers, closure, timing and finish stages of ee1a992 and 6a62e1c: 700 buffers beside the plane inputs; the closure stage took 7,508 s; the timing stage resized 3 cells; the top's sign-off with --record SIGNOFF PASS, 31 passed; make signoff on the same build: SIGNOFF PASS at both levels (top 32 passed), every own check passes except the GDS antenna check, which finds two hold cells behind plane inputs over the limit (251.9 and 251.3 on Metal3)
+     - +0.115 (top sign-off, func); -0.332 (top, hand-off timing before the timing stage)
+     - 0.0 (top sign-off)
+     - +0.090 (top sign-off, fast)
+     - 
+     - 0 (top sign-off DRC)
+     - 773,909 um2 (top sign-off)
+     - release.rst

@@ -1,20 +1,20 @@
 name,figure,value
 compositor,bench_latency_cycles,13
 compositor,bench_tile_cycles,1179
-compositor,cell_area_um2,755083
+compositor,cell_area_um2,773909
 compositor,core_area_um2,6.62839e+06
 compositor,die_area_um2,6.91316e+06
 compositor,excepted_endpoints,1026
 compositor,exceptions,19
-compositor,hold_slack_ns,0.094076
+compositor,hold_slack_ns,0.090302
 compositor,max_delays_ns,8.5
 compositor,multicycles,3
 compositor,period_ns,8.547
-compositor,power_mw,202.671
-compositor,setup_slack_ns,0.076005
+compositor,power_mw,203.312
+compositor,setup_slack_ns,0.115168
 compositor,synth_cells,34040
 compositor,timed_endpoints,25266
-compositor,wire_length_um,3.30868e+06
+compositor,wire_length_um,3.39989e+06
 plane,bench_latency_cycles,13
 plane,bench_tile_cycles,1179
 plane,cell_area_um2,384076

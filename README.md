@@ -4,25 +4,26 @@ This block composites PDF transparency groups and soft masks into one 64 x 32-pi
 The raster engine loads a tile and streams source objects into it over 256-bit and 160-bit valid/ready streams, and the result is streamed back, while a host queues the passes over APB.
 It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four copies of one hardened partition, `plane` (one for each colorant), with 15 SRAM macros.
 
-![top after routing and repair (run R15, RTL of 1f4d715)](runs/compositor_release.png)
+![top after routing and repair (run R17, flow of 6a62e1c)](runs/compositor_release.png)
 
 **The plane is signed off. The top is not signed off at this head.**
-A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, read the top's GDS of commit 3200cce (run R15's layout) and found five gates behind macro pins over the ratio limit of 200, up to 380. `signoff` and the router's antenna check pass them, because they see a macro only through its LEF.
-`make signoff` now runs that deck on the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
-The top's flow now puts a diode beside every macro input and every plane-driven gate at global routing and again after each repair round.
-Run R16, `make signoff` on a fresh clone of c9207d8, gave `SIGNOFF PASS plane: 31 passed` with the plane's figures of R15. Its top was stopped in the closure stage. The check on its layout after the repair stage and antenna round found no SRAM input and no top-level cell over the limit, but two plane inputs still over it (388.7 and 247.5 on Metal3), each with a diode within 22 um of its pin that the deck counts only above Metal3.
-The committed views of the top are still those of R15, which this head no longer rebuilds.
-R15, the last `make signoff` that passed at both levels, and R16 are described in `runs/release.rst`.
+A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, finds gates behind the top's macro pins over the ratio limit of 200 in the top's GDS, which `signoff` and the router's antenna check pass, because they see a macro only through its LEF.
+`make signoff` runs that deck on the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
+The top's flow puts a diode beside every macro input and every plane-driven gate, and a buffer beside every plane input as the pin's only driver.
+On run R17's final layout (commits ee1a992 and 6a62e1c, run on R16's build) the check finds two hold cells behind plane inputs over the limit, at 251.9 and 251.3 on Metal3, and no SRAM input or top-level cell. R15's layout had five gates over it, up to 380, and R16's repair-stage layout two, up to 388.7.
+The router joined the buffers of those two pins to their pins only above Metal3, and behind one of them the plane's own wire already takes about 199 of the limit.
+`make signoff` on R17's build, with the top's record renewed there, gave `SIGNOFF PASS plane: 31 passed` and `SIGNOFF PASS compositor: 32 passed` (setup +0.115 ns at slow, hold +0.090 ns at fast), and every own check passed but the antenna check, so it failed. The committed views under views/ are R17's. No run from a fresh clone of this head has been made.
+R15, the last `make signoff` that passed at both levels, R16 and R17 are described in `runs/release.rst`.
 
 ## Targets
 
-Figures come from run R15 on the present RTL, the testbench figures from its sign-off of both levels.
+Figures come from run R15 on the present RTL, the testbench figures from its sign-off of both levels, except the top's timing, IR drop and power, which come from the top's sign-off in run R17 on the flow of 6a62e1c.
 Channel and aspect figures come from the floorplan, which is unchanged since run R12.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.489 ns at slow, hold +0.089 ns at fast, in both modes; SIGNOFF PASS | R15 | bbf3d60 |
-| core clock, top | 117 MHz | setup +0.076 ns at slow, hold +0.094 ns at fast; shift +2.779 ns and +0.094 ns; flat timing +0.083 ns and +0.086 ns, shift +2.775 ns and +0.086 ns; SIGNOFF PASS | R15 | bbf3d60 |
+| core clock, top | 117 MHz | setup +0.115 ns at slow, hold +0.090 ns at fast; shift +2.897 ns and +0.090 ns; flat timing +0.131 ns and +0.084 ns, shift +2.894 ns and +0.084 ns; SIGNOFF PASS of the top's sign-off, but not signed off (GDS antenna check) | R17 | 6a62e1c |
 | tile without nesting | at most 1,200 clocks | 1,179 | R15, both levels | bbf3d60 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | R15, both levels | bbf3d60 |
 | plane cells | about 16,000 | 18,775 (sign-off count of the flow synthesis) | R15 | bbf3d60 |
@@ -31,22 +32,22 @@ Channel and aspect figures come from the floorplan, which is unchanged since run
 | top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um), target check passes | R12 | b035271 |
 | channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R12 | b035271 |
 | static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.034% (VSS) at sign-off | R15 | bbf3d60 |
-| static IR drop, top | 1.0% of the 2.5% per rail | 0.077% (VDD) and 0.067% (VSS) at sign-off | R15 | bbf3d60 |
-| power on the workload at typical | none stated | plane 37.49 mW; top with four planes 202.67 mW | R15 | bbf3d60 |
+| static IR drop, top | 1.0% of the 2.5% per rail | 0.082% (VDD) and 0.069% (VSS) at sign-off | R17 | 6a62e1c |
+| power on the workload at typical | none stated | plane 37.49 mW (R15); top with four planes 203.31 mW (R17) | R15, R17 | bbf3d60, 6a62e1c |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | R15, both levels | bbf3d60 |
 | mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20, every survivor one listed in the verification notes | R15, both levels | bbf3d60 |
 
 ## Status
 
-- No item stands in signoff/pending. The flat timing check across the hierarchy passes on R15 and finds no path from a clear pin to an SRAM input at either level (15,536 clear pins and 1,712 SRAM inputs at the top).
-- The top's repair rounds time the nets that they change on placement estimates. The closure stage repairs once more on the extraction of the antenna-repaired database, because R14's first sign-off of the top read setup -0.116 ns through one such net. It adds 1,683 s to the top's flow in R15.
+- One item stands in signoff/pending, the project's own GDS antenna check (`antenna-gds`). The flat timing check across the hierarchy passes on R17 and finds no path from a clear pin to an SRAM input at the top (15,536 clear pins and 1,712 SRAM inputs).
+- The top's repair rounds time the nets that they change on placement estimates. The closure stage repairs once more on the extraction of the antenna-repaired database, because R14's first sign-off of the top read setup -0.116 ns through one such net. It added 1,683 s to the top's flow in R15 and 7,508 s in R17, whose antenna round after it routed for about an hour. A timing stage then resizes cells on an extraction scaled as the hand-off views' is, because the routes of the closure round and its antenna round left setup at -0.332 ns in R17 where the round's estimates read +0.180 ns; it resized 3 cells in 214 s.
 - The top's repair on the routed database took 4,774 s of R12's 4 hours, and 2,000 s in R15 on a faster machine. In R16, with the new diodes, it took 11,679 s, and the second round's detailed route held 4 to 14 shorts from its 20th iteration on. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
-- The thinnest margins of R15 are the output load of `place12190/X` (295.1 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.474 ns against 0.595 ns).
+- The thinnest margins of R15 were the output load of `place12190/X` (295.1 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.474 ns against 0.595 ns).
 - The top synthesized to 34,402 cells in R12 and 34,040 in R15 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
-- The GDS antenna check fails on the layouts measured so far (signoff/pending). On R16's layout before its antenna round, `check_antennas` with gate areas added to the plane's input pins in a scratch copy of its LEF flagged the plane input at 388.7 as well, though not the one at 247.5. The plane's abstract without antenna values is therefore one blind spot of the router's check, and the layer at which a diode joins its net is another.
+- The GDS antenna check fails on every layout measured so far (signoff/pending). A diode or buffer beside a plane pin protects the gates behind it only from the layer on which the router joins it to the pin's net, and the plane routes some of its ports straight to a hold cell, 104 um away for one of the two over the limit, with nothing at the port to protect it. A diode beside each input port inside the plane is the next attempt; it changes the plane, so both levels are rebuilt.
 
 ## Layout of the repository
 
@@ -77,7 +78,7 @@ The project needs these tools installed, and builds from its own checkout with t
 | `make ci` | the test command of continuous integration: model tests, generated cases up to date, unit benches, the four-state reset simulation, the SRAM pin check, the GDS antenna check on generated gates, `signoff --only lock,design,bench,coverage,mutants` on both levels, the plane through global placement with its floorplan, scan and view checks, and `signoff --early` on both levels |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks at both levels |
 | `make plane-abstract` | the plane from RTL to GDS and its views for the top, one stage at a time (through the repair on the routed database and a names stage), each stage rerun only when the content of its inputs changes |
-| `make compositor-finish` | the top from RTL to GDS one stage at a time (synthesis, floorplan, placement, tree, global route, detailed route, repair on the routed database, final report and GDS), each stage rerun only when the content of its inputs changes |
+| `make compositor-finish` | the top from RTL to GDS one stage at a time (synthesis, floorplan, placement, tree, global route, detailed route, repair on the routed database, drivers beside the plane inputs, closure repair, timing stage, final report and GDS), each stage rerun only when the content of its inputs changes |
 | `make scan-check`, `make reset-check`, `make sram-pins-check`, `make flat-timing`, `make target-check` | the project's own checks: scan shift through every chain, four-state reset, SRAM inputs under resets at random phases, flat timing across the hierarchy on the hand-off views (with any clear-to-SRAM path), and the targets that `signoff` does not measure |
 | `make antenna-check`, `make antenna-cases` | the antenna ratios of the top's final GDS, planes and SRAMs included, by a stricter copy of the kit's antenna deck derived at run time (over half an hour), and the same check on three generated gates, which must fail on the one over the limit |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level (the plane's beside the top's flow), every own check and the GDS antenna check of the top; it fails unless each level gives SIGNOFF PASS, and each stage's wall time goes to `build/stage_times.tsv` |
