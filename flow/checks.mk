@@ -5,7 +5,7 @@ CHECKS_PLANE_RESULTS := $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/plane/base
 CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/compositor/flow/results/ihp-sg13g2/compositor/base
 CHECKS_OPENROAD = openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: scan-check reset-check sram-pins-check flat-timing target-check antenna-check antenna-cases
+.PHONY: scan-check reset-check sram-pins-check flat-timing target-check antenna-check antenna-cases stage-order
 
 # SIMULATION
 # Every check of a target runs, and the target fails if any of them failed.
@@ -67,3 +67,8 @@ antenna-check:
 
 antenna-cases:
 	@$(CHECKS_ROOT)/tests/antenna/run.sh
+
+# STAGE ORDER
+# A dry run of a clean build, in which each stage must read the database that the stage before it wrote
+stage-order:
+	@$(CHECKS_ROOT)/tests/flow/run.sh

@@ -172,9 +172,7 @@ compositor_antenna_rounds = \
 	done
 $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS)/route.done
 	@$(stage_start)
-	for round in $(COMPOSITOR_ECO_ROUNDS); do \
-	    $(call compositor_eco_round,$${round%:*},$${round#*:}); \
-	done
+	$(foreach round,$(COMPOSITOR_ECO_ROUNDS),$(call compositor_eco_round,$(firstword $(subst :, ,$(round))),$(lastword $(subst :, ,$(round))));)
 	$(call compositor_antenna_rounds,$(lastword $(subst :, ,$(lastword $(COMPOSITOR_ECO_ROUNDS)))))
 	touch $@
 	@$(call stage_end,compositor,eco)
@@ -220,7 +218,7 @@ $(COMPOSITOR_STAMPS)/timing.done: $(COMPOSITOR_STAMPS)/timing.hash $(COMPOSITOR_
 	touch $@
 	@$(call stage_end,compositor,timing)
 
-$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/closure.done
+$(COMPOSITOR_STAMPS)/finish.done: $(COMPOSITOR_STAMPS)/finish.hash $(COMPOSITOR_STAMPS)/timing.done
 	@$(stage_start)
 	$(COMPOSITOR_ORFS) do-finish do-gds
 	touch $@

@@ -113,7 +113,6 @@ $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH): | $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HAS
 	        RUN_SCRIPT=$(PLANE_ROOT)/flow/antenna.tcl RUN_LOG_NAME_STEM=5_4_eco_antenna_$$round run || exit 1; \
 	    if [ "$$(cat $(PLANE_RESULTS)/5_4_eco_antenna_$$round.txt)" = 0 ]; then break; fi; \
 	done
-	cp $(PLANE_RESULTS)/5_4_eco.odb $(PLANE_RESULTS)/5_route.odb
 	touch $@
 	@$(call stage_end,plane,eco)
 

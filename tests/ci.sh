@@ -56,6 +56,7 @@ run_step unit-test make --no-print-directory unit-test SIGNOFF_CORES=2
 run_step reset-check make --no-print-directory reset-check
 run_step sram-pins-check make --no-print-directory sram-pins-check
 run_step antenna-cases make --no-print-directory antenna-cases
+run_step stage-order make --no-print-directory stage-order
 
 # LAYOUT THROUGH PLACEMENT
 run_step plane-place make --no-print-directory plane-ci

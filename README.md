@@ -75,7 +75,7 @@ The project needs these tools installed, and builds from its own checkout with t
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: model tests, generated cases up to date, unit benches, the four-state reset simulation, the SRAM pin check, the GDS antenna check on generated gates, `signoff --only lock,design,bench,coverage,mutants` on both levels, the plane through global placement with its floorplan, scan and view checks, and `signoff --early` on both levels |
+| `make ci` | the test command of continuous integration: model tests, generated cases up to date, unit benches, the four-state reset simulation, the SRAM pin check, the GDS antenna check on generated gates, the stage order of a clean build, `signoff --only lock,design,bench,coverage,mutants` on both levels, the plane through global placement with its floorplan, scan and view checks, and `signoff --early` on both levels |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks at both levels |
 | `make plane-abstract` | the plane from RTL to GDS and its views for the top, one stage at a time (through the repair on the routed database and a names stage), each stage rerun only when the content of its inputs changes |
 | `make compositor-finish` | the top from RTL to GDS one stage at a time (synthesis, floorplan, placement, tree, global route, detailed route, repair on the routed database, drivers beside the plane inputs, closure repair, timing stage, final report and GDS), each stage rerun only when the content of its inputs changes |
@@ -84,5 +84,6 @@ The project needs these tools installed, and builds from its own checkout with t
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level (the plane's beside the top's flow), every own check and the GDS antenna check of the top; it fails unless each level gives SIGNOFF PASS, and each stage's wall time goes to `build/stage_times.tsv` |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, a standalone SDC for each mode, read back against the project's SDC) |
 | `make handoff-views` | copies the LEF, Liberty and SDC views into `views/`, which `signoff` holds equal to the built ones |
+| `make stage-order` | a dry run of a clean build of both levels, in which each stage must read the database that the stage before it wrote, and the same on a copy whose finish stage skips the timing stage, which must fail |
 | `make pin-order-check`, `make pin-table` | compare the south pin list, the final top database and the table in the interface notes, or write that table |
 | `make unit-cells` | cell counts by unit from a synthesis that keeps the hierarchy |
