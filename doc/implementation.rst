@@ -75,10 +75,9 @@ Top routing
 - Over the SRAMs only Metal5 and TopMetal1 carry signals. The SRAM abstract blocks Metal4 only in strips between its Metal4 supply pins, so Metal4 is blocked over each SRAM before global routing.
 - TopMetal1 tracks are 3.28 um apart, its width plus spacing. With the technology's pitch of 2.28 um, two neighbouring tracks cannot both carry a wire, and the global router counted twice the tracks that the detailed router could use over the store stack (runs C12 and C13).
 - Clock nets take the default wiring rule. The tree builder's double spacing on its root nets could not be met at the command queue's sixteen gated clocks or between the clk and pclk pins (run C13).
-- Before global routing, a sg13g2_antennanp goes beside every macro input that no tie cell drives, outside the macro's halo, and beside every gate that a plane output drives. The plane's abstract states no antenna values, so the router sees neither the gates behind a plane's inputs nor the drivers behind its outputs. An SRAM input's own wire inside the macro takes up to 41% of the ratio limit. In run R16 this placed 1,328 diodes beside 1,239 macro inputs and 430 plane-driven gates, and the legalizer moved none more than 52.1 um.
-- The repair after global routing and each repair round on the routed database put hold delays ahead of macro inputs and buffers behind plane outputs, and split long nets. Each repair round on the routed database therefore gives a diode to every macro input and plane-driven gate that has none within reach, 150 um for a pin and 25 um for a gate, before its changes are routed. The rows beside the plane pins are crowded with link registers, and in the top's trial C28 the legalizer took 323 of 1,455 diodes more than 50 um from their pins. On run R16's layout after the repair stage and its antenna round, the stricter antenna deck (Verification notes, Project checks) found no SRAM input and no top-level gate over the limit, but two plane inputs whose diodes, 10 and 22 um from their pins, join the nets only above Metal3 (Release runs, section Run R16).
-- A diode protects the gates behind a pin only from the layer on which the router joins it to the net. After the repair stage, a stage of its own (``flow/compositor/plane_drivers.tcl``) therefore puts a sg13g2_buf_2 beside each plane input that no tie cell drives, outside the plane's halo, and makes it the pin's only driver. The long net then ends on a standard cell's gate, which the router's antenna check and the antenna rounds see, and the pin's own net is the wire from the buffer. The closure round that follows times the buffers and gives each pin's new net a diode. The buffers are not marked do-not-touch, because the repair's net split stops with RSZ-3006 on a net that such a cell loads; no repair step removes a buffer. In run R17 the stage placed 700 buffers, their outputs 9.0 to 82.2 um from their pins (median 32.4 um, 387 more than 30 um), and routed the 1,343 changed nets to no violation in 937 s.
-- The buffers do not protect a plane input whose buffer the router joins to the pin only above Metal3. In R17's final layout the stricter antenna deck found the hold cells behind two plane inputs over the limit on Metal3, at 251.9 behind ``u_plane_y/sd_data[61]`` and at 251.3 behind ``u_plane_m/wt_alpha_b[15]`` (Release runs, section Run R17). Their buffers stand 59 and 81 um from the pins, and the router joined each of them to the pin's wire only over Metal4 and Metal5. Behind each of these pins the plane routes straight to a hold cell, and for ``sd_data[61]`` the plane's own Metal2 and Metal3 wire (104 um of Metal3, 21.7 um2 by the plane database's wire shapes) is about 199 times the hold cell's gate area of 0.1092 um2, so any top-level metal that reaches the pin below the buffer's join takes it over the limit. The plane's own antenna check sees its ports without the top's metal, and nothing in the plane protects the gates behind its ports.
+- Before global routing, a sg13g2_antennanp goes beside every SRAM input that no tie cell drives, outside the macro's halo, and beside every gate that a plane output drives. An SRAM input's own wire inside the macro takes up to 41% of the ratio limit, and the plane's abstract states no driver behind its outputs, so the router does not see that these nets need protection.
+- The repair after global routing and each repair round on the routed database put hold delays ahead of SRAM inputs and buffers behind plane outputs, and split long nets. Each repair round on the routed database therefore gives a diode to every SRAM input and plane-driven gate that has none within reach, 150 um for a pin and 25 um for a gate, before its changes are routed.
+- The gates behind a plane's inputs are protected inside the plane (section Plane antenna protection), so the top places nothing at a plane input. A diode or buffer beside the pin at the top protects those gates only from the layer on which the router joins it to the net. Up to run R17 the top placed a diode and then a buffer beside each plane input, and in R17's final layout the stricter antenna deck still found the hold cells behind two plane inputs over the limit on Metal3, at 251.9 behind ``u_plane_y/sd_data[61]`` and 251.3 behind ``u_plane_m/wt_alpha_b[15]`` (Release runs, section Run R17).
 
 Power
 -----
@@ -159,6 +158,17 @@ Repairs judged by wire load left new misses in each round of the top's runs C15 
 The plane's repair keeps its limits about an eighth under the library's (0.26 pF and 2.2 ns), because sign-off still found a register output at 312 fF against 300 fF that the scaled parasitics had kept under the limit (run P9).
 It also buffers the two scan outputs, which the chain stitch leaves driven straight from a flop.
 A last plane stage gives the buffers of the clock fanout split names that differ from their nets' names.
+
+Plane antenna protection
+------------------------
+
+The plane's abstract states no antenna values, so neither the top's router nor its antenna check sees the gates behind a plane input, and the top's wire on a plane input adds to the plane's own wire behind the pin.
+The stricter antenna deck counts each layer's metal on a gate's net until a diode or driver joins it.
+Behind ``sd_data[61]`` of R17's plane the wire ran 104 um on Metal3 straight to a hold cell, about 199 times the cell's gate area of 0.1092 um2 before any top wire was added.
+
+- After the repair, and so after the last hold cell that it adds behind an input, a stage of its own (``flow/plane/port_diodes.tcl``) puts a sg13g2_antennanp beside every gate that an input port drives. The diodes are legalized with every other cell locked, and the port nets are routed again, so that each diode joins its net at the gate's own pin on the lowest layers.
+- The clock and reset inputs get their diodes too.
+- ``make antenna-check`` reads the plane's GDS alone with the stricter deck before the top's. Nothing drives the plane's inputs there, so a gate behind an input passes only if a diode inside the plane protects it.
 
 Timing exceptions
 -----------------

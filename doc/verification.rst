@@ -69,7 +69,9 @@ Five short project checks cover what the sign-off command does not trace.
 - ``make scan-check`` shifts a marker and a ``0011`` pattern through all chains of the final netlist of each level in shift mode, and fails on a broken, inverting or unknown chain, and when the chains' lengths do not add up to the scan flops of the netlists (each plane instance counted at the top). It prints the length of each chain. The check simulates a run-time copy of the kit's cell models in which each flop has a clock-to-output delay of 0.1 ns. The kit's flop models switch in zero time, and with them a flop behind a deeper branch of the clock tree takes its neighbour's new value on the same edge.
 - ``make flat-timing`` times the hand-off views of both levels flat, in one ``sta`` session for each mode and corner: the top's netlist with the plane's netlist in each of the four plane instances, the SPEF of the corner at both levels and the hand-off SDC of the mode. It fails on negative slack and on any driver whose loads are not all in its parasitics. In the functional mode it also fails on any path from a register's clear pin, through the clear-to-output arc that the timer follows only when told to, to an SRAM input. Every SRAM input must come from registers that take the reset at a clock edge. The check failed on the plane of run R13 alone (``FLAT_DESIGN=plane``, its hand-off views), whose bank enables were still cleared asynchronously: setup -0.492 ns at slow from ``rst_n``, at its port budget of 3.5 ns, through the plane's reset tree (2.47 ns of ``sg13g2_buf_1`` stages with up to 1.2 ns of slew) and the clear of ``u_store/g_bank[0].port_enable`` to ``A_MEN``.
 
-- ``make antenna-check`` reads the top's final GDS, with the planes and SRAMs inside, by a copy of the kit's antenna deck that the script derives at run time. The copy counts each layer's metal on a gate's net until a diode or a driver joins the net on that layer or below, and judges every gate by the limit of 200 without a diode. A ratio up to 220 on the metal rules stands and is listed, and any other marker fails the check, as do a klayout error, a missing report and a marker without its ratio. The router's own antenna check sees a macro only through its LEF, so it misses gates behind the plane's pins, metal inside the SRAMs and drivers that only a higher metal joins. It runs in ``make signoff`` beside the top's sign-off (``make antenna-gds``), and CI runs it on three generated gates (``make antenna-cases``).
+- ``make antenna-check`` reads the plane's final GDS and then the top's, with the planes and SRAMs inside, by a copy of the kit's antenna deck that the script derives at run time. The copy counts each layer's metal on a gate's net until a diode or a driver joins the net on that layer or below, and judges every gate by the limit of 200 without a diode. A ratio up to 220 on the metal rules stands and is listed, and any other marker fails the check, as do a klayout error, a missing report and a marker without its ratio. The router's own antenna check sees a macro only through its LEF, so it misses gates behind the plane's pins, metal inside the SRAMs and drivers that only a higher metal joins. The plane is read with a Metal3 plate of 150 um2 on each input pin (``flow/antenna_plates.py``), which stands in for the top's wire of any length on the pin's layer. A gate behind an input therefore passes only if a diode inside the plane joins its net on Metal3 or below.
+  It runs in ``make signoff`` beside the top's sign-off (``make antenna-gds``), and CI runs it on five generated gates (``make antenna-cases``).
+- ``make stage-order`` reads a dry run of a clean build of both levels (``make -n -B compositor-finish``) and fails when a stage reads another database than the one that the step before it wrote. It runs in CI.
 
 Each was seen to fail on a bad input:
 
@@ -79,6 +81,8 @@ Each was seen to fail on a bad input:
 - the kit's own zero-delay cell models with the top netlist of run C27 (chains 8 and 9 read 2,330 and 2,344, and the chains held 15,427 stages against 15,520 scan flops)
 - the negative slack that the plane had in an earlier run
 - a generated gate of 0.2 um2 under a Metal2 plate, at a ratio of 300.8 (``make antenna-cases``, which also passes a gate at 210.8 as within the allowance and a gate beside a diode)
+- a generated gate of 0.2 um2 behind a Metal3 input pin that carries a plate, at a ratio of 779.5 (``make antenna-cases``, which passes the same gate behind a pin when a diode joins it on Metal1)
+- a copy of the flow whose finish stage waits for the closure stage rather than the timing stage (``make stage-order``: the finish step reads ``5_route.odb`` where the last database written is ``5_6_eco.odb``)
 - the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26, where the flat timing of C26 on the flow's netlists and SPEF had read 158)
 
 Timing exception check

@@ -58,12 +58,22 @@ target-check:
 	exit $$status
 
 # ANTENNAS IN THE GDS
-# The router's antenna check sees a macro only through its LEF, so the top's GDS, with the planes and
-# SRAMs inside, is read again by a stricter copy of the kit's antenna deck. It takes over half an hour.
+# The router's antenna check sees a macro only through its LEF, so the GDS of both levels is read again
+# by a stricter copy of the kit's antenna deck. The plane is read first with a Metal3 plate of 150 um2
+# on each input pin (antenna_plates.py), which stands in for the top's wire, so every gate behind an
+# input must be protected inside the plane on the pin's layer or below. The top's GDS, with the planes
+# and SRAMs inside, takes over half an hour.
 ANTENNA_THREADS ?= 2
+CHECKS_PLANE_LEF := $(CHECKS_ROOT)/build/flow/abstract/plane/plane.lef
 antenna-check:
-	@python3 $(CHECKS_ROOT)/flow/antenna_gds.py $(CHECKS_TOP_RESULTS)/6_final.gds compositor \
-	    $(CHECKS_WORK)/antenna_compositor --threads $(ANTENNA_THREADS)
+	@status=0; mkdir -p $(CHECKS_WORK)/antenna_plane; \
+	python3 $(CHECKS_ROOT)/flow/antenna_plates.py $(CHECKS_PLANE_RESULTS)/6_final.gds plane $(CHECKS_PLANE_LEF) \
+	    $(CHECKS_WORK)/antenna_plane/plane_loaded.gds && \
+	python3 $(CHECKS_ROOT)/flow/antenna_gds.py $(CHECKS_WORK)/antenna_plane/plane_loaded.gds plane_loaded \
+	    $(CHECKS_WORK)/antenna_plane --threads $(ANTENNA_THREADS) || status=1; \
+	python3 $(CHECKS_ROOT)/flow/antenna_gds.py $(CHECKS_TOP_RESULTS)/6_final.gds compositor \
+	    $(CHECKS_WORK)/antenna_compositor --threads $(ANTENNA_THREADS) || status=1; \
+	exit $$status
 
 antenna-cases:
 	@$(CHECKS_ROOT)/tests/antenna/run.sh

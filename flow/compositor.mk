@@ -58,9 +58,7 @@ COMPOSITOR_INPUTS.eco = $(COMPOSITOR_STAMPS)/route.hash \
 COMPOSITOR_SETTINGS.synth = no address randomization, paths under $(COMPOSITOR_MOUNT), global placement on 1 thread, \
     $(COMPOSITOR_CORES) threads, $(COMPOSITOR_ROUTE_CORES) threads from detailed routing
 COMPOSITOR_SETTINGS.eco = $(COMPOSITOR_ECO_ROUNDS) $(COMPOSITOR_ANTENNA_ROUNDS)
-COMPOSITOR_INPUTS.drivers = $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_ROOT)/flow/compositor/plane_drivers.tcl
-COMPOSITOR_INPUTS.closure = $(COMPOSITOR_STAMPS)/drivers.hash
-COMPOSITOR_SETTINGS.drivers = $(COMPOSITOR_DRIVERS)
+COMPOSITOR_INPUTS.closure = $(COMPOSITOR_STAMPS)/eco.hash
 COMPOSITOR_SETTINGS.closure = $(COMPOSITOR_CLOSURE_ROUND) $(COMPOSITOR_ANTENNA_ROUNDS)
 COMPOSITOR_INPUTS.timing = $(COMPOSITOR_STAMPS)/closure.hash $(COMPOSITOR_ROOT)/flow/compositor/timing_eco.tcl
 COMPOSITOR_SETTINGS.timing = $(COMPOSITOR_TIMING_ROUND) $(COMPOSITOR_ANTENNA_ROUNDS)
@@ -69,7 +67,7 @@ COMPOSITOR_INPUTS.finish = $(COMPOSITOR_STAMPS)/timing.hash \
     $(foreach macro,$(COMPOSITOR_MACROS),$(COMPOSITOR_PLATFORM)/gds/$(macro).gds)
 
 .PHONY: compositor-synth compositor-floorplan compositor-place compositor-cts compositor-route compositor-finish \
-    compositor-grt compositor-eco compositor-drivers compositor-closure compositor-timing compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
+    compositor-grt compositor-eco compositor-closure compositor-timing compositor-report compositor-check compositor-corner-report compositor-picture compositor-clean
 compositor-synth: $(COMPOSITOR_STAMPS)/synth.done
 compositor-floorplan: $(COMPOSITOR_STAMPS)/floorplan.done
 compositor-place: $(COMPOSITOR_STAMPS)/place.done
@@ -77,7 +75,6 @@ compositor-cts: $(COMPOSITOR_STAMPS)/cts.done
 compositor-grt: $(COMPOSITOR_STAMPS)/grt.done
 compositor-route: $(COMPOSITOR_STAMPS)/route.done
 compositor-eco: $(COMPOSITOR_STAMPS)/eco.done
-compositor-drivers: $(COMPOSITOR_STAMPS)/drivers.done
 compositor-closure: $(COMPOSITOR_STAMPS)/closure.done
 compositor-timing: $(COMPOSITOR_STAMPS)/timing.done
 compositor-finish: $(COMPOSITOR_STAMPS)/finish.done
@@ -101,8 +98,7 @@ $(COMPOSITOR_STAMPS)/cts.hash: $(COMPOSITOR_STAMPS)/place.hash
 $(COMPOSITOR_STAMPS)/grt.hash: $(COMPOSITOR_STAMPS)/cts.hash
 $(COMPOSITOR_STAMPS)/route.hash: $(COMPOSITOR_STAMPS)/grt.hash
 $(COMPOSITOR_STAMPS)/eco.hash: $(COMPOSITOR_STAMPS)/route.hash
-$(COMPOSITOR_STAMPS)/drivers.hash: $(COMPOSITOR_STAMPS)/eco.hash
-$(COMPOSITOR_STAMPS)/closure.hash: $(COMPOSITOR_STAMPS)/drivers.hash
+$(COMPOSITOR_STAMPS)/closure.hash: $(COMPOSITOR_STAMPS)/eco.hash
 $(COMPOSITOR_STAMPS)/timing.hash: $(COMPOSITOR_STAMPS)/closure.hash
 $(COMPOSITOR_STAMPS)/finish.hash: $(COMPOSITOR_STAMPS)/timing.hash
 
@@ -177,25 +173,13 @@ $(COMPOSITOR_STAMPS)/eco.done: $(COMPOSITOR_STAMPS)/eco.hash $(COMPOSITOR_STAMPS
 	touch $@
 	@$(call stage_end,compositor,eco)
 
-# DRIVERS BESIDE THE PLANE INPUTS
-# A buffer beside each plane input drives the pin alone (plane_drivers.tcl), and the changed nets are
-# routed again. The closure round that follows times and repairs them.
-COMPOSITOR_DRIVERS = 5_5_eco:5_5_drivers
-$(COMPOSITOR_STAMPS)/drivers.done: $(COMPOSITOR_STAMPS)/drivers.hash $(COMPOSITOR_STAMPS)/eco.done
-	@$(stage_start)
-	$(COMPOSITOR_ORFS) NUM_CORES=$(COMPOSITOR_ROUTE_CORES) ECO_INPUT=$(firstword $(subst :, ,$(COMPOSITOR_DRIVERS))).odb \
-	    ECO_OUTPUT=$(lastword $(subst :, ,$(COMPOSITOR_DRIVERS))).odb RUN_SCRIPT=$(COMPOSITOR_RUN_FLOW)/plane_drivers.tcl \
-	    RUN_LOG_NAME_STEM=$(lastword $(subst :, ,$(COMPOSITOR_DRIVERS))) run
-	touch $@
-	@$(call stage_end,compositor,drivers)
-
 # CLOSURE ON THE ROUTED DATABASE
 # One more repair round on the extraction of the antenna-repaired database. The second round times the
 # nets that it changes on placement estimates, and in run R14 it split the 230 fF net of a sg13g2_buf_1
 # with a buffer beyond the alpha banks. The detailed route took that net around them (200 fF of wire),
 # and sign-off read -0.116 ns through it where the round's estimates read +0.176 ns.
-COMPOSITOR_CLOSURE_ROUND = 5_5_drivers:5_6_eco
-$(COMPOSITOR_STAMPS)/closure.done: $(COMPOSITOR_STAMPS)/closure.hash $(COMPOSITOR_STAMPS)/drivers.done
+COMPOSITOR_CLOSURE_ROUND = 5_5_eco:5_6_eco
+$(COMPOSITOR_STAMPS)/closure.done: $(COMPOSITOR_STAMPS)/closure.hash $(COMPOSITOR_STAMPS)/eco.done
 	@$(stage_start)
 	$(call compositor_eco_round,$(firstword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))),$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))))
 	$(call compositor_antenna_rounds,$(lastword $(subst :, ,$(COMPOSITOR_CLOSURE_ROUND))))

@@ -36,12 +36,14 @@ PLANE_ROUTE_HASH := $(call plane_hash,$(PLANE_CTS_HASH),$(PLANE_FLOW)/fastroute.
 PLANE_ANTENNA_ROUNDS = 1 2 3 4 5
 PLANE_ECO_HASH := $(call plane_hash,$(PLANE_ROUTE_HASH) $(PLANE_ANTENNA_ROUNDS),$(PLANE_FLOW)/extract.tcl \
 	$(PLANE_FLOW)/eco.tcl $(PLANE_ROOT)/flow/eco_repair.tcl $(PLANE_ROOT)/flow/antenna.tcl)
-PLANE_NAMES_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/names.tcl)
+PLANE_DIODES_HASH := $(call plane_hash,$(PLANE_ECO_HASH),$(PLANE_FLOW)/port_diodes.tcl)
+PLANE_NAMES_HASH := $(call plane_hash,$(PLANE_DIODES_HASH),$(PLANE_FLOW)/names.tcl)
 PLANE_FINISH_HASH := $(call plane_hash,$(PLANE_NAMES_HASH),$(PLANE_FLOW)/config.mk)
 PLANE_ABSTRACT_HASH := $(call plane_hash,$(PLANE_FINISH_HASH),$(PLANE_FLOW)/abstract.tcl)
 
 # STAGES
-.PHONY: plane-platform plane-synth plane-floorplan plane-place plane-cts plane-route plane-eco plane-finish plane-abstract plane-ci
+.PHONY: plane-platform plane-synth plane-floorplan plane-place plane-cts plane-route plane-eco plane-diodes plane-finish \
+	plane-abstract plane-ci
 
 plane-platform: $(PLANE_STAMPS)/platform-$(PLANE_PLATFORM_HASH)
 plane-synth: $(PLANE_STAMPS)/synth-$(PLANE_SYNTH_HASH)
@@ -50,6 +52,7 @@ plane-place: $(PLANE_STAMPS)/place-$(PLANE_PLACE_HASH)
 plane-cts: $(PLANE_STAMPS)/cts-$(PLANE_CTS_HASH)
 plane-route: $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH)
 plane-eco: $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
+plane-diodes: $(PLANE_STAMPS)/diodes-$(PLANE_DIODES_HASH)
 plane-finish: $(PLANE_STAMPS)/finish-$(PLANE_FINISH_HASH)
 plane-abstract: $(PLANE_STAMPS)/abstract-$(PLANE_ABSTRACT_HASH)
 
@@ -103,23 +106,41 @@ $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH): | $(PLANE_STAMPS)/cts-$(PLANE_CTS_HAS
 # Its antenna rounds each run in a session of their own, as at the top. In run R14 the repair's session
 # routed the whole plane again after its first 70 diodes (60,346 markers at the start), took 3 h 44 min
 # over it, and left 64 nets over the antenna limit. A round that places no diode ends them.
+plane_antenna_rounds = \
+	for round in $(PLANE_ANTENNA_ROUNDS); do \
+	    $(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) ECO_OUTPUT=$(1).odb ANTENNA_ROUND=$$round \
+	        RUN_SCRIPT=$(PLANE_ROOT)/flow/antenna.tcl RUN_LOG_NAME_STEM=$(1)_antenna_$$round run || exit 1; \
+	    if [ "$$(cat $(PLANE_RESULTS)/$(1)_antenna_$$round.txt)" = 0 ]; then break; fi; \
+	done
+
 $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH): | $(PLANE_STAMPS)/route-$(PLANE_ROUTE_HASH)
 	@$(stage_start)
 	rm -f $(@D)/eco-*
 	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) RUN_SCRIPT=$(PLANE_FLOW)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) RUN_SCRIPT=$(PLANE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	for round in $(PLANE_ANTENNA_ROUNDS); do \
-	    $(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) ECO_OUTPUT=5_4_eco.odb ANTENNA_ROUND=$$round \
-	        RUN_SCRIPT=$(PLANE_ROOT)/flow/antenna.tcl RUN_LOG_NAME_STEM=5_4_eco_antenna_$$round run || exit 1; \
-	    if [ "$$(cat $(PLANE_RESULTS)/5_4_eco_antenna_$$round.txt)" = 0 ]; then break; fi; \
-	done
+	$(call plane_antenna_rounds,5_4_eco)
 	touch $@
 	@$(call stage_end,plane,eco)
 
-$(PLANE_STAMPS)/names-$(PLANE_NAMES_HASH): | $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
+# DIODES BEHIND THE INPUT PORTS
+# A diode beside every gate that an input port drives (port_diodes.tcl), placed once the repair has
+# added its last cell, and the port nets routed again
+PLANE_DIODES = 5_4_eco:5_4_diodes
+$(PLANE_STAMPS)/diodes-$(PLANE_DIODES_HASH): | $(PLANE_STAMPS)/eco-$(PLANE_ECO_HASH)
+	@$(stage_start)
+	rm -f $(@D)/diodes-*
+	$(PLANE_ORFS) NUM_CORES=$(PLANE_ROUTE_CORES) ECO_INPUT=$(firstword $(subst :, ,$(PLANE_DIODES))).odb \
+	    ECO_OUTPUT=$(lastword $(subst :, ,$(PLANE_DIODES))).odb RUN_SCRIPT=$(PLANE_FLOW)/port_diodes.tcl \
+	    RUN_LOG_NAME_STEM=$(lastword $(subst :, ,$(PLANE_DIODES))) run
+	$(call plane_antenna_rounds,$(lastword $(subst :, ,$(PLANE_DIODES))))
+	touch $@
+	@$(call stage_end,plane,diodes)
+
+$(PLANE_STAMPS)/names-$(PLANE_NAMES_HASH): | $(PLANE_STAMPS)/diodes-$(PLANE_DIODES_HASH)
 	@$(stage_start)
 	rm -f $(@D)/names-*
-	$(PLANE_ORFS) RUN_SCRIPT=$(PLANE_FLOW)/names.tcl RUN_LOG_NAME_STEM=5_5_names run
+	$(PLANE_ORFS) ECO_INPUT=$(lastword $(subst :, ,$(PLANE_DIODES))).odb RUN_SCRIPT=$(PLANE_FLOW)/names.tcl \
+	    RUN_LOG_NAME_STEM=5_5_names run
 	touch $@
 	@$(call stage_end,plane,names)
 

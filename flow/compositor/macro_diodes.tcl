@@ -1,13 +1,12 @@
 # ANTENNA DIODES AT THE MACROS
-# The router's antenna check misjudges nets across a macro's edge. The plane's abstract states no
-# antenna values, so the router sees neither the gates behind its inputs nor the driver behind its
-# outputs, and an SRAM's own input wire takes up to 41% of the ratio limit. A diode therefore goes
-# beside every macro input outside the macro's halo, and beside every gate that a plane output drives.
-# The repair splits and rebuffers such nets after routing, so each repair round calls this again, and
-# a pin or gate that has a diode within reach keeps it. The link registers crowd the rows beside the
-# plane pins, and on the top's first trial the legalizer took 323 of 1,455 diodes more than 50 um
-# from their pins (134 um at most), so a pin's reach is 150 um and a gate's 25 um. A tied input needs
-# none, since its tie cell sits beside the pin.
+# The router's antenna check misjudges nets across a macro's edge. An SRAM's own input wire takes up to
+# 41% of the ratio limit, and the plane's abstract states no driver behind its outputs. A diode therefore
+# goes beside every SRAM input outside the macro's halo, and beside every gate that a plane output drives.
+# The plane protects the gates behind its own inputs with diodes inside it. The repair splits and
+# rebuffers such nets after routing, so each repair round calls this again, and a pin or gate that has
+# a diode within reach keeps it. On the top's first trial the legalizer took 323 of 1,455 diodes more
+# than 50 um from their pins (134 um at most), so a pin's reach is 150 um and a gate's 25 um. A tied
+# input needs none, since its tie cell sits beside the pin.
 proc add_macro_diodes {block label} {
     set dbu [$block getDbUnitsPerMicron]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -25,7 +24,7 @@ proc add_macro_diodes {block label} {
             continue
         }
         set is_plane [expr {[$master getName] eq "plane"}]
-        set halo [expr {round(($is_plane ? 5 : 10) * $dbu)}]
+        set halo [expr {round(10 * $dbu)}]
         set box [$macro getBBox]
         foreach pin [$macro getITerms] {
             set net [$pin getNet]
@@ -33,9 +32,9 @@ proc add_macro_diodes {block label} {
                 continue
             }
 
-            # Macro inputs
+            # SRAM inputs
             if {[$pin isInputSignal]} {
-                if {[tie_driven $net]} {
+                if {$is_plane || [tie_driven $net]} {
                     continue
                 }
                 incr pins
@@ -84,7 +83,7 @@ proc add_macro_diodes {block label} {
             }
         }
     }
-    utl::info FLW 704 "$diodes antenna diodes added beside $pins macro inputs and $gates gates driven by planes"
+    utl::info FLW 704 "$diodes antenna diodes added beside $pins SRAM inputs and $gates gates driven by planes"
     return $diodes
 }
 

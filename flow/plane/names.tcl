@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 
 # CLOCK SPLIT NAMES

@@ -8,10 +8,11 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 
 **The plane is signed off. The top is not signed off at this head.**
 A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, finds gates behind the top's macro pins over the ratio limit of 200 in the top's GDS, which `signoff` and the router's antenna check pass, because they see a macro only through its LEF.
-`make signoff` runs that deck on the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
-The top's flow puts a diode beside every macro input and every plane-driven gate, and a buffer beside every plane input as the pin's only driver.
-On run R17's final layout (commits ee1a992 and 6a62e1c, run on R16's build) the check finds two hold cells behind plane inputs over the limit, at 251.9 and 251.3 on Metal3, and no SRAM input or top-level cell. R15's layout had five gates over it, up to 380, and R16's repair-stage layout two, up to 388.7.
+`make signoff` runs that deck on the plane's and the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
+The plane's flow now puts a diode beside every gate that a plane input drives, and the top's flow a diode beside every SRAM input and every plane-driven gate. No layout of this flow has been made yet.
+On run R17's final layout (commits ee1a992 and 6a62e1c, run on R16's build), whose top put a diode and then a buffer beside each plane input, the check finds two hold cells behind plane inputs over the limit, at 251.9 and 251.3 on Metal3, and no SRAM input or top-level cell. R15's layout had five gates over it, up to 380, and R16's repair-stage layout two, up to 388.7.
 The router joined the buffers of those two pins to their pins only above Metal3, and behind one of them the plane's own wire already takes about 199 of the limit.
+Until commit 170954e the finish stage of the top waited for the closure stage instead of the timing stage, so a build from a clean checkout would have finished the detailed route's database. R17 ran its stages by hand and is not affected.
 `make signoff` on R17's build, with the top's record renewed there, gave `SIGNOFF PASS plane: 31 passed` and `SIGNOFF PASS compositor: 32 passed` (setup +0.115 ns at slow, hold +0.090 ns at fast), and every own check passed but the antenna check, so it failed. The committed views under views/ are R17's. No run from a fresh clone of this head has been made.
 R15, the last `make signoff` that passed at both levels, R16 and R17 are described in `runs/release.rst`.
 
@@ -47,7 +48,7 @@ Channel and aspect figures come from the floorplan, which is unchanged since run
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
-- The GDS antenna check fails on every layout measured so far (signoff/pending). A diode or buffer beside a plane pin protects the gates behind it only from the layer on which the router joins it to the pin's net, and the plane routes some of its ports straight to a hold cell, 104 um away for one of the two over the limit, with nothing at the port to protect it. A diode beside each input port inside the plane is the next attempt; it changes the plane, so both levels are rebuilt.
+- The GDS antenna check fails on every layout measured so far (signoff/pending). A diode or buffer beside a plane pin at the top protects the gates behind it only from the layer on which the router joins it to the pin's net, and the plane routed some of its ports straight to a hold cell, 104 um away for one of the two over the limit. The plane now protects those gates itself (implementation notes, Plane antenna protection), and the check reads the plane with a plate on each input pin before the top.
 
 ## Layout of the repository
 
@@ -77,10 +78,10 @@ The project needs these tools installed, and builds from its own checkout with t
 |---|---|
 | `make ci` | the test command of continuous integration: model tests, generated cases up to date, unit benches, the four-state reset simulation, the SRAM pin check, the GDS antenna check on generated gates, the stage order of a clean build, `signoff --only lock,design,bench,coverage,mutants` on both levels, the plane through global placement with its floorplan, scan and view checks, and `signoff --early` on both levels |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks at both levels |
-| `make plane-abstract` | the plane from RTL to GDS and its views for the top, one stage at a time (through the repair on the routed database and a names stage), each stage rerun only when the content of its inputs changes |
-| `make compositor-finish` | the top from RTL to GDS one stage at a time (synthesis, floorplan, placement, tree, global route, detailed route, repair on the routed database, drivers beside the plane inputs, closure repair, timing stage, final report and GDS), each stage rerun only when the content of its inputs changes |
+| `make plane-abstract` | the plane from RTL to GDS and its views for the top, one stage at a time (through the repair on the routed database, the diodes behind the input ports and a names stage), each stage rerun only when the content of its inputs changes |
+| `make compositor-finish` | the top from RTL to GDS one stage at a time (synthesis, floorplan, placement, tree, global route, detailed route, repair on the routed database, closure repair, timing stage, final report and GDS), each stage rerun only when the content of its inputs changes |
 | `make scan-check`, `make reset-check`, `make sram-pins-check`, `make flat-timing`, `make target-check` | the project's own checks: scan shift through every chain, four-state reset, SRAM inputs under resets at random phases, flat timing across the hierarchy on the hand-off views (with any clear-to-SRAM path), and the targets that `signoff` does not measure |
-| `make antenna-check`, `make antenna-cases` | the antenna ratios of the top's final GDS, planes and SRAMs included, by a stricter copy of the kit's antenna deck derived at run time (over half an hour), and the same check on three generated gates, which must fail on the one over the limit |
+| `make antenna-check`, `make antenna-cases` | the antenna ratios of the plane's final GDS, with a plate on each input pin for the top's wire, and of the top's final GDS, planes and SRAMs included, by a stricter copy of the kit's antenna deck derived at run time (over half an hour), and the same check on five generated gates, which must fail on the one over the limit and the one behind a bare pin |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each level (the plane's beside the top's flow), every own check and the GDS antenna check of the top; it fails unless each level gives SIGNOFF PASS, and each stage's wall time goes to `build/stage_times.tsv` |
 | `make handoff` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, a standalone SDC for each mode, read back against the project's SDC) |
 | `make handoff-views` | copies the LEF, Liberty and SDC views into `views/`, which `signoff` holds equal to the built ones |
