@@ -166,7 +166,7 @@ The plane's abstract states no antenna values, so neither the top's router nor i
 The stricter antenna deck counts each layer's metal on a gate's net until a diode or driver joins it.
 Behind ``sd_data[61]`` of R17's plane the wire ran 104 um on Metal3 straight to a hold cell, about 199 times the cell's gate area of 0.1092 um2 before any top wire was added.
 
-- After the repair, and so after the last hold cell that it adds behind an input, a stage of its own (``flow/plane/port_diodes.tcl``) puts a sg13g2_antennanp beside every gate that an input port drives. The diodes are legalized with every other cell locked, and the port nets are routed again, so that each diode joins its net at the gate's own pin on the lowest layers.
+- After the repair, and so after the last hold cell that it adds behind an input, a stage of its own (``flow/plane/port_diodes.tcl``) puts a sg13g2_antennanp against every gate that an input port drives, in the gate's own row. The rows beside the pins are full of input buffers and hold cells, and a legalizer with every other cell locked had put half of the diodes more than 12 um from their gates, so the cells between the gate and the nearest gap on the side with fewer cells move over by the diode's width instead. The port nets and the moved cells' nets are routed again, so that each diode joins its net at the gate's own pin on the lowest layers, and antenna rounds follow as after the repair.
 - The clock and reset inputs get their diodes too.
 - ``make antenna-check`` reads the plane's GDS alone with the stricter deck before the top's. Nothing drives the plane's inputs there, so a gate behind an input passes only if a diode inside the plane protects it.
 
