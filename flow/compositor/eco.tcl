@@ -19,6 +19,35 @@ set masters [cell_masters $block]
 
 # INCREMENTAL ROUTING
 source $::env(FASTROUTE_TCL)
+
+# The alpha banks and the mask store stand in one stack, and the nets between the banks' channel and
+# the lanes cross it on Metal5 and TopMetal1 only. The detailed route of a repair round's changes then
+# ran many iterations at the stack: in run R18 the first round's route of 1,786 nets held 372 markers
+# after three iterations, 275 of them over the stack. With TopMetal1 derated by 0.5 and Metal5 by 0.4
+# over the stack, a trial of the same round held 149 markers, 77 over the stack.
+set stack_box {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$stack_box eq ""} {
+        set stack_box $edges
+    } else {
+        set stack_box [list [expr {min([lindex $stack_box 0], [lindex $edges 0])}] [expr {min([lindex $stack_box 1], [lindex $edges 1])}] \
+            [expr {max([lindex $stack_box 2], [lindex $edges 2])}] [expr {max([lindex $stack_box 3], [lindex $edges 3])}]]
+    }
+}
+if {$stack_box eq ""} {
+    error "eco: no store SRAM found"
+}
+set dbu [$block getDbUnitsPerMicron]
+set stack_area [lmap edge $stack_box {expr {$edge / double($dbu)}}]
+set_global_routing_region_adjustment $stack_area -layer TopMetal1 -adjustment 0.5
+set_global_routing_region_adjustment $stack_area -layer Metal5 -adjustment 0.4
+utl::info FLW 740 "TopMetal1 and Metal5 derated over the store stack at [format {%.1f %.1f %.1f %.1f} {*}$stack_area] um"
+
 global_route -start_incremental
 remove_fillers
 
