@@ -425,12 +425,12 @@ Sign-off status
 ---------------
 
 The plane is signed off, and the top is not signed off at this head.
-A stricter copy of the PDK antenna deck finds two gates behind plane inputs over the antenna limit in the GDS of run R17's final layout, 251.9 and 251.3 against 200, which sign-off and the router's antenna check pass (Release runs, section Run R17).
-The top's own sign-off passes on that layout, and the top's views under views/ are R17's.
-The plane's figures below are R15's, and the top's are R17's.
+A stricter copy of the PDK antenna deck found two gates behind plane inputs over the antenna limit in the GDS of run R17's final layout, 251.9 and 251.3 against 200, which sign-off and the router's antenna check pass (Release runs, section Run R17).
+The plane now protects every gate behind its inputs with a diode, and in run R18 it was signed off again with its new views. The top has not yet been laid out on that plane, and the top's views under views/ are still R17's, built on the plane before its diodes.
+The plane's figures below are R18's, and the top's are R17's.
 
 Run R15, ``make signoff`` on a fresh clone of bbf3d60 with an empty build folder, rebuilt both levels with views byte for byte those committed, and sign-off gave SIGNOFF PASS for the plane.
-The plane is unchanged since, and its sign-off passed again in R16 and on R17's build.
+The plane's sign-off passed again in R16 and on R17's build. Run R18 added the diodes behind its inputs, and its sign-off with the new Liberty and SDC views gave SIGNOFF PASS (the LEF is unchanged).
 Run R17 ran the top's drivers, closure, timing and finish stages of commits ee1a992 and 6a62e1c on R16's build, whose earlier stages have the same inputs.
 The top's sign-off on it ran with ``--record``, which renewed the top's rows of runs/signoff.csv, and gave SIGNOFF PASS. ``make signoff`` on the same build then gave SIGNOFF PASS at both levels (the top with 32 checks passed, the record check among them), and every own check passed except the GDS antenna check, so it failed.
 
@@ -443,10 +443,10 @@ The top's sign-off on it ran with ``--record``, which renewed the top's rows of 
      - setup at slow
      - hold at fast
    * - plane
-     - R15
+     - R18, at f72615a
      - SIGNOFF PASS, 31 checks passed
-     - +0.489 ns (func)
-     - +0.089 ns
+     - +0.517 ns (func)
+     - +0.075 ns
    * - compositor
      - R17, at 6a62e1c
      - SIGNOFF PASS, 32 checks passed
@@ -460,5 +460,5 @@ Checks that did not apply: ``frozen`` at both levels (no ECO, so the configurati
 
 These were not measured, or not judged:
 
-- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R15.
-- A stricter copy of the PDK antenna deck, which counts each layer's metal until a diode or driver joins the net, finds two hold cells behind plane inputs over the ratio limit of 200 in the GDS of R17's layout (251.9 and 251.3 on Metal3), which sign-off and the router's antenna check pass. R15's layout had five gates over it, up to 380. The top is therefore not signed off at this head (signoff/pending, ``antenna-gds``).
+- The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The DRC and LVS of the plane itself are clean in R15 and R18.
+- A stricter copy of the PDK antenna deck, which counts each layer's metal until a diode or driver joins the net, finds two hold cells behind plane inputs over the ratio limit of 200 in the GDS of R17's layout (251.9 and 251.3 on Metal3), which sign-off and the router's antenna check pass. R15's layout had five gates over it, up to 380. R18's plane, read by the same deck with a Metal3 plate on each input pin in place of the top's wire, has no gate over the limit. The top of the present flow has not been read, and it is not signed off at this head (signoff/pending, ``antenna-gds``).

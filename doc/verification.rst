@@ -82,6 +82,7 @@ Each was seen to fail on a bad input:
 - the negative slack that the plane had in an earlier run
 - a generated gate of 0.2 um2 under a Metal2 plate, at a ratio of 300.8 (``make antenna-cases``, which also passes a gate at 210.8 as within the allowance and a gate beside a diode)
 - a generated gate of 0.2 um2 behind a Metal3 input pin that carries a plate, at a ratio of 779.5 (``make antenna-cases``, which passes the same gate behind a pin when a diode joins it on Metal1)
+- the plane of run R18 without its diode stage, its repair-stage database finished in a folder of its own, with the plates on its input pins (294 gate shapes over the limit, up to 1,573.0 on Metal3, where R18's plane has none)
 - a copy of the flow whose finish stage waits for the closure stage rather than the timing stage (``make stage-order``: the finish step reads ``5_route.odb`` where the last database written is ``5_6_eco.odb``)
 - the flow's netlist of the top, which leaves out the antenna diodes through whose pins the extracted nets run (122 drivers with loads outside their parasitics, with the hand-off SPEF of run C26, where the flat timing of C26 on the flow's netlists and SPEF had read 158)
 

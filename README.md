@@ -7,24 +7,24 @@ It is built on IHP SG13G2 at 117 MHz as a top level, `compositor`, holding four 
 ![top after routing and repair (run R17, flow of 6a62e1c)](runs/compositor_release.png)
 
 **The plane is signed off. The top is not signed off at this head.**
-A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, finds gates behind the top's macro pins over the ratio limit of 200 in the top's GDS, which `signoff` and the router's antenna check pass, because they see a macro only through its LEF.
+A stricter copy of the kit's antenna deck, which counts each layer's metal until a diode or driver joins the net, found gates behind the top's macro pins over the ratio limit of 200 in every top GDS so far, which `signoff` and the router's antenna check pass, because they see a macro only through its LEF.
 `make signoff` runs that deck on the plane's and the top's GDS (`make antenna-check`) and fails when a gate is over the limit, and the item stands in signoff/pending.
-The plane's flow now puts a diode beside every gate that a plane input drives, and the top's flow a diode beside every SRAM input and every plane-driven gate. No layout of this flow has been made yet.
-On run R17's final layout (commits ee1a992 and 6a62e1c, run on R16's build), whose top put a diode and then a buffer beside each plane input, the check finds two hold cells behind plane inputs over the limit, at 251.9 and 251.3 on Metal3, and no SRAM input or top-level cell. R15's layout had five gates over it, up to 380, and R16's repair-stage layout two, up to 388.7.
-The router joined the buffers of those two pins to their pins only above Metal3, and behind one of them the plane's own wire already takes about 199 of the limit.
-Until commit 170954e the finish stage of the top waited for the closure stage instead of the timing stage, so a build from a clean checkout would have finished the detailed route's database. R17 ran its stages by hand and is not affected.
-`make signoff` on R17's build, with the top's record renewed there, gave `SIGNOFF PASS plane: 31 passed` and `SIGNOFF PASS compositor: 32 passed` (setup +0.115 ns at slow, hold +0.090 ns at fast), and every own check passed but the antenna check, so it failed. The committed views under views/ are R17's. No run from a fresh clone of this head has been made.
-R15, the last `make signoff` that passed at both levels, R16 and R17 are described in `runs/release.rst`.
+In run R17's final layout two hold cells behind plane inputs read 251.9 and 251.3 on Metal3, because the top's buffers beside those pins were joined to them only above Metal3.
+The plane now puts a diode against every gate that one of its inputs drives, and the top a diode beside every SRAM input and every plane-driven gate.
+In run R18 the plane's GDS, read with a Metal3 plate on each input pin in place of the top's wire, has no gate over the limit, against 294 gate shapes up to 1,573.0 without the diodes, and the plane's sign-off gave `SIGNOFF PASS plane: 31 passed` (setup +0.517 ns at slow, hold +0.075 ns at fast) with the views under views/plane.
+The top of this flow has not yet reached its GDS, so its antenna check, sign-off, views and own checks have not been run. The views under views/compositor are still R17's, built on the plane before its diodes.
+Until commit 170954e the top's finish stage waited for the closure stage instead of the timing stage, so a build from a clean checkout would have finished the detailed route's database. R17 ran its stages by hand and is not affected, and `make stage-order` in CI now checks the order of both levels.
+R15, the last `make signoff` that passed at both levels, R16, R17 and R18 are described in `runs/release.rst`.
 
 ## Targets
 
-Figures come from run R15 on the present RTL, the testbench figures from its sign-off of both levels, except the top's timing, IR drop and power, which come from the top's sign-off in run R17 on the flow of 6a62e1c.
+Figures come from run R15 on the present RTL, the testbench figures from its sign-off of both levels, except the plane's timing and IR drop, which come from the plane's sign-off in run R18 on the flow of f72615a, and the top's timing, IR drop and power, which come from the top's sign-off in run R17 on the flow of 6a62e1c.
 Channel and aspect figures come from the floorplan, which is unchanged since run R12.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.489 ns at slow, hold +0.089 ns at fast, in both modes; SIGNOFF PASS | R15 | bbf3d60 |
-| core clock, top | 117 MHz | setup +0.115 ns at slow, hold +0.090 ns at fast; shift +2.897 ns and +0.090 ns; flat timing +0.131 ns and +0.084 ns, shift +2.894 ns and +0.084 ns; SIGNOFF PASS of the top's sign-off, but not signed off (GDS antenna check) | R17 | 6a62e1c |
+| core clock, plane | 117 MHz (8.547 ns) at slow_1p08V_125C, 5% OCV | setup +0.517 ns at slow, hold +0.075 ns at fast in both modes; SIGNOFF PASS | R18 | f72615a |
+| core clock, top | 117 MHz | setup +0.115 ns at slow, hold +0.090 ns at fast; shift +2.897 ns and +0.090 ns; flat timing +0.131 ns and +0.084 ns, shift +2.894 ns and +0.084 ns; SIGNOFF PASS of the top's sign-off on R15's plane, but not signed off (GDS antenna check); the top has not been laid out on R18's plane | R17 | 6a62e1c |
 | tile without nesting | at most 1,200 clocks | 1,179 | R15, both levels | bbf3d60 |
 | content-pass latency | at most 18 clocks | 13, also with source gaps | R15, both levels | bbf3d60 |
 | plane cells | about 16,000 | 18,775 (sign-off count of the flow synthesis) | R15 | bbf3d60 |
@@ -32,23 +32,23 @@ Channel and aspect figures come from the floorplan, which is unchanged since run
 | plane utilization | 52% at the start | 52.3% at the floorplan, on a fixed outline of 1,132.8 x 1,000.2 um | R14 | f5f6169 |
 | top aspect ratio | about 1.6:1 | 1.594 (3,319.2 x 2,082.8 um), target check passes | R12 | b035271 |
 | channels between planes | at most 30 um | 29.46 um, the west one with a repeater bay | R12 | b035271 |
-| static IR drop, plane | 1.5% of the 2.5% per rail | 0.051% (VDD) and 0.034% (VSS) at sign-off | R15 | bbf3d60 |
+| static IR drop, plane | 1.5% of the 2.5% per rail | 0.047% (VDD) and 0.034% (VSS) at sign-off | R18 | f72615a |
 | static IR drop, top | 1.0% of the 2.5% per rail | 0.082% (VDD) and 0.069% (VSS) at sign-off | R17 | 6a62e1c |
-| power on the workload at typical | none stated | plane 37.49 mW (R15); top with four planes 203.31 mW (R17) | R15, R17 | bbf3d60, 6a62e1c |
+| power on the workload at typical | none stated | plane 37.49 mW (R15 and R18); top with four planes 203.31 mW (R17) | R15, R17 | bbf3d60, 6a62e1c |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | R15, both levels | bbf3d60 |
 | mutants caught | 85% of 30, 70% of 20 control | top 26 of 30 and 20 of 20, plane 30 of 30 and 19 of 20, every survivor one listed in the verification notes | R15, both levels | bbf3d60 |
 
 ## Status
 
-- One item stands in signoff/pending, the project's own GDS antenna check (`antenna-gds`). The flat timing check across the hierarchy passes on R17 and finds no path from a clear pin to an SRAM input at the top (15,536 clear pins and 1,712 SRAM inputs).
+- One item stands in signoff/pending, the project's own GDS antenna check (`antenna-gds`). The flat timing check across the hierarchy passed on R17 and finds no path from a clear pin to an SRAM input at the top (15,536 clear pins and 1,712 SRAM inputs).
 - The top's repair rounds time the nets that they change on placement estimates. The closure stage repairs once more on the extraction of the antenna-repaired database, because R14's first sign-off of the top read setup -0.116 ns through one such net. It added 1,683 s to the top's flow in R15 and 7,508 s in R17, whose antenna round after it routed for about an hour. A timing stage then resizes cells on an extraction scaled as the hand-off views' is, because the routes of the closure round and its antenna round left setup at -0.332 ns in R17 where the round's estimates read +0.180 ns; it resized 3 cells in 214 s.
-- The top's repair on the routed database took 4,774 s of R12's 4 hours, and 2,000 s in R15 on a faster machine. In R16, with the new diodes, it took 11,679 s, and the second round's detailed route held 4 to 14 shorts from its 20th iteration on. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed.
+- The top's repair on the routed database took 4,774 s of R12's 4 hours, and 2,000 s in R15 on a faster machine. In R16, with the new diodes, it took 11,679 s, and the second round's detailed route held 4 to 14 shorts from its 20th iteration on. The detailed route of each repair round held one short on TopMetal1 over the mask store for about 60 iterations before the first antenna round routed it clean. It costs about half an hour and is not fixed. In R18 the first round's detailed route still held 85 markers after fourteen iterations at about six minutes each, most of them over the store stack, and each repair round now derates TopMetal1 and Metal5 there (implementation notes, Repair on the routed levels).
 - The thinnest margins of R15 were the output load of `place12190/X` (295.1 fF against 300 fF at slow) and the SRAM input slew at `A_DIN[34]` of alpha bank 0 (0.474 ns against 0.595 ns).
 - The top synthesized to 34,402 cells in R12 and 34,040 in R15 against the estimate of 15,000 with lanes at 4. The alpha lanes are 35% of the top and the luminosity lanes 26%, and both are as small as their function allows (implementation notes, Cell counts by unit). Nothing was padded or cut.
 - RTL freeze is declared at commit dc2cb19. Commits 67f7aa9 and 31f3426 changed the top's RTL for timing. Commits 9d131a2 and 1f4d715 changed the reset of the core and of the SRAM enables and the STREAM_ERROR events at both levels after layout, as a new run rather than an ECO, so no ECO script or metal patch stands outside the flow.
 - The hand-off views of both levels are built by `make handoff`, and the LEF, Liberty and SDC views are committed under views/, which sign-off holds equal to the built ones.
 - The DRC and LVS of the top treat the planes and SRAMs as black boxes, and the DRC does not check density. The plane's own DRC and LVS are clean at its sign-off.
-- The GDS antenna check fails on every layout measured so far (signoff/pending). A diode or buffer beside a plane pin at the top protects the gates behind it only from the layer on which the router joins it to the pin's net, and the plane routed some of its ports straight to a hold cell, 104 um away for one of the two over the limit. The plane now protects those gates itself (implementation notes, Plane antenna protection), and the check reads the plane with a plate on each input pin before the top.
+- The GDS antenna check failed on every top layout measured so far (signoff/pending). A diode or buffer beside a plane pin at the top protects the gates behind it only from the layer on which the router joins it to the pin's net, and the plane routed some of its ports straight to a hold cell, 104 um away for one of the two over the limit in R17. The plane now protects those gates itself (implementation notes, Plane antenna protection), and the check reads the plane with a plate on each input pin before the top. The top of the present flow has not yet been read.
 
 ## Layout of the repository
 
