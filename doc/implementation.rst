@@ -152,7 +152,7 @@ Repairs judged by wire load left new misses in each round of the top's runs C15 
 - One detailed route of the changed nets closes the repair. At the top the whole repair then runs a second round on the extraction of the first round's detailed route. In run R8 the first round's estimates read setup +0.179 ns and sign-off read -0.084 ns, through an xor2_1 whose wire the detailed route had made 58.7 fF. In run R9 the second round found setup -0.043 ns on that extraction, buffered the same xor2_1 (0.711 ns of slew) and changed 196 nets, against 1,200 in the first round.
 - Each antenna violation left after it gets a sg13g2_antennanp beside each gate of the violating net, the diodes are legalized with all other cells locked, and only those nets are routed again, for up to five rounds. The router's own antenna repair had routed the whole top again from its guides in each round after the repair of run C24, and the violations grew from 37 nets to 236.
 - Each antenna round runs in a separate openroad session at both levels, because a second detailed route in one session started over the whole design. At the top that gave 63,716 markers after 68 diodes in run C25, against 6,318 for the repair's 790 nets in the first route. In the plane it gave 60,346 markers after 70 diodes on 28 nets in run R14, where the route took 3 h 44 min and left 64 nets over the antenna limit.
-- At the top each round derates TopMetal1 by 0.5 and Metal5 by 0.4 over the store stack (the alpha banks and the mask store) for the global route of its changes. The nets between the banks' channel and the lanes cross the stack on those two layers only, and the global router counted tracks there that the detailed router could not use. In R18 the first round's detailed route without it held 372 markers after three iterations, 275 of them over the stack, and 85 after fourteen at about six minutes an iteration; a trial of the same round with the derating held 149 after three, 77 over the stack.
+- At the top each round derates TopMetal1 by 0.5 and Metal5 by 0.4 over the store stack (the alpha banks and the mask store) for the global route of its changes. The nets between the banks' channel and the lanes cross the stack on those two layers only, and the global router counted tracks there that the detailed router could not use. In R18 the first round's detailed route without it held 372 markers after three iterations, 275 of them over the stack, and 85 after fourteen at about six minutes an iteration; a trial of the same round with the derating held 149 after three, 77 over the stack. With the derating the round's route held 5 markers at its 28th iteration and then between 5 and 30 up to its 50th, nearly all in a 50 um strip over the mask store and alpha bank 0, on nets that run from buffers below the stack straight up to bank 0's write pins. The derating does not settle that strip (Release runs, section Run R18).
 - At the top a closure stage then runs the whole repair once more, on the extraction of the antenna-repaired database, with antenna rounds of its own. The second round times the nets that it changes on placement estimates. In run R14 it split the 230 fF net of a sg13g2_buf_1 with a buffer beyond the alpha banks, the detailed route took the wire around them (200 fF), and sign-off read setup -0.116 ns through it where the round's estimates read +0.176 ns. The closure round read the same -0.116 ns on its own extraction, changed 213 nets and reached +0.190 ns on its estimates, and a sign-off of the closed top read +0.076 ns before a machine restart ended it.
 - A timing stage then extracts the closed top as the hand-off views are extracted, with resistance and capacitance scaled (1.12 at slow, 0.88 at fast), resizes cells only (``repair_timing`` with the moves sizeup and swap, and a hold repair at a margin of 0.05 ns), and routes the resized cells' nets again, with antenna rounds of its own (``flow/compositor/timing_eco.tcl``). The detailed routes of the closure round and of its antenna round change wires that the round did not time: in run R17 the hand-off extraction of the closed top read setup -0.332 ns at slow through a sg13g2_buf_1 that drove 250 fF (1.22 ns), where the closure round's estimates had read +0.180 ns. The stage resized 3 cells, which read +0.153 ns on the same extraction, and routed 6 nets again.
 

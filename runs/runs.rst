@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-26.
+Each row is one run of a level's flow, in the order they were made from 2026-12-20 to 2026-12-27.
 Timing is at the slow corner (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty) as the flow's own reports give it, unless a figure says that it comes from the project's flat timing script or from ``signoff``.
 Hold before the clock tree is ideal-clock hold and is not repaired then, so it is not listed.
 Area is the standard-cell and macro area over the core, from the flow's reports.
@@ -578,4 +578,14 @@ Area is the standard-cell and macro area over the core, from the flow's reports.
      - 
      - 0 (top sign-off DRC)
      - 773,909 um2 (top sign-off)
+     - release.rst
+   * - R18
+     - plane and compositor
+     - make signoff on a new machine from an empty build at f72615a: the plane's diode stage put 178 diodes behind its inputs; plane SIGNOFF PASS, 31 passed, once its views were renewed; the top's first repair round stopped in its detailed route (85 markers after 14 iterations), started again at af16e9c with TopMetal1 and Metal5 derated over the store stack, its route then read 5 markers at its 28th iteration and 5 to 30 up to its 50th, in a 50 um strip over the mask store and alpha bank 0, when the work was landed; the top did not reach its GDS
+     - +0.517 (plane sign-off, func); -0.55 (top, global route); +0.194 (top, first repair round, on its estimates)
+     - -3.18 (top, global route)
+     - +0.075 (plane sign-off, fast); -0.073 (top, first repair round, on its estimates)
+     - none (top, global route)
+     - 0 (plane sign-off DRC); 30 markers (top, first repair round's route at its 50th iteration)
+     - 385,072 um2 (plane sign-off)
      - release.rst
